@@ -10,3 +10,8 @@ patience = 2
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# The slice is tested where it stands, so the top's payload macros are built too
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]

@@ -1,0 +1,1011 @@
+.. ===========================================================================
+.. specification.rst  Plan and specification of the cluster
+.. ===========================================================================
+
+==========================
+chongzuo-vxu specification
+==========================
+
+1. Design
+=========
+
+chongzuo-vxu is the 256-bit integer SIMD execution cluster of a CPU vector
+unit, built in ASAP7 for 937.5 MHz at the slow corner (SS, 0.63 V, 100 C).
+Decoded operations enter a 24-entry issue queue at the top. The queue picks
+one ready operation per cycle, oldest first, and broadcasts it to four
+identical slices, each of which holds two 32-bit lanes with a 3-cycle ALU, a
+4-cycle multiplier and a 5-cycle INT8 dot-product pipe, and its 64-bit share
+of the 128 physical registers. Results return on two buses per lane, one for
+each half of the register file, and a shift-register occupancy mask per bus
+keeps two results off one bus. Load data waits in a 64-entry load buffer and
+is written through free bus slots, and store data is read out through the
+top. The slice is hardened once and placed four times around a spine that
+holds the top's logic and macros, an AXI4-Lite register port at half the core
+clock, MBIST control and an IEEE 1149.1 test access port. The cluster has
+about 99,000 cell instances and 30 register-file macros. Its ports,
+operations, ordering rules and registers are given in the interface
+specification. RTL freeze is not declared yet. Nothing has been placed or
+measured yet, so every physical figure in this document is the plan's
+estimate unless a run is named.
+
+2. Units
+========
+
+The design has two levels. The level and instance names below are used by
+the sign-off configurations, the limits and the SDC files.
+
+========== ========== ==================== ========== ==================== ==========================================
+Level      Module     Instances            Own cells  Macros               Signal layers
+========== ========== ==================== ========== ==================== ==========================================
+vxu_slice  vxu_slice  u_slice0 to u_slice3 21,000     6 fakeregfile_64x64  M1 to M6, a third of M6 left to the top
+vxu_top    vxu_top    1                    15,000     2 fakeregfile_32x46, M1 to M7, supplies on M8 and M9
+                                                      4 fakeregfile_64x64
+========== ========== ==================== ========== ==================== ==========================================
+
+The units of each level are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Level
+     - Contents
+   * - Issue queue and picker (vxu_iq)
+     - top
+     - 24 entries with age order, the 128-bit scoreboard, two 11-bit
+       occupancy masks, wakeup tag pipelines and the load-writer claim
+   * - Payload memory
+     - top
+     - two fakeregfile_32x46, 92 bits of payload for each queue entry
+   * - Load buffer
+     - top
+     - four fakeregfile_64x64 for data, destination and element mask of
+       each entry in flip-flops, and the load writer
+   * - Broadcast, store and completion path
+     - top
+     - one issue register set (iss\_) and one load-write register set
+       (ldw\_) for each slice, the 256-bit store register, the completion
+       pipeline of ROB ids and the root clock-gate enables (cg_en)
+   * - Register port (vxu_regs)
+     - top, reg_clk
+     - AXI4-Lite slave, control bits, idle counters, MBIST start and status
+   * - MBIST control (vxu_mbist_ctrl) and engine (vxu_mbist_engine)
+     - top and slice
+     - start conditions, the TAP handshake and one engine for the macros
+       of each level
+   * - Test access port (vxu_tap)
+     - top, tck
+     - IEEE 1149.1 controller, IDCODE, MBIST start and status registers
+   * - Reset synchronizers (vxu_rst_sync)
+     - top
+     - one for rst_n on clk and one for reg_rst_n on reg_clk
+   * - Register file
+     - slice
+     - six fakeregfile_64x64, three copies of each half for three read
+       ports, with element write masks
+   * - Operand path
+     - slice
+     - read addresses, bypass merge, operand multiplexers and pipe input
+       registers of both lanes
+   * - Execution pipes
+     - slice
+     - ALU (3 cycles), multiplier (4 cycles) and dot product (5 cycles)
+       in each lane, and the store-data register
+
+SRAM macros, clock gates and synchronizers are used only through their
+wrappers (vxu_rf64x64, vxu_rf32x46, vxu_icg and vxu_sync).
+
+3. Pipeline
+===========
+
+The pipeline is counted from the select cycle (0). The table gives the work
+of every cycle for the operations, a load write claimed in cycle 0 and a
+store-data operation.
+
+===== ========= ======== ================================================= ===============================================
+Cycle Stage     Place    Operations                                        Load write (L) and store data (S)
+===== ========= ======== ================================================= ===============================================
+0     IS        top      oldest-first select, mask check and update,       L: claim of slot 8 from registered state
+                         grant registered
+1     PA        top      grant addresses both payload macros
+2     PD        top      payload out, decode, bypass selects, iss\_
+                         register of each slice loaded
+3     BC        slice    register-file read addresses, macro read
+                         clocked at the end of the cycle
+4     RR        slice    read data, bypass merge, operand mux, pipe        S: 64 bits registered in each slice
+                         input registers
+5     E1        slice    first execution stage                             S: std_data driven, 256 bits registered at the
+                                                                           top. L: load-buffer read clocked
+6     E2        slice                                                      S: st\_ transfer. L: data registered into ldw\_
+7     E3        slice                                                      L: ldw\_ seen and registered by the slice
+8     WB / E4   slice    ALU result on its bus, register written at the    L: data on its bus, register written,
+                         end of the cycle, cmpl\_ reported                 cmpl_ld\_ reported
+9     WB / E5   slice    multiply result written, cmpl\_ reported
+10    WB        slice    dot-product result written, cmpl\_ reported
+===== ========= ======== ================================================= ===============================================
+
+The bus slot of an operation is its write-back (WB) cycle: 8 for ALU, 9 for
+multiply and 10 for dot product. A dot-product result is therefore written
+in the eleventh cycle counting the select, the longest span that the
+occupancy mask must encode. The broadcast from the top's centre
+to the slices has exactly one register stage, the iss\_ register of PD, which
+is placed at the pins of its slice.
+
+A cycle at SS leaves about 940 ps to logic, which is the 1,066.7 ps period
+less 32 ps of setup uncertainty, 65 ps of clock-to-output and 28 ps of setup
+of a DFFHQNx1_ASAP7_75t_R. At about 31 ps a gate this is about 30 gate levels, so
+every wide multiplexer, adder or comparison is kept to one stage. The macro
+figures below come from the typical-only timing view of the register-file
+macro (218 ps from clock to read data, 50 ps of setup), which sign-off
+derates by 10%, so they are estimates. The planned depth of the critical
+stages is given below.
+
+======= ======================================================================== =============
+Stage   Critical path                                                            Plan (ps)
+======= ======================================================================== =============
+IS      entry request from ready bits and mask bits, 23-input age check,         about 650
+        grant encode and mask update (about 18 levels)
+PD      payload read (240), decode (8 levels) and up to 110 um of buffered wire  about 580
+        to the iss\_ register at the slice's pins
+RR      register-file read (240), element merge and operand mux (8 levels),      about 550
+        45 um of wire to the pipe input registers
+======= ======================================================================== =============
+
+4. Scheduling
+=============
+
+4.1 Selection
+-------------
+
+An entry is eligible in a cycle when it is valid, every source that its
+``disp_srcv`` marks is ready, the bus slot of its class is free on its
+destination's bus, and, for a dot product, the pipe is not blocked by an
+earlier dot product (section 4.4). A store-data operation has no bus slot.
+The picker grants the oldest eligible entry, as kept by an age matrix that
+the dispatch writes, and registers the grant at the end of IS. The entry is
+freed once its payload has been read in PA, and a free entry raises
+``disp_ready``.
+
+4.2 Occupancy masks
+-------------------
+
+All eight lanes work in lockstep, so one mask per bus covers the cluster.
+Bit k of a mask is set when the bus carries a result k cycles after the
+current cycle. Both masks shift down by one bit every cycle. A select sets
+the bit of its slot (8, 9 or 10) on the bus that its destination's lowest
+bit names, in the same cycle, and a load claim sets bit 8. Slot 10 is the
+highest, so each mask has 11 bits.
+
+Note that a multiply picked one cycle after a dot product lands in the same
+cycle as it, so the two must use different buses, and a dot product picked
+one cycle after a multiply leaves one cycle with no operation result.
+
+4.3 Wakeup
+----------
+
+Each bus has a tag pipeline beside its mask that carries the destination of
+every selected operation and claimed load. A dependent may be picked slot
+minus 4 cycles after its producer, so that its RR cycle meets the producer's
+WB cycle. The tag is broadcast to the queue entries one cycle earlier, and
+the ready bits that it sets are registered for the picker. The distances
+that follow are listed below, in cycles after the producer's select.
+
+============== ==== ============================ ===========================
+Producer       Slot Earliest pick of a dependent Wakeup broadcast (cycle)
+============== ==== ============================ ===========================
+ALU            8    4                            3
+Load write     8    4 (after the claim)          3
+Multiply       9    5                            4
+Dot product    10   6                            5
+============== ==== ============================ ===========================
+
+4.4 Sizing parameter DOT_PRODUCTS
+---------------------------------
+
+DOT_PRODUCTS, a local parameter of the package vxu_pkg, is the number of
+INT8 products that a lane computes per cycle. The plan is 4, which gives 32
+MACs per cycle over eight lanes. Values from 2 to 4 are accepted, giving 16
+to 32 MACs per cycle, and the value is chosen after the first synthesis to
+bring the slice nearest 21,000 cells. With fewer than 4 products, a dot
+product occupies its pipe for ceil(4/DOT_PRODUCTS) cycles and the picker
+blocks the next dot product for that interval. The latency stays 5 cycles.
+Note that 3 needs two passes like 2, so only 2 and 4 are useful.
+
+5. Bypass
+=========
+
+The RR stage takes each source from one of three places, chosen by the
+distance between the dependent's select and its producer's select. The slice
+compares source tags with the destination tags on the buses itself.
+
+================== ============================ ================================================
+Pick distance      Dependent's RR cycle         Source of the new elements
+================== ============================ ================================================
+slot - 4           producer's WB                the bus in that cycle ("now" window)
+slot - 3           producer's WB + 1            the bus as registered a cycle later ("late"
+                                                window)
+slot - 2 or more   producer's WB + 2 or later   the register file
+================== ============================ ================================================
+
+The late window exists because a dependent picked at slot minus 3 has its BC
+cycle in the producer's WB cycle. Its macro read is clocked by the same edge
+that clocks the producer's write, and the macro returns the contents before
+the write for a read of an address being written. The project's macro models
+behave the same way.
+
+Every write carries a mask with one bit per 32-bit element, and in both
+windows the bypass merges element by element. Elements whose mask bit is set
+come from the bus, and the others from the register-file read, which in both
+windows still holds the contents before the write. Dispatch rule 1 of the
+interface specification (section 4) allows at most one write to a register
+in flight, so the two windows never match the same source. A store-data
+operation reads its source through read port 0 with the same bypass.
+
+6. Loads
+========
+
+6.1 Load buffer
+---------------
+
+The load buffer is a 64-entry FIFO. Each ``ld_`` transfer writes 256 bits of
+data, one 64-bit share into each of four fakeregfile_64x64 (macro k holds
+bits 64k+63 to 64k, the share of slice k), and a destination and element
+mask (15 bits) into flip-flops beside the macros. ``ld_ready`` is high while
+an entry is free, the core is out of reset and MBIST is not running.
+
+6.2 Claim
+---------
+
+The load writer claims slot 8 for the head entry on the bus named by its
+destination's lowest bit. The claim is formed from registered state only and
+is resolved ahead of the picker in the same cycle, so the picker sees it as
+one more term in the eligibility of slot-8 operations and its select path
+does not grow. To avoid starving ALU operations, the load writer does not
+claim in a cycle that follows one in which its claim blocked the oldest
+operation that was otherwise eligible.
+
+6.3 Write and report
+--------------------
+
+The load-buffer macros are read 5 cycles after the claim. The top registers
+each 64-bit share into the ldw\_ register of its slice in cycle 6, the slice
+registers it in cycle 7, and in cycle 8 the data is on the result bus and is
+written into the register at the end of the cycle. ``cmpl_ld_valid`` and
+``cmpl_ld_dst`` report the write in that same cycle 8, the load's WB cycle.
+A load write wakes dependents like an ALU result (section 4.3) and is
+bypassed in the same windows.
+
+A load destination may become a destination again only after that report,
+as dispatch rule 1 of the interface specification states. A load still in
+the buffer would otherwise write its register after the new owner's value.
+
+6.4 Bus occupancy
+-----------------
+
+The load buffer gives one 256-bit entry per cycle, so a load can fill only
+one bus in a cycle. Each change from multiply to dot product in the picked
+stream leaves one cycle with no operation result, in which a single load
+fills one of the two buses. No schedule with one pick per cycle removes that
+cycle. The full-load workload therefore uses runs of eight dot products and
+eight multiplies, which keeps both buses busy in 31 of every 32 bus-cycles
+(96.9%), and the bench prints the figure.
+
+7. Store data and completion
+============================
+
+A store-data operation is picked like any other operation once its source is
+ready. Each slice registers its 64 bits of the source at the end of RR and
+drives them on ``std_data`` in cycle 5. The top registers the 256 bits at the
+end of cycle 5 and presents them on ``st_`` in cycle 6, with the store id and
+ROB id from its own pipeline. The ``st_`` transfer is the operation's
+completion.
+
+Every other operation is reported on ``cmpl_even_`` or ``cmpl_odd_``, the
+channel of its destination's half, in its WB cycle. The completion outputs
+are registered. Every dispatched ROB id is reported exactly once, on
+``cmpl_`` or on ``st_``, and completions come out of program order.
+
+8. Scoreboard
+=============
+
+The queue keeps one ready bit for each of the 128 registers. A core reset
+sets every bit. A transfer on ``disp_`` clears the bit of its destination
+(store data has none), and a transfer on ``disp_ld_`` clears the bit of the
+load destination. Wakeups from the tag pipelines set bits. MBIST does not
+change the scoreboard.
+
+Sources are looked up at dispatch, and the same-cycle cases are resolved as
+follows:
+
+* A wakeup broadcast in the dispatch cycle counts as ready, so the operation
+  can be picked in the next cycle, which is the earliest cycle of
+  section 4.3.
+* A load destination accepted in the same cycle counts as not ready,
+  because the load is older than the operation (dispatch rule 3).
+* The clear of the operation's own destination takes effect at the end of
+  the cycle and does not affect the lookup of its own sources.
+
+A clear and a wakeup of one register never meet in one cycle. Under rule 1
+a register is dispatched again only after its writer's completion report,
+and the wakeup comes 5 cycles before that report (at slot minus 5).
+
+9. Clocks
+=========
+
+Every clock is a top-level input, and the slice has clk alone. The clocks
+are listed below.
+
+========= ===================== =================================================== =============================
+Clock     Frequency             Relation                                            Domain
+========= ===================== =================================================== =============================
+clk       937.5 MHz, 1.0667 ns  reference                                           all but the register port and
+                                                                                    the TAP
+reg_clk   468.75 MHz, 2.1333 ns divided from clk outside the cluster, rising edges  register port
+                                aligned with every second rising edge of clk
+tck       100 MHz, 10 ns        asynchronous                                        test access port
+========= ===================== =================================================== =============================
+
+clk and reg_clk are timed together as related clocks, so the paths between
+them are ordinary synchronous paths, checked in every mode. The crossings
+between domains are listed below.
+
+=================== ========================================== ====================================================
+From, to            Signals                                    Scheme
+=================== ========================================== ====================================================
+reg_clk to clk      CG_FORCE, CNT_EN                           static levels, synchronous paths
+reg_clk to clk      counter clears, MBIST start                one reg_clk cycle pulses (two clk cycles), reduced to
+                                                               one clk cycle by an edge detector on the clk side
+clk to reg_clk      status, counters, MBIST status, core reset synchronous paths
+tck to clk          TAP request                                two-stage synchronizer (vxu_sync), command held
+                                                               stable from before the request until the acknowledge
+clk to tck          TAP acknowledge, MBIST status copy         two-stage synchronizer for the acknowledge, status
+                                                               copy held stable while a handshake is open
+rst_n, reg_rst_n    resets                                     two-stage reset synchronizer on their own clock
+=================== ========================================== ====================================================
+
+clk enters on the south edge at the spine, runs up the spine to the die
+centre (110 um) and then to the clk pin of each slice, which lies at the
+middle of its pin edge. Each of those four branches is 77.5 um long (20 um
+across to the pin edge and 57.5 um along it), so the slices are clocked
+symmetrically. The top's own tree is balanced against the slices' insertion
+delay, taken from their timing views. reg_clk and tck enter on the south edge
+beside the register port and the TAP, and the reg_clk tree is balanced
+against clk at the register port's flip-flops.
+
+10. Resets
+==========
+
+10.1 Synchronizers
+------------------
+
+Each domain has its own reset: rst_n for clk, reg_rst_n for reg_clk and
+trst_n for tck. rst_n and reg_rst_n are asynchronous at the port. Each passes
+a two-stage synchronizer on its own clock that synchronizes both assertion
+and release (vxu_rst_sync, plain flip-flops outside the scan chains, bypassed
+in test mode so that the reset follows the port). The synchronized reset is
+the synchronous reset of its whole domain, and it also gates every ready and
+valid output of the domain's ports. A port therefore closes at the clock edge
+at which the logic behind it enters reset and opens at the edge at which it
+leaves, and a transfer is either taken by running logic or refused. The
+slices receive the synchronized core reset on their rst_n port. trst_n is the
+asynchronous reset of the TAP alone.
+
+Assertion is synchronized because an asynchronous assertion that gates ready
+and valid outputs reaches logic that is still running. In the cycle in which
+it arrives, the sender can see ready fall while the queue, not yet in reset,
+records the transfer, or the reverse. The cycle-exact behaviour at the ports
+is given in the interface specification, section 6. Because assertion needs
+clock edges, rst_n and reg_rst_n must be held low for at least four cycles of
+their running clocks: two for the synchronizer, one for the top to set cg_en,
+and one for the slices to reset through their opened gates.
+
+10.2 Reset of one domain
+------------------------
+
+Each reset can be asserted alone, in any traffic. Its effect on every port
+and unit is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Port or unit
+     - rst_n alone
+     - reg_rst_n alone
+     - trst_n alone
+   * - disp\_, disp_ld\_, ld\_
+     - readys low from the edge at which the core enters reset until it
+       leaves
+     - unaffected
+     - unaffected
+   * - st\_, cmpl\_
+     - valids low in reset. Operations and loads in flight are lost without
+       a report
+     - unaffected
+     - unaffected
+   * - s_axi\_
+     - ID, CTRL and STATUS answer (STATUS bit 4 reads 1). An access to a
+       core-domain register (offsets 0x010 and up) is held and completes
+       after the core leaves reset
+     - readys and valids low in reset. Accesses in progress are dropped
+       without a response
+     - unaffected
+   * - tck, tms, tdi, tdo
+     - unaffected
+     - unaffected
+     - TAP in Test-Logic-Reset while trst_n is low, IDCODE selected
+   * - Issue queue, scoreboard
+     - emptied, every register marked ready
+     - unaffected
+     - unaffected
+   * - Load buffer
+     - emptied
+     - unaffected
+     - unaffected
+   * - Slices
+     - root and pipe clock gates opened, pipes and bypass registers cleared
+     - unaffected
+     - unaffected
+   * - Register file contents
+     - kept, except registers with a write in flight, which are undefined
+     - unaffected
+     - unaffected
+   * - Counters (CYCLES, IDLE_CYCLES, ISSUED)
+     - cleared
+     - keep counting (CNT_EN returns to 1)
+     - unaffected
+   * - CTRL
+     - kept
+     - 0x2 (CG_FORCE 0, CNT_EN 1)
+     - unaffected
+   * - MBIST
+     - a run is stopped, done and fail cleared, macro contents undefined
+     - a run continues
+     - a run continues
+   * - TAP handshake
+     - a request still up after the reset is acknowledged without acting on
+       it
+     - unaffected
+     - an open request and its data are kept until acknowledged
+
+The register port holds an access to a core-domain register by holding its
+response. It reads the core's synchronized reset directly, which is a
+synchronous path between related clocks, so the hold begins at the first
+reg_clk edge at which the core is in reset and no such access completes while
+the core logic is in reset. When the core leaves reset, the access takes
+effect and its response follows. Note that an MBIST start written during a
+core reset therefore takes effect after it, when the cluster is idle.
+
+10.3 First cycle after each reset
+---------------------------------
+
+After rst_n, ``disp_ready``, ``disp_ld_ready`` and ``ld_ready`` are high in
+the first cycle in which the core is out of reset, and an operation, a load
+destination or load data can be accepted in it. The root clock-gate enable
+of every slice resets to 1 and is held on for as many cycles after the reset
+as the reset path to the slice has stages, and every pipe clock gate in
+front of a register with a reset is open during reset. A slice that was idle
+at reset therefore leaves no stale valid bit in its pipes, and an operation
+picked in the first cycle cannot meet a result left over from before the
+reset. After reg_rst_n, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are high in the first reg_clk cycle out of reset and the
+access completes normally. After trst_n, the TAP follows tms from the first
+rising edge of tck.
+
+11. Timing modes
+================
+
+Three timing modes exist at both levels. Setup uncertainty is 32 ps and hold
+uncertainty 8 ps in every mode. Every clock exists in every mode, and every
+port, the scan and test ports included, has its delays in every mode. The
+case analysis of each mode is given below.
+
+====== ============== ====================================== ======================================================
+Mode   SDC name       Clocks                                 Case analysis
+====== ============== ====================================== ======================================================
+func   func           clk 1.0667 ns, reg_clk 2.1333 ns,      scan_en 0, test_mode 0, mbist_sel of every memory
+                      tck 10 ns                              wrapper 0
+shift  shift          clk, reg_clk and tck at 10 ns          none
+mbist  mbist          clk 1.0667 ns, reg_clk 2.1333 ns,      scan_en 0, test_mode 0, mbist_sel of every memory
+                      tck 10 ns                              wrapper 1
+====== ============== ====================================== ======================================================
+
+No mode holds a clock-gate enable or test enable at 1 by case analysis,
+because OpenSTA passes no clock edge through an ICG whose enable or test
+enable is constant 1, and the registers behind it then go untimed and
+unrepaired. scan_en drives the test enable of every clock gate, and test_mode
+reaches the enable of each slice's root gate (section 12), so the shift mode
+leaves both without case analysis. It then times the scan paths and the
+functional paths at 10 ns, a superset of shift, and every gated scan
+flip-flop is clocked and timed. The flow's own SDC leaves scan_en, test_mode
+and mbist_sel free in the same way. Timing is closed at the SS, TT and FF
+corners with extracted parasitics, 5% OCV and the uncertainties above, and
+placed slow-corner timing must be within 5% of the period (53 ps) before
+routing.
+
+12. Clock gating
+================
+
+12.1 Structure
+--------------
+
+Clock gates are ICGx1_ASAP7_75t_R cells behind the vxu_icg wrapper. The
+latch inside the cell holds the enable while the clock is high, so a glitch
+on the enable cannot reach the gated clock, as described in Power
+Optimization with RTL Clock Gating, section 3.3. The test enable (SE) of
+every gate is driven by scan_en, following Low Power Design for Testability,
+section 6.1. Shift opens every gate, and in capture the gates and their
+enable logic work as in functional operation, where they are tested like
+the rest of the logic. Gating register banks by their load enables in place
+of feedback multiplexers follows Power Optimization with RTL Clock Gating,
+section 3, and Low Power RTL Design and RTL Quality Check, section 9.3.2.
+
+Each slice has one root gate at its clk pin. Its enable is the cg_en port
+or test_mode, so that a capture cycle clocks the slice whatever the top's
+cg_en register holds. cg_en is a top register, set one cycle before the
+slice needs a clock edge, because the ICG samples its enable in the low
+phase before the edge that it passes. It is high in the cycles below, and
+forced on by MBIST, by the CG_FORCE bit of CTRL and during reset.
+
+================== ======================= ========================================
+Work in the slice  cg_en high in cycles    Last edge needed
+================== ======================= ========================================
+ALU                3 to 8                  register write and late-window register
+Multiply           3 to 9                  same
+Dot product        3 to 10                 same
+Store data         3 to 4                  store register at the end of RR
+Load write         7 to 8                  register write and late-window register
+================== ======================= ========================================
+
+Inside the slice, each pipe's input and stage registers sit behind their own
+gates, enabled only when a valid operation for that pipe enters the stage.
+An idle pipe therefore holds its operands, and its logic does not toggle,
+which is the idle-operand holding of Low Power RTL Design, section 5.
+Every pipe gate in front of a register with a reset is also open during
+reset. At the top, register groups are gated by their load enables: queue
+entries by their write enable, the load buffer's destination and mask
+flip-flops by their write enable, the iss\_ and ldw\_ registers by their
+valid, the store register by its valid and the counters by CNT_EN.
+
+12.2 Target
+-----------
+
+At least 90% of the flip-flops of each level must be behind a clock gate.
+Every flip-flop of a slice is behind its root gate. At the top, the plan
+leaves about 310 of about 4,100 flip-flops ungated: the occupancy masks
+(22), the wakeup tag pipelines (about 180), the cg_en registers (4), the
+synchronizers (8) and the TAP (about 100). That is about 92% gated, a margin
+of 2 points, to be measured on the final netlist.
+
+13. Scan
+========
+
+Every flip-flop is a scan flip-flop (SDFHx1_ASAP7_75t_R) except the TAP's,
+the reset synchronizers' and both stages of each vxu_sync. Those are left out
+because the TAP has its own asynchronous reset and tck, and because a
+synchronizer stage must feed nothing but the next stage. The macros are not
+in the chains and are tested by MBIST. The RTL declares the scan ports with
+``scan_out`` tied low, and the flow stitches the chains by location.
+
+The chains are planned as follows. The flip-flop counts are the plan's
+estimates from the pipes' widths (for a slice, about 1,160 per lane and 600
+shared) and from the top's queue, load-buffer fields, age matrix, scoreboard
+and broadcast registers.
+
+========= ====== ==================== ================== =================
+Level     Chains Ports at the top     Scan flip-flops    Chain length
+========= ====== ==================== ================== =================
+vxu_slice 4      scan_in[4k+3:4k] for about 2,900        about 730
+                 slice k
+vxu_top   6      scan_in[21:16]       about 4,000        about 670
+========= ====== ==================== ================== =================
+
+No chain may exceed about 1,100 flip-flops. Shift runs at 100 MHz, so the
+longest planned chain loads in about 7.3 us. The scan flip-flop has only an
+inverted output, so a chain inverts at each cell whose QN feeds the next scan
+input. The scan shift simulation predicts each chain's output from its
+order.
+
+14. MBIST
+=========
+
+Each level has an at-speed MBIST engine that tests its own six macros in
+parallel with March C- and a write-mask pass, so one run tests all 30 macros.
+The 64-entry macros set the length of a run. March C- alone takes 640 cycles
+on them, and with the mask pass a run takes about 1,000 clk cycles (about
+1.1 us), to be measured.
+
+A run is started from the register port (MBIST_CTRL) or from the TAP
+(MBIST_START). It starts only in a cycle in which the cluster is idle and no
+transfer on ``disp_`` or ``ld_`` completes. The cluster is idle when the
+queue and the load buffer are empty and no operation or load write is in
+flight. Store-data operations take no bus slot, so the occupancy masks alone
+do not show them, and the idle condition must include them up to their
+``st_`` transfer. A start in any other cycle is ignored. While a run goes on,
+``disp_ready``, ``disp_ld_ready`` and ``ld_ready`` are low. Each macro reports
+done and fail, which stay until the next start or a core reset. Afterwards
+the contents of the register file, the load buffer and the payload memory
+are undefined, and the scoreboard is unchanged. The status registers and
+macro numbering are given in the interface specification, section 5.
+
+15. Test access port
+====================
+
+The TAP is an IEEE 1149.1 controller on tck with a 4-bit instruction
+register. Its instructions are IDCODE, MBIST_START, MBIST_STATUS and BYPASS,
+with the codes and data registers given in the interface specification,
+section 7.
+
+An Update-DR of MBIST_START with 1 raises a request, a level in the tck
+domain, which crosses to clk through a two-stage synchronizer and is taken
+on a rising edge of clk. The clk side returns an acknowledge level through a
+second synchronizer, and the request is lowered once the acknowledge is seen.
+The command and the status copy are held stable from before the request
+rises until the acknowledge returns.
+
+A reset of either side alone must never start MBIST, which three rules
+ensure:
+
+* A test reset (trst_n) does not clear an open request or its data, so a
+  reset just after a request cannot let the clk side sample half-cleared
+  data.
+* After rst_n ends, the clk side acknowledges a request that is still up
+  without acting on it.
+* A request is acted on only when the cluster is idle (section 14), never
+  under live traffic.
+
+16. Memories
+============
+
+All 30 macros are the ASAP7 platform's register-file views, one wrapper for
+each type. The macros are listed below.
+
+============================= ===== =================== ===================================================
+Use                           Count Macro               Organisation
+============================= ===== =================== ===================================================
+Operation payload             2     fakeregfile_32x46   24 of 32 entries used, 92 bits an entry over the
+                                                        two macros, written at dispatch, read in PA
+Load buffer                   4     fakeregfile_64x64   64 entries, macro k holds bits 64k+63 to 64k (the
+                                                        share of slice k)
+Register file, per slice      6     fakeregfile_64x64   even and odd halves of 128 registers (entry =
+                                                        tag / 2), each copied three times for read ports 0
+                                                        to 2, every write to all three copies of its half
+============================= ===== =================== ===================================================
+
+The macro sizes and pins come from their LEF views.
+
+================= ================ ========= ============ ======================================
+Macro             Size (um)        Area      Signal pins  Pin edge and blockage
+================= ================ ========= ============ ======================================
+fakeregfile_64x64 8.36 x 28.00     234 um2   208          one 28 um edge on M4, blocks M1 to M4
+fakeregfile_32x46 6.08 x 16.80     102 um2   152          one 16.8 um edge on M4, blocks M1 to M4
+================= ================ ========= ============ ======================================
+
+Each element write-mask bit drives 32 bits of ``wmask_in``. A macro is
+enabled only in a cycle with an access. A register-file copy is read only
+for a source that its operation reads, and written only by a write to its
+half. The shipped behavioural models have the wrong ports, so the project
+writes its own, in which a read and a write of one address in one cycle
+return the old data. The macros have typical-only timing views, so every
+figure that rests on them is an estimate.
+
+17. Floorplan
+=============
+
+17.1 Slice
+----------
+
+The slice is a 3:2 rectangle with its long edge upright. About 2,900 scan
+flip-flops of 0.365 um2 and 18,100 other cells of about 0.081 um2 give about
+2,530 um2 of cells, and the six macros 1,405 um2. At a starting utilization
+of 54% the core is (2,530 + 1,405) / 0.54 = 7,290 um2, which at 3:2 is 70 um
+by 105 um. The outline is recomputed from the counted cells of the first
+synthesis.
+
+Six 28 um macros need 168 um along one edge, more than 105 um, and a second
+column behind the first would have to be crossed by about 630 nets on M6,
+72% of the slice's share of M6 over it. The register file is therefore split
+by half. The three even-half copies stand in an abutted column flush with the
+outer long edge and the three odd-half copies in a mirrored column flush with
+the spine-facing edge, pins facing inward in both. Each column is 84 um tall
+and flush with the north edge, which leaves a band of 21 um (77 rows) at the
+south end. The two columns leave 53.3 um between them, and a keep-out of
+about 4 um at each column's pin face for pin access leaves 45 um for the
+operand path and both lanes' pipes. Each half's result bus runs back to its
+own column, and the read data of both halves meets in the middle.
+
+A third of the M6 tracks is reserved for the top. The slice's 105 um height
+holds 1,640 M6 tracks, and six horizontal bands of 92 tracks (5.89 um),
+centred 15 um apart at 15 um to 90 um from the slice's south edge, reserve
+552 of them (33.7%). The bands are symmetric about the slice's middle, so a
+flipped slice keeps them in place, and the middle itself stays free for the
+clk pin. The slice's router and power grid leave them empty.
+
+The slice has 206 signal pins, all on the spine-facing long edge and outside
+the reserved bands. The control pins are on M4 in the south band (437
+tracks) and the rest on M6 over the odd column, where five bands leave about
+850 tracks. At one pin per two tracks this offers about 640 places. clk lies
+at the middle of the edge. The slice's figures are summarized below, in its
+own coordinates.
+
+======================= ===================================== ==========================
+Item                    Derivation                            Plan
+======================= ===================================== ==========================
+Cell area               2,900 x 0.365 + 18,100 x 0.081 um2    2,530 um2
+Macro area              6 x 8.36 x 28.00 um2                  1,405 um2
+Core                    (2,530 + 1,405) / 0.54, 3:2           70 x 105 um (7,350 um2)
+Datapath width          70 - 2 x 8.36 - 2 x 4 um              45 um
+Pin band                105 - 3 x 28 um                       21 um
+Reserved M6             6 x 92 of 1,640 tracks                552 tracks (33.7%)
+Signal pins             iss\_, ldw\_, std\_, mbist\_, scan,   206
+                        clk, rst_n, cg_en
+======================= ===================================== ==========================
+
+17.2 Top
+--------
+
+The top places the four slices in two columns around a vertical spine, with
+slices 0 and 1 on the west and slices 2 and 3 on the east. Every slice's pin
+edge faces the spine, and the two south slices are also flipped about the
+horizontal axis so that every slice's pin band faces the die centre, where
+the picker and the iss\_ registers are. The placements are listed below, with
+the origin at the die's lower left corner.
+
+======== ============== ========================== ===========
+Instance Position       Place                      Orientation
+======== ============== ========================== ===========
+u_slice0 (0, 0)         west column, south         MX
+u_slice1 (0, 115)       west column, north         R0
+u_slice2 (110, 0)       east column, south         R180
+u_slice3 (110, 115)     east column, north         MY
+======== ============== ========================== ===========
+
+The two slices of a column are separated by a channel of 10 um, the largest
+allowed, which is blocked for cells. The spine is 40 um wide and holds every
+top cell and macro. The picker and queue lie at the centre, the payload
+macros beside them, and load-buffer macro k on the side of slice k, clear of its pin
+band, with its pins facing the spine's centre line. The width follows from
+the contents. The top's own cells (about 4,000 scan flip-flops and 11,000
+other cells, about 2,350 um2) need about 20 um of the spine's 220 um height
+at 54%, and the load-buffer macros on both sides take 16.7 um. With room for
+the repeaters of the 256-bit buses this gives 40 um, in which the cells and
+the 1,141 um2 of macros fill about 40%.
+
+The die is 2 x 70 + 40 = 180 um wide and 2 x 105 + 10 = 220 um tall
+(0.0396 mm2), and holds about 99,000 cells (4 x 21,000 + 15,000).
+
+17.3 Top pins
+-------------
+
+Load data enters on the west edge and store data leaves on the east edge.
+Both buses cross a column of slices on M6 inside the reserved bands, so the
+pins of ``ld_`` and ``st_`` lie at those bands' heights. The other pins are
+placed by the data flow as below.
+
+====== ========================================= ===== ===========================================
+Edge   Ports                                     Pins  Room
+====== ========================================= ===== ===========================================
+North  disp\_, disp_ld\_, cmpl\_ at the spine    99    40 um, 833 M5 tracks
+West   ld\_                                      273   12 bands, 1,104 M6 tracks
+East   st\_                                      271   12 bands, 1,104 M6 tracks
+South  s_axi\_, TAP, scan, clocks, resets        161   180 um
+====== ========================================= ===== ===========================================
+
+The top uses about a quarter of the reserved M6 tracks of a slice (about 137
+of 552 for half a load or store bus), which leaves the rest for repeaters and
+later changes.
+
+18. Power grid and IR drop
+==========================
+
+The static drop limit is 3% per rail at 1.25 times full-load power.
+Sign-off measures the drop at full-load power, so the limit there is
+3% / 1.25 = 2.4%. The drops of the two levels add, so the budget is split as
+2.0% for the top, from the bumps to the slices' M6 pins and to the top's
+cells, and 0.4% for the slice, from its M6 pins to its cells. At the typical
+corner used for power (0.70 V) these are 16.8 mV, 14.0 mV and 2.8 mV.
+
+The slice has M1 and M2 rails, vertical M5 straps and horizontal M6 straps
+outside the reserved bands, and the M6 straps are its power pins. The M5
+straps reach the macros' supply pins on M4. The top has the same rails in the
+spine, vertical M7 straps that land on the slices' M6 straps and the spine's
+grid, horizontal M8 straps and vertical M9 straps.
+
+Each rail has its own bump array at 50 um pitch, and the VDD and VSS arrays
+are offset by 25 um in both directions. Each rail's bump then feeds 2,500 um2
+of the cluster on average, against 3,960 um2 for a checkerboard of both rails
+on one 50 um grid. The plan analyses the die with VDD bumps at
+(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, that is 16
+VDD and 12 VSS bumps, so VSS is the weaker rail. Each bump feeds the M9
+straps under its pad at several points, which the IR check takes as its
+sources. The 30 macros alone draw 60 mW, about 1.5 W/mm2 over the die or
+86 mA at 0.70 V (7.1 mA for each VSS bump), so the widths and pitches of the
+M8 and M9 straps are set from an IR estimate on the placed top with the
+first synthesis's power.
+
+19. Power
+=========
+
+Power is measured on the routed netlists with the activity of three bench
+runs. Macros are counted at 2.0 mW each (an estimate), and the idle and
+partial-load targets compare standard-cell power alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 48 20
+
+   * - Workload
+     - Bench run
+     - Traffic
+     - Target
+   * - Full load
+     - test=full_load
+     - runs of eight dot products and eight multiplies, one pick per cycle,
+       random operands, a load write in every slot the picker leaves, both
+       buses busy in 31 of 32 bus-cycles
+     - reference (100%)
+   * - Idle
+     - test=idle
+     - clocks running, queue empty, no loads, register port quiet
+     - at most 15% of full load
+   * - Partial load
+     - test=partial_load
+     - ALU operations only, one every four cycles, random operands, no loads
+     - at most 40% of full load
+
+The full-load run also measures throughput. It prints
+``FIGURE ops_per_kcycle N``, the operations completed per 1,000 cycles in its
+steady-state window, which must reach 1,000, and the bus occupancy of the
+same window. The macro enables of that run are counted against the accesses
+that it makes.
+
+20. Targets
+===========
+
+Every target of the cluster is listed below with its figure and the check
+that judges it. No figure has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Target
+     - Figure
+     - Checked by
+   * - Core clock
+     - 937.5 MHz (1.0667 ns) in func and mbist
+     - signoff timing
+   * - Register clock
+     - 468.75 MHz (2.1333 ns), divided, synchronous
+     - signoff timing
+   * - Test clock and scan shift
+     - 100 MHz, every clock at 10 ns in shift
+     - signoff timing
+   * - Clock uncertainty
+     - setup 32 ps, hold 8 ps, every mode
+     - signoff sdc
+   * - Corners
+     - SS (0.63 V, 100 C), TT, FF with extracted parasitics and 5% OCV
+     - signoff corners, slack
+   * - Placed timing
+     - slow-corner slack within 5% of the period (53 ps) before routing
+     - flow
+   * - Port delays
+     - disp\_ 430 ps, ld\_ 580 ps, st\_ 530 ps, cmpl\_ 480 ps, s_axi\_
+       1,070 ps, TAP half a tck period
+     - signoff sdc, slack
+   * - Port drivers and loads
+     - BUFx4_ASAP7_75t_R, 5 fF
+     - signoff sdc
+   * - Cells
+     - slice about 21,000, top about 15,000 of its own
+     - signoff size
+   * - SLVT cells
+     - at most 32% of the cells of each level
+     - own script
+   * - Slice outline
+     - 3:2, 54% starting utilization, signal pins on the spine-facing edge
+     - CI floorplan check
+   * - Routing layers
+     - slice M1 to M6 with a third of M6 reserved, top M1 to M7, supplies
+       on M8 and M9
+     - signoff routing, CI floorplan check
+   * - Channels
+     - at most 10 um between slices
+     - CI floorplan check
+   * - Static IR drop
+     - 2.4% at full load (3% at 1.25 times), top 2.0%, slice 0.4%
+     - signoff ir
+   * - Idle power
+     - standard cells at most 15% of full load
+     - own script
+   * - Partial-load power
+     - standard cells at most 40% of full load
+     - own script
+   * - Clock gating
+     - at least 90% of the flip-flops of each level behind a gate
+     - own script
+   * - Memory enables
+     - enabled only in cycles with an access, in the sustained run
+     - own script
+   * - Throughput
+     - ops_per_kcycle at least 1,000, 32 INT8 MACs per cycle at plan
+     - signoff goals
+   * - Scan
+     - 22 chains, none over about 1,100 flip-flops
+     - own scan shift simulation, CI
+   * - MBIST and TAP
+     - all 30 macros tested, shown on the final netlists
+     - signoff gatesim
+   * - Reset
+     - no control output unknown after reset
+     - own four-state simulation
+
+21. Verification and sign-off
+=============================
+
+21.1 Bench runs
+---------------
+
+The self-checking testbench is written from the interface specification and
+this document, and checks every output against the reference model. Its
+runs are listed below. None has run yet.
+
+==================== ==========================================================================
+Run                  Traffic and checks
+==================== ==========================================================================
+test=full_load       sustained full load (section 19), throughput and bus occupancy figures
+test=idle            idle workload
+test=partial_load    partial-load workload
+test=bypass          partial-mask writes and loads, each followed by ALU and store-data
+                     consumers picked 4, 5 and 6 cycles later
+test=mixed           random streams of every class and of loads under the dispatch rules,
+                     masked writes, same-cycle load destinations and operations, register reuse
+                     after ``cmpl_ld_``, every ROB id reported once
+test=queue_full      full queue with a load destination pending under load traffic, full load
+                     buffer, claims against slot-8 operations
+test=reset_core      rst_n alone at random phases under full traffic, with a dot product in
+                     flight and an ALU operation for the same bus in the first cycle after
+test=reset_reg       reg_rst_n alone under register traffic and core traffic, accesses during a
+                     core reset, an access in the first cycle after each reset
+test=reset_tap       TAP MBIST start with tck stopped and rst_n pulsed, trst_n one to three clk
+                     cycles after a request, IDCODE
+test=mbist           MBIST of all 30 macros from the register port, ready outputs during the run
+test=registers       register map, byte strobes, unmapped addresses, counters
+==================== ==========================================================================
+
+The bench asserts that load data follows the acceptance of its destination
+and that no handshake completes while the logic behind its port is in reset.
+An assertion in the RTL checks that no two results drive one bus.
+
+21.2 Sign-off
+-------------
+
+Sign-off is the installed ``signoff`` command, configured for each level:
+
+* ``signoff run signoff/vxu_slice.toml`` for the slice, which must pass
+  first.
+* ``signoff run signoff/vxu_top.toml`` for the top, whose levels check needs
+  the slice's passing run on the same GDS and RTL.
+
+The limits stand in ``signoff/vxu_slice.limits.toml`` and
+``signoff/vxu_top.limits.toml``. ``make signoff`` rebuilds both levels from a
+clean checkout to GDS and runs the command and the project's own scripts,
+which cover what the command does not:
+
+* A scan shift simulation through every chain.
+* A four-state simulation (Icarus) in which no control output is unknown
+  after reset.
+* Flat timing across the hierarchy, from each level's final netlist and
+  parasitics.
+* The idle and partial-load power ratios, the clock-gating share, the SLVT
+  share and the macro enables.
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, with
+mutants from the first landing whose testbench passes and coverage from RTL
+freeze on. It also runs ``signoff run --early`` on each level, the slice's
+flow through global placement, and a check of the placed design against the
+floorplan and scan targets of sections 13 and 17. Each target still missed
+stands in ``signoff/pending`` with its figure until one full run passes at
+every level.

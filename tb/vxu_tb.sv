@@ -1,0 +1,1117 @@
+// ===========================================================================
+// vxu_tb.sv  Self-checking testbench of the cluster
+// ===========================================================================
+
+module vxu_tb;
+  import vxu_tb_pkg::*;
+
+  // =========================================================================
+  // Ports of the cluster
+  // =========================================================================
+
+  logic         clk;
+  logic         reg_clk;
+  logic         rst_n;
+  logic         reg_rst_n;
+  logic         tck;
+  logic         trst_n;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         scan_en;
+  logic         test_mode;
+  logic [21:0]  scan_in;
+  logic [21:0]  scan_out;
+
+  logic         disp_valid;
+  logic         disp_ready;
+  logic [1:0]   disp_class;
+  logic [3:0]   disp_op;
+  logic [1:0]   disp_esize;
+  logic         disp_signed;
+  logic [6:0]   disp_dst;
+  logic [6:0]   disp_src0;
+  logic [6:0]   disp_src1;
+  logic [6:0]   disp_src2;
+  logic [2:0]   disp_srcv;
+  logic [7:0]   disp_emask;
+  logic [7:0]   disp_rob;
+  logic [5:0]   disp_stid;
+  logic         disp_ld_valid;
+  logic         disp_ld_ready;
+  logic [6:0]   disp_ld_dst;
+
+  logic         ld_valid;
+  logic         ld_ready;
+  logic [6:0]   ld_dst;
+  logic [7:0]   ld_emask;
+  logic [255:0] ld_data;
+
+  logic         st_valid;
+  logic [5:0]   st_stid;
+  logic [7:0]   st_rob;
+  logic [255:0] st_data;
+  logic         cmpl_even_valid;
+  logic [7:0]   cmpl_even_rob;
+  logic         cmpl_odd_valid;
+  logic [7:0]   cmpl_odd_rob;
+  logic         cmpl_ld_valid;
+  logic [6:0]   cmpl_ld_dst;
+
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+
+  vxu_top dut (
+    .clk             (clk),
+    .reg_clk         (reg_clk),
+    .rst_n           (rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .tck             (tck),
+    .trst_n          (trst_n),
+    .tms             (tms),
+    .tdi             (tdi),
+    .tdo             (tdo),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .disp_valid      (disp_valid),
+    .disp_ready      (disp_ready),
+    .disp_class      (disp_class),
+    .disp_op         (disp_op),
+    .disp_esize      (disp_esize),
+    .disp_signed     (disp_signed),
+    .disp_dst        (disp_dst),
+    .disp_src0       (disp_src0),
+    .disp_src1       (disp_src1),
+    .disp_src2       (disp_src2),
+    .disp_srcv       (disp_srcv),
+    .disp_emask      (disp_emask),
+    .disp_rob        (disp_rob),
+    .disp_stid       (disp_stid),
+    .disp_ld_valid   (disp_ld_valid),
+    .disp_ld_ready   (disp_ld_ready),
+    .disp_ld_dst     (disp_ld_dst),
+    .ld_valid        (ld_valid),
+    .ld_ready        (ld_ready),
+    .ld_dst          (ld_dst),
+    .ld_emask        (ld_emask),
+    .ld_data         (ld_data),
+    .st_valid        (st_valid),
+    .st_stid         (st_stid),
+    .st_rob          (st_rob),
+    .st_data         (st_data),
+    .cmpl_even_valid (cmpl_even_valid),
+    .cmpl_even_rob   (cmpl_even_rob),
+    .cmpl_odd_valid  (cmpl_odd_valid),
+    .cmpl_odd_rob    (cmpl_odd_rob),
+    .cmpl_ld_valid   (cmpl_ld_valid),
+    .cmpl_ld_dst     (cmpl_ld_dst),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (s_axi_rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp)
+  );
+
+  vxu_tb_stream stream (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .disp_valid      (disp_valid),
+    .disp_ready      (disp_ready),
+    .disp_class      (disp_class),
+    .disp_op         (disp_op),
+    .disp_esize      (disp_esize),
+    .disp_signed     (disp_signed),
+    .disp_dst        (disp_dst),
+    .disp_src0       (disp_src0),
+    .disp_src1       (disp_src1),
+    .disp_src2       (disp_src2),
+    .disp_srcv       (disp_srcv),
+    .disp_emask      (disp_emask),
+    .disp_rob        (disp_rob),
+    .disp_stid       (disp_stid),
+    .disp_ld_valid   (disp_ld_valid),
+    .disp_ld_ready   (disp_ld_ready),
+    .disp_ld_dst     (disp_ld_dst),
+    .ld_valid        (ld_valid),
+    .ld_ready        (ld_ready),
+    .ld_dst          (ld_dst),
+    .ld_emask        (ld_emask),
+    .ld_data         (ld_data),
+    .st_valid        (st_valid),
+    .st_stid         (st_stid),
+    .st_rob          (st_rob),
+    .st_data         (st_data),
+    .cmpl_even_valid (cmpl_even_valid),
+    .cmpl_even_rob   (cmpl_even_rob),
+    .cmpl_odd_valid  (cmpl_odd_valid),
+    .cmpl_odd_rob    (cmpl_odd_rob),
+    .cmpl_ld_valid   (cmpl_ld_valid),
+    .cmpl_ld_dst     (cmpl_ld_dst)
+  );
+
+  vxu_tb_axi axi (
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  vxu_tb_tap tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  // =========================================================================
+  // Run settings, clocks and bookkeeping
+  // =========================================================================
+
+  string       test;
+  int          seed;
+  real         period_ns;
+  int          errors;
+  logic [31:0] seed_state;
+  logic [31:0] ctrl_shadow;
+  bit          traffic_done;
+  bit          want_access;
+  bit          access_waiting;
+  int          release_cycle;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR: %s (cycle %0d, %0.1f ns)", message, stream.cycle, $realtime);
+  endtask
+
+  function automatic int random_below(int limit);
+    seed_state = seed_state ^ (seed_state << 13);
+    seed_state = seed_state ^ (seed_state >> 17);
+    seed_state = seed_state ^ (seed_state << 5);
+    return limit <= 1 ? 0 : int'(seed_state % 32'(limit));
+  endfunction
+
+  function automatic real random_phase_ns();
+    return period_ns * real'(50 + random_below(900)) / 1000.0;
+  endfunction
+
+  // reg_clk rises with every second rising edge of clk
+  initial begin
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    wait (period_ns > 0.0);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      reg_clk = ~reg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #1ms;
+    $display("ERROR: watchdog expired: segment %0d running %0d, op %0d of %0d, load %0d of %0d, AR %0d/%0d AW %0d/%0d W %0d/%0d B %0d/%0d R %0d/%0d",
+             stream.segment, stream.running, stream.op_next, stream.op_end, stream.load_next, stream.load_end,
+             s_axi_arvalid, s_axi_arready, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready,
+             s_axi_bvalid, s_axi_bready, s_axi_rvalid, s_axi_rready);
+    $display("BENCH FAIL: watchdog expired in test %s", test);
+    $finish;
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic reg_cycles(input int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+
+  // rst_n falls between edges. Once the logic is in reset the next segment,
+  // if any, is offered so that its first transfers wait at the ports and go
+  // in the first cycle out of reset.
+  task automatic core_reset(input int low_cycles, input int next_segment);
+    @(posedge clk);
+    #(random_phase_ns());
+    rst_n = 1'b0;
+    while (!stream.in_reset)
+      @(posedge clk);
+    if (next_segment >= 0)
+      stream.start_segment(next_segment);
+    repeat (low_cycles) @(posedge clk);
+    #(random_phase_ns());
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(input int low_cycles);
+    @(posedge reg_clk);
+    #(random_phase_ns() * 2.0);
+    reg_rst_n = 1'b0;
+    while (!axi.in_reset)
+      @(posedge reg_clk);
+    ctrl_shadow = CTRL_RESET;
+    repeat (low_cycles) @(posedge reg_clk);
+    #(random_phase_ns() * 2.0);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // =========================================================================
+  // Register port helpers
+  // =========================================================================
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input string what);
+    axi.expect_write(addr, data, 4'hF, 0, 0, RESP_OKAY, what);
+  endtask
+
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] data, input string what);
+    axi.read_value(addr, data, what);
+  endtask
+
+  // A counter read must lie between the cycles from the end of the clearing
+  // write to the start of the read and those from the start of the write to
+  // the end of the read.
+  task automatic check_count(input logic [11:0] addr, input string what, input int clear_start,
+                             input int clear_end, input int scale_percent);
+    logic [31:0] value;
+    int read_start;
+    int low;
+    int high;
+    read_start = stream.cycle;
+    read_reg(addr, value, what);
+    low = ((read_start - clear_end) * scale_percent) / 100 - 4;
+    high = stream.cycle - clear_start + 4;
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  // Waits for the run that follows runs_before to start and finish
+  task automatic wait_mbist_done(input string how, input int runs_before, output int cycles);
+    logic [31:0] status;
+    int started;
+    bit seen_running;
+    started = stream.cycle;
+    cycles = 0;
+    while (stream.mbist_runs == runs_before) begin
+      @(negedge clk);
+      if (stream.cycle - started > 2000) begin
+        fail($sformatf("MBIST started by %s did not start", how));
+        return;
+      end
+    end
+    seen_running = 1'b0;
+    forever begin
+      read_reg(ADDR_MBIST_STATUS, status, "MBIST_STATUS");
+      if (status[0] && !seen_running) begin
+        seen_running = 1'b1;
+        axi.expect_read(ADDR_STATUS, 32'h0000_0008, 32'h0000_0018, RESP_OKAY, "STATUS while MBIST runs");
+      end
+      if (!status[0] && status[1])
+        break;
+      if (stream.cycle - started > MBIST_TIMEOUT) begin
+        fail($sformatf("MBIST started by %s did not finish (MBIST_STATUS %08h)", how, status));
+        break;
+      end
+      reg_cycles(20);
+    end
+    cycles = stream.cycle - started;
+    if (status[2])
+      fail($sformatf("MBIST started by %s reports a failing macro", how));
+    axi.expect_read(ADDR_MBIST_DONE, ALL_MACROS, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_DONE");
+    axi.expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_FAIL");
+    while (!disp_ld_ready)
+      @(negedge clk);
+  endtask
+
+  // The TAP's status copy is refreshed by handshakes, so it is read until it
+  // shows the finished run
+  task automatic check_tap_status(input string how);
+    logic [63:0] status;
+    for (int i = 0; i < 4; i++) begin
+      tap.read_status(status);
+      if (!status[60] && status[29:0] == ALL_MACROS[29:0])
+        break;
+    end
+    if (status[60] || status[29:0] != ALL_MACROS[29:0] || status[59:30] != '0 || status[61])
+      fail($sformatf("TAP MBIST_STATUS after %s reads %016h", how, status));
+  endtask
+
+  task automatic mbist_by_registers();
+    int runs;
+    int cycles;
+    runs = stream.mbist_runs;
+    stream.mbist_allowed = 1'b1;
+    write_reg(ADDR_MBIST_CTRL, 32'h1, "MBIST_CTRL");
+    wait_mbist_done("MBIST_CTRL", runs, cycles);
+    core_cycles(4);
+    stream.mbist_allowed = 1'b0;
+    if (stream.mbist_runs != runs + 1)
+      fail($sformatf("MBIST_CTRL started %0d runs, expected 1", stream.mbist_runs - runs));
+    $display("FIGURE mbist_cycles %0d", cycles);
+  endtask
+
+  task automatic mbist_by_tap();
+    logic [63:0] unused;
+    int runs;
+    int cycles;
+    runs = stream.mbist_runs;
+    stream.mbist_allowed = 1'b1;
+    tap.load_ir(IR_MBIST_START);
+    tap.scan_dr(64'd1, 1, unused);
+    tap.steps(1'b0, 10);
+    wait_mbist_done("MBIST_START", runs, cycles);
+    check_tap_status("a run started by the TAP");
+    core_cycles(4);
+    stream.mbist_allowed = 1'b0;
+    if (stream.mbist_runs != runs + 1)
+      fail($sformatf("MBIST_START started %0d runs, expected 1", stream.mbist_runs - runs));
+  endtask
+
+  // One random access with the register port's checks, for traffic tests
+  task automatic register_access(input bit tolerant);
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit ok;
+    logic [11:0] unmapped [4] = '{12'h00C, 12'h01C, 12'h030, 12'hFFC};
+    case (random_below(9))
+      0: begin
+        axi.read(ADDR_ID, data, resp, ok);
+        if (ok && (resp != RESP_OKAY || data != ID_VALUE))
+          fail($sformatf("ID reads %08h response %0d", data, resp));
+      end
+      1: begin
+        axi.read(ADDR_CTRL, data, resp, ok);
+        if (ok && (resp != RESP_OKAY || data != ctrl_shadow))
+          fail($sformatf("CTRL reads %08h, expected %08h", data, ctrl_shadow));
+      end
+      2: begin
+        value = {30'(random_below(1 << 30)), 1'b1, 1'(random_below(2))};
+        axi.write(ADDR_CTRL, value, 4'hF, random_below(3), random_below(4), resp, ok);
+        if (ok) begin
+          if (resp != RESP_OKAY)
+            fail($sformatf("CTRL write response %0d", resp));
+          ctrl_shadow = value & 32'h3;
+        end
+      end
+      3: begin
+        axi.read(ADDR_STATUS, data, resp, ok);
+        if (ok && (resp != RESP_OKAY || data[31:4] != '0 || data[3]))
+          fail($sformatf("STATUS reads %08h in traffic", data));
+      end
+      4: begin
+        axi.read(ADDR_CYCLES, data, resp, ok);
+        if (ok && resp != RESP_OKAY)
+          fail($sformatf("CYCLES read response %0d", resp));
+      end
+      5: begin
+        axi.read(unmapped[random_below(4)], data, resp, ok);
+        if (ok && resp != RESP_SLVERR)
+          fail($sformatf("read of an unmapped address answered %0d", resp));
+      end
+      6: begin
+        axi.write(unmapped[random_below(4)], 32'hFFFF_FFFF, 4'hF, random_below(3), random_below(3), resp, ok);
+        if (ok && resp != RESP_SLVERR)
+          fail($sformatf("write to an unmapped address answered %0d", resp));
+      end
+      7: begin
+        axi.read(ADDR_MBIST_STATUS, data, resp, ok);
+        if (ok && (resp != RESP_OKAY || data[0]))
+          fail($sformatf("MBIST_STATUS reads %08h in traffic", data));
+      end
+      default: begin
+        axi.read(ADDR_ISSUED, data, resp, ok);
+        if (ok && resp != RESP_OKAY)
+          fail($sformatf("ISSUED read response %0d", resp));
+      end
+    endcase
+    if (!ok && !tolerant)
+      fail("a register access was dropped with no reset");
+    reg_cycles(random_below(6));
+  endtask
+
+  // =========================================================================
+  // Power workloads
+  // =========================================================================
+
+  task automatic test_full_load();
+    int window;
+    int model_busy;
+    longint ops_per_kcycle;
+    longint busy_x100;
+    real start_ns;
+    real end_ns;
+    window = int'(stream.info_mem[5]);
+    model_busy = int'(stream.info_mem[4]);
+
+    stream.run_segment(0);
+    stream.start_segment(1);
+    while (stream.ops_completed < 64)
+      @(posedge clk);
+    start_ns = $realtime;
+    stream.window_left = window;
+    while (stream.window_left > 0)
+      @(posedge clk);
+    end_ns = $realtime;
+    stream.wait_segment();
+    stream.run_segment(2);
+
+    ops_per_kcycle = stream.window_ops * 1000 / longint'(window);
+    busy_x100 = stream.window_busy * 3200 / longint'(2 * window);
+    $display("FIGURE ops_per_kcycle %0d", ops_per_kcycle);
+    $display("FIGURE bus_busy_per_32 %0d.%02d", busy_x100 / 100, busy_x100 % 100);
+    $display("model schedule: %0d.%02d of 32 bus-cycles busy", model_busy / 100, model_busy % 100);
+    $display("FIGURE steady_start_ns %0.3f", start_ns);
+    $display("FIGURE steady_end_ns %0.3f", end_ns);
+    if (ops_per_kcycle < 1000)
+      fail($sformatf("full load completed %0d operations per 1,000 cycles, expected at least 1,000", ops_per_kcycle));
+    if (busy_x100 < longint'(model_busy))
+      fail($sformatf("buses busy in %0d.%02d of 32 bus-cycles, the model's schedule gives %0d.%02d",
+                     busy_x100 / 100, busy_x100 % 100, model_busy / 100, model_busy % 100));
+  endtask
+
+  task automatic test_idle();
+    int clear_start;
+    int clear_end;
+    int window;
+    real start_ns;
+    window = 2000;
+    stream.run_segment(0);
+    core_cycles(40);
+    clear_start = stream.cycle;
+    write_reg(ADDR_IDLE_CYCLES, 32'h0, "IDLE_CYCLES");
+    write_reg(ADDR_CYCLES, 32'h0, "CYCLES");
+    clear_end = stream.cycle;
+    core_cycles(20);
+
+    // Quiet window: no port activity at all
+    start_ns = $realtime;
+    repeat (window) begin
+      @(negedge clk);
+      if (!(disp_ready && disp_ld_ready && ld_ready))
+        fail("a ready output is low in an idle cluster");
+    end
+    $display("FIGURE idle_start_ns %0.3f", start_ns);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+
+    axi.expect_read(ADDR_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, RESP_OKAY, "STATUS of an idle cluster");
+    check_count(ADDR_IDLE_CYCLES, "IDLE_CYCLES", clear_start, clear_end, 100);
+    check_count(ADDR_CYCLES, "CYCLES", clear_start, clear_end, 100);
+  endtask
+
+  task automatic test_partial_load();
+    int start_cycle;
+    longint start_ops;
+    longint rate;
+    real start_ns;
+    stream.run_segment(0);
+    core_cycles(20);
+    start_ns = $realtime;
+    start_cycle = stream.cycle;
+    start_ops = stream.ops_completed;
+    stream.run_segment(1);
+    rate = (stream.ops_completed - start_ops) * 1000 / longint'(stream.cycle - start_cycle);
+    $display("FIGURE partial_start_ns %0.3f", start_ns);
+    $display("FIGURE partial_end_ns %0.3f", $realtime);
+    $display("partial load: %0d operations per 1,000 cycles", rate);
+    if (rate < 230 || rate > 251)
+      fail($sformatf("ALU stream completed %0d operations per 1,000 cycles, expected one every four cycles", rate));
+    stream.run_segment(2);
+  endtask
+
+  // =========================================================================
+  // Operation checks
+  // =========================================================================
+
+  task automatic test_bypass();
+    string kinds [4] = '{"ALU", "MUL", "DOT", "load"};
+    string windows [3] = '{"bus", "late bus", "register file"};
+    stream.random_delay_max = 4;
+    stream.run_segment(0);
+
+    // Every producer with a partial mask meets operation and store-data
+    // consumers in each bypass window
+    for (int kind = 0; kind < 4; kind++)
+      for (int window = 0; window < 3; window++) begin
+        $display("bypass of a partial %s write from the %s: %0d operations, %0d store-data operations",
+                 kinds[kind], windows[window], stream.bypass_cover[kind][window][0], stream.bypass_cover[kind][window][1]);
+        for (int consumer = 0; consumer < 2; consumer++)
+          if (stream.bypass_cover[kind][window][consumer] == 0)
+            fail($sformatf("no %s consumer read a partial %s write from the %s", consumer != 0 ? "store-data" : "ALU",
+                           kinds[kind], windows[window]));
+      end
+  endtask
+
+  task automatic test_mixed();
+    logic [31:0] issued;
+    axi.stall_percent = 40;
+    stream.random_delay_max = 60;
+    write_reg(ADDR_ISSUED, 32'h0, "ISSUED");
+    traffic_done = 1'b0;
+    fork
+      begin
+        for (int s = 0; s < stream.segment_count; s++)
+          stream.run_segment(s);
+        traffic_done = 1'b1;
+      end
+      begin
+        while (!traffic_done)
+          register_access(1'b0);
+      end
+    join
+    core_cycles(8);
+    read_reg(ADDR_ISSUED, issued, "ISSUED");
+    if (longint'(issued) != stream.ops_completed)
+      fail($sformatf("ISSUED reads %0d after %0d operations", issued, stream.ops_completed));
+    if (stream.same_cycle_pairs == 0)
+      fail("no operation was accepted in the same cycle as its load destination");
+    if (stream.ld_backpressure == 0)
+      fail("ld_ready never held back load data");
+  endtask
+
+  task automatic test_queue_full();
+    longint alu;
+    longint loads;
+    stream.random_delay_max = 16;
+    for (int s = 0; s < stream.segment_count; s++) begin
+      if (stream.segment_mode(s) == MODE_WINDOW) begin
+        // Claims against slot-8 operations: both must progress
+        stream.start_segment(s);
+        while (stream.ops_completed < 40)
+          @(posedge clk);
+        alu = stream.ops_completed;
+        loads = stream.loads_written;
+        stream.window_left = 100;
+        while (stream.window_left > 0)
+          @(posedge clk);
+        stream.wait_segment();
+        if (stream.window_ops < 40 || stream.window_loads < 40)
+          fail($sformatf("slot 8 shared unfairly: %0d ALU results and %0d load writes in 100 cycles",
+                         stream.window_ops, stream.window_loads));
+      end else begin
+        stream.run_segment(s);
+      end
+    end
+    if (stream.loads_while_queue_full == 0)
+      fail("no load destination was accepted while the queue was full");
+    if (stream.full_queue_cycles < 20)
+      fail($sformatf("the queue was full for only %0d cycles", stream.full_queue_cycles));
+    if (stream.ld_backpressure == 0)
+      fail("ld_ready never held back load data");
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+
+  task automatic test_reset_core();
+    int s;
+    int mode;
+    bit started;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit ok;
+    s = 0;
+    started = 1'b0;
+    while (s < stream.segment_count) begin
+      mode = stream.segment_mode(s);
+      if (!started)
+        stream.start_segment(s);
+      started = 1'b0;
+      if (mode == MODE_CUT && s + 1 < stream.segment_count) begin
+        repeat (80 + random_below(200)) begin
+          if (stream.segment_done())
+            break;
+          @(posedge clk);
+        end
+        if (stream.segment_done()) begin
+          stream.wait_segment();
+        end else if (s == 0) begin
+          // A long reset with register accesses inside it
+          fork
+            core_reset(60, s + 1);
+            begin
+              while (!stream.in_reset)
+                @(posedge clk);
+              axi.expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID during a core reset");
+              axi.expect_read(ADDR_STATUS, 32'h17, 32'hFFFF_FFFF, RESP_OKAY, "STATUS during a core reset");
+              axi.expect_read(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, RESP_OKAY, "CTRL during a core reset");
+              axi.read(ADDR_ISSUED, data, resp, ok);
+              if (stream.in_reset)
+                fail("a core-domain register answered while the core was in reset");
+              if (!ok || resp != RESP_OKAY || data > 32'd8)
+                fail($sformatf("ISSUED read held through a core reset: %08h response %0d", data, resp));
+            end
+          join
+          started = 1'b1;
+        end else begin
+          core_reset(2 + random_below(5), s + 1);
+          started = 1'b1;
+        end
+      end else if (mode >= MODE_DOT_CUT && mode < MODE_DOT_CUT + 20) begin
+        // The dot product is picked a cycle or two after its acceptance
+        while (stream.op_next < stream.op_end)
+          @(posedge clk);
+        repeat (mode - MODE_DOT_CUT) @(posedge clk);
+        core_reset(2, s + 1);
+        started = 1'b1;
+      end else begin
+        stream.wait_segment();
+      end
+      s++;
+    end
+    if (stream.flushes < 15)
+      fail($sformatf("only %0d core resets reached the logic", stream.flushes));
+    if (stream.first_cycle_offers < stream.flushes - 1)
+      fail($sformatf("only %0d of %0d core resets had a transfer offered in the first cycle after",
+                     stream.first_cycle_offers, stream.flushes - 1));
+  endtask
+
+  task automatic test_reset_reg();
+    bit resets_done;
+    axi.stall_percent = 30;
+    resets_done = 1'b0;
+    traffic_done = 1'b0;
+    want_access = 1'b0;
+    access_waiting = 1'b0;
+    fork
+      begin
+        stream.run_segment(0);
+        traffic_done = 1'b1;
+      end
+      begin
+        while (!traffic_done || !resets_done) begin
+          if (want_access) begin
+            access_waiting = 1'b1;
+            axi.expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID in the first cycle after a reset");
+            access_waiting = 1'b0;
+          end else begin
+            register_access(1'b1);
+          end
+        end
+      end
+      begin
+        for (int i = 0; i < 4; i++) begin
+          core_cycles(150 + random_below(300));
+          fork
+            reg_reset(1 + random_below(4));
+            begin
+              while (!axi.in_reset)
+                @(posedge reg_clk);
+              want_access = 1'b1;
+              repeat (20) begin
+                if (access_waiting)
+                  break;
+                @(posedge reg_clk);
+              end
+            end
+          join
+          want_access = 1'b0;
+        end
+        resets_done = 1'b1;
+      end
+    join
+    axi.expect_read(ADDR_CTRL, ctrl_shadow, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after register-port resets");
+
+    // The counters run on through register-port resets
+    write_reg(ADDR_CTRL, CTRL_RESET, "CTRL");
+    check_count(ADDR_CYCLES, "CYCLES after register-port resets", release_cycle, release_cycle, 100);
+    if (axi.epoch < 5)
+      fail($sformatf("only %0d register-port resets reached the logic", axi.epoch));
+    if (axi.first_cycle_requests < 4)
+      fail($sformatf("only %0d register-port resets had an access offered in the first cycle after",
+                     axi.first_cycle_requests));
+  endtask
+
+  // =========================================================================
+  // MBIST and test access port
+  // =========================================================================
+
+  task automatic test_mbist();
+    int runs;
+    stream.run_segment(0);
+    core_cycles(10);
+    mbist_by_registers();
+    stream.run_segment(1);
+
+    // A start while operations wait in the queue is ignored
+    runs = stream.mbist_runs;
+    stream.start_segment(2);
+    while (stream.op_next < stream.op_end)
+      @(posedge clk);
+    axi.expect_read(ADDR_STATUS, 32'h0000_0006, 32'hFFFF_FFFF, RESP_OKAY, "STATUS with operations waiting");
+    write_reg(ADDR_MBIST_CTRL, 32'h1, "MBIST_CTRL in traffic");
+    axi.expect_read(ADDR_MBIST_STATUS, 32'h2, 32'h3, RESP_OKAY, "MBIST_STATUS after an ignored start");
+    stream.wait_segment();
+    core_cycles(40);
+    if (stream.mbist_runs != runs)
+      fail("the ready outputs fell after a start written with operations in the queue");
+
+    tap.reset_by_trst();
+    mbist_by_tap();
+    stream.run_segment(3);
+  endtask
+
+  task automatic test_reset_tap();
+    logic [63:0] status;
+    int runs;
+    int cycles;
+    int edges;
+
+    // IDCODE after the test reset, instructions and bypass
+    tap.reset_by_trst();
+    tap.expect_idcode("after trst_n");
+    tap.load_ir(IR_BYPASS);
+    tap.reset_by_tms();
+    tap.expect_idcode("after Test-Logic-Reset by TMS");
+    tap.load_ir(IR_IDCODE, 2);
+    tap.expect_idcode("by instruction");
+    tap.expect_idcode("with a pause in Shift-DR", 13);
+    tap.capture_only();
+    tap.finish_scan();
+    tap.expect_idcode("after a capture with no shift");
+    tap.expect_bypass(IR_BYPASS);
+    tap.expect_bypass(4'h3);
+    tap.expect_bypass(4'h0);
+    tap.read_status(status);
+    if (status[60])
+      fail($sformatf("TAP status shows MBIST running before any start (%016h)", status));
+
+    stream.run_segment(0);
+    core_cycles(10);
+
+    // MBIST from the TAP with tck stopped in Run-Test/Idle as soon as the
+    // run starts, so that the handshake stays open; then rst_n alone
+    runs = stream.mbist_runs;
+    stream.mbist_allowed = 1'b1;
+    tap.load_ir(IR_MBIST_START);
+    tap.scan_dr(64'd1, 1, status);
+    tap.stop_clock();
+    edges = 1;
+    while (stream.mbist_runs == runs && edges < 10) begin
+      core_cycles(30);
+      if (stream.mbist_runs != runs)
+        break;
+      tap.start_clock();
+      tap.steps(1'b0, 1);
+      tap.stop_clock();
+      edges++;
+    end
+    $display("MBIST request taken after %0d tck cycles in Run-Test/Idle", edges);
+    wait_mbist_done("the TAP with tck stopped", runs, cycles);
+    core_cycles(4);
+    stream.mbist_allowed = 1'b0;
+    core_reset(4, 1);
+    stream.wait_segment();
+    core_cycles(200);
+    axi.expect_read(ADDR_MBIST_STATUS, 32'h0, 32'h7, RESP_OKAY, "MBIST_STATUS after a core reset");
+    if (stream.mbist_runs != runs + 1)
+      fail($sformatf("%0d MBIST runs from one TAP request across a core reset", stream.mbist_runs - runs));
+    tap.start_clock();
+    tap.steps(1'b0, 12);
+    tap.load_ir(IR_IDCODE);
+    tap.expect_idcode("after the handshake closed");
+
+    // trst_n one to three clk cycles after the Update-DR and after each of
+    // the next three rising edges of tck. A request that has risen must
+    // start exactly one run; one that trst_n caught before it rose may be lost.
+    for (int edge_count = 0; edge_count < 4; edge_count++) begin
+      for (int delay = 1; delay <= 3; delay++) begin
+        runs = stream.mbist_runs;
+        stream.mbist_allowed = 1'b1;
+        tap.request_mbist_to_update();
+        tap.complete_update();
+        repeat (edge_count) @(posedge tck);
+        repeat (delay) @(posedge clk);
+        #(random_phase_ns());
+        tap.set_trst(1'b0);
+        #25ns;
+        tap.set_trst(1'b1);
+        tap.steps(1'b0, 12);
+        core_cycles(100);
+        if (stream.mbist_runs != runs)
+          wait_mbist_done($sformatf("the TAP with trst_n %0d cycles after tck edge %0d", delay, edge_count), runs, cycles);
+        core_cycles(600);
+        stream.mbist_allowed = 1'b0;
+        if (stream.mbist_runs > runs + 1 || (edge_count >= 2 && stream.mbist_runs != runs + 1))
+          fail($sformatf("%0d MBIST runs from a request followed by trst_n %0d clk cycles after tck edge %0d",
+                         stream.mbist_runs - runs, delay, edge_count));
+        tap.expect_idcode($sformatf("after trst_n %0d cycles after tck edge %0d", delay, edge_count));
+      end
+    end
+    stream.run_segment(2);
+  endtask
+
+  // =========================================================================
+  // Register port
+  // =========================================================================
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [1:0] resp;
+    bit ok;
+    bit read_ok;
+    logic [31:0] read_data;
+    logic [1:0] read_resp;
+    int clear_start;
+    int clear_end;
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h01C, 12'h030, 12'h034, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
+    axi.stall_percent = 25;
+
+    // Identity, with the two low address bits ignored
+    for (int a = 0; a < 4; a++)
+      axi.expect_read(12'(a), ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID");
+    axi.expect_read(ADDR_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after reset");
+    axi.expect_read(ADDR_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_STATUS after reset");
+    axi.expect_read(ADDR_MBIST_DONE, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_DONE after reset");
+    axi.expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_FAIL after reset");
+    axi.expect_read(ADDR_MBIST_CTRL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_CTRL");
+
+    // CTRL, reserved bits and byte strobes, in every AW/W order
+    axi.expect_read(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after reset");
+    axi.expect_write(ADDR_CTRL, 32'hFFFF_FFFF, 4'hF, 0, 0, RESP_OKAY, "CTRL");
+    axi.expect_read(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after writing all ones");
+    axi.expect_write(ADDR_CTRL, 32'h0, 4'hE, 1, 2, RESP_OKAY, "CTRL without byte 0");
+    axi.expect_read(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a write without byte 0");
+    axi.expect_write(ADDR_CTRL, 32'hFFFF_FF00, 4'h1, 2, 1, RESP_OKAY, "CTRL byte 0");
+    axi.expect_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a byte-0 write");
+    for (int order = 0; order < 3; order++) begin
+      for (int lead = 0; lead < 4; lead++) begin
+        data = 32'((order * 4 + lead) % 4);
+        axi.expect_write(ADDR_CTRL, data, 4'hF, order, lead, RESP_OKAY, "CTRL");
+        axi.expect_read(ADDR_CTRL, data, 32'hFFFF_FFFF, RESP_OKAY, "CTRL written in order");
+      end
+    end
+    write_reg(ADDR_CTRL, 32'h2, "CTRL");
+
+    // Read-only registers ignore writes; MBIST_CTRL with bit 0 clear starts nothing
+    axi.expect_write(ADDR_ID, 32'h0, 4'hF, 0, 0, RESP_OKAY, "ID");
+    axi.expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, 1, 1, RESP_OKAY, "STATUS");
+    axi.expect_write(ADDR_MBIST_STATUS, 32'hFFFF_FFFF, 4'hF, 2, 1, RESP_OKAY, "MBIST_STATUS");
+    axi.expect_write(ADDR_MBIST_DONE, 32'hFFFF_FFFF, 4'hF, 0, 0, RESP_OKAY, "MBIST_DONE");
+    axi.expect_write(ADDR_MBIST_FAIL, 32'hFFFF_FFFF, 4'hF, 0, 0, RESP_OKAY, "MBIST_FAIL");
+    axi.expect_write(ADDR_MBIST_CTRL, 32'hFFFF_FFFE, 4'hF, 0, 0, RESP_OKAY, "MBIST_CTRL without START");
+    axi.expect_write(ADDR_MBIST_CTRL, 32'h1, 4'hE, 0, 0, RESP_OKAY, "MBIST_CTRL without byte 0");
+    axi.expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID after a write");
+    axi.expect_read(ADDR_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after a write");
+    axi.expect_read(ADDR_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_STATUS after a write");
+    axi.expect_read(ADDR_MBIST_DONE, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_DONE after a write");
+    core_cycles(40);
+    if (stream.mbist_runs != 0)
+      fail("a write without START started MBIST");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      axi.expect_read(unmapped[i], 32'h0, 32'h0, RESP_SLVERR, "an unmapped address");
+      axi.expect_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, i % 3, i % 2, RESP_SLVERR, "an unmapped address");
+    end
+
+    // Back-to-back writes: the second write's data must not replace the first's
+    for (int lead = 0; lead < 3; lead++) begin
+      logic [11:0] pair_addr [2];
+      logic [31:0] pair_data [2];
+      logic [1:0]  pair_resp [2];
+      pair_addr = '{ADDR_CTRL, 12'h030};
+      pair_data = '{32'(lead % 2 + 1), 32'h0000_0003 - 32'(lead % 2 + 1)};
+      axi.write_pair(pair_addr, pair_data, pair_resp, lead);
+      if (pair_resp[0] != RESP_OKAY || pair_resp[1] != RESP_SLVERR)
+        fail($sformatf("back-to-back writes answered %0d and %0d, expected OKAY and SLVERR", pair_resp[0], pair_resp[1]));
+      axi.expect_read(ADDR_CTRL, pair_data[0], 32'hFFFF_FFFF, RESP_OKAY, "CTRL after back-to-back writes");
+    end
+    write_reg(ADDR_CTRL, 32'h2, "CTRL");
+
+    // A read and a write of one register in one cycle: either order is allowed
+    first = 32'h2;
+    write_reg(ADDR_CTRL, first, "CTRL");
+    for (int order = 0; order < 3; order++) begin
+      data = first ^ 32'h1;
+      fork
+        axi.write(ADDR_CTRL, data, 4'hF, order, 0, resp, ok);
+        axi.read(ADDR_CTRL, read_data, read_resp, read_ok);
+      join
+      if (!ok || resp != RESP_OKAY || !read_ok || read_resp != RESP_OKAY)
+        fail("a read and a write of CTRL together were not both answered OKAY");
+      else if (read_data != first && read_data != data)
+        fail($sformatf("CTRL read together with a write of %08h over %08h returned %08h", data, first, read_data));
+      axi.expect_read(ADDR_CTRL, data, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a write with a read");
+      first = data;
+    end
+    write_reg(ADDR_CTRL, 32'h2, "CTRL");
+
+    // Counters: a write clears them whatever its data and strobes
+    clear_start = stream.cycle;
+    axi.expect_write(ADDR_CYCLES, 32'hFFFF_FFFF, 4'h0, 1, 1, RESP_OKAY, "CYCLES");
+    clear_end = stream.cycle;
+    reg_cycles(100);
+    check_count(ADDR_CYCLES, "CYCLES", clear_start, clear_end, 100);
+    clear_start = stream.cycle;
+    axi.expect_write(ADDR_IDLE_CYCLES, 32'h1234_5678, 4'h5, 2, 1, RESP_OKAY, "IDLE_CYCLES");
+    clear_end = stream.cycle;
+    reg_cycles(60);
+    check_count(ADDR_IDLE_CYCLES, "IDLE_CYCLES", clear_start, clear_end, 100);
+
+    // CNT_EN clear holds the counters
+    write_reg(ADDR_CTRL, 32'h0, "CTRL");
+    read_reg(ADDR_CYCLES, first, "CYCLES");
+    reg_cycles(50);
+    axi.expect_read(ADDR_CYCLES, first, 32'hFFFF_FFFF, RESP_OKAY, "CYCLES with CNT_EN clear");
+    read_reg(ADDR_IDLE_CYCLES, first, "IDLE_CYCLES");
+    reg_cycles(20);
+    axi.expect_read(ADDR_IDLE_CYCLES, first, 32'hFFFF_FFFF, RESP_OKAY, "IDLE_CYCLES with CNT_EN clear");
+    write_reg(ADDR_CTRL, 32'h2, "CTRL");
+
+    // ISSUED and IDLE_CYCLES under traffic
+    write_reg(ADDR_ISSUED, 32'h0, "ISSUED");
+    write_reg(ADDR_IDLE_CYCLES, 32'h0, "IDLE_CYCLES");
+    clear_start = stream.cycle;
+    write_reg(ADDR_CYCLES, 32'h0, "CYCLES");
+    stream.run_segment(0);
+    core_cycles(8);
+    axi.expect_read(ADDR_ISSUED, 32'(stream.ops_completed), 32'hFFFF_FFFF, RESP_OKAY, "ISSUED after traffic");
+    read_reg(ADDR_IDLE_CYCLES, first, "IDLE_CYCLES");
+    read_reg(ADDR_CYCLES, data, "CYCLES");
+    if (first + 32'd100 > data)
+      fail($sformatf("IDLE_CYCLES %0d against CYCLES %0d after traffic", first, data));
+
+    // STATUS while operations wait on a slow load
+    stream.start_segment(1);
+    while (stream.op_next < stream.op_end)
+      @(posedge clk);
+    core_cycles(10);
+    axi.expect_read(ADDR_STATUS, 32'h0000_0006, 32'hFFFF_FFFF, RESP_OKAY, "STATUS with operations waiting");
+    stream.wait_segment();
+    core_cycles(10);
+    axi.expect_read(ADDR_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after traffic");
+  endtask
+
+  // =========================================================================
+  // Main sequence
+  // =========================================================================
+
+  initial begin
+    string cases;
+    int total;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    traffic_done = 1'b0;
+    want_access = 1'b0;
+    access_waiting = 1'b0;
+    ctrl_shadow = CTRL_RESET;
+    period_ns = 0.0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "full_load";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.066667;
+    seed_state = 32'hC0FF_EE11 ^ (32'(seed) * 32'h2545_F491);
+    cases = test == "mixed" ? $sformatf("mixed_%0d", seed) : test;
+    stream.init(seed);
+    axi.init(seed);
+    stream.read_cases(cases);
+
+    // Power-up reset of both clocked domains
+    while (!stream.in_reset || !axi.in_reset)
+      @(posedge clk);
+    stream.armed = 1'b1;
+    axi.armed = 1'b1;
+    core_cycles(4);
+    #(random_phase_ns());
+    reg_rst_n = 1'b1;
+    #(random_phase_ns());
+    rst_n = 1'b1;
+    while (stream.in_reset || axi.in_reset)
+      @(posedge clk);
+    release_cycle = stream.cycle;
+    core_cycles(4);
+
+    if (test == "full_load" || test == "idle" || test == "partial_load")
+      tap.reset_by_trst();
+
+    case (test)
+      "full_load":    test_full_load();
+      "idle":         test_idle();
+      "partial_load": test_partial_load();
+      "bypass":       test_bypass();
+      "mixed":        test_mixed();
+      "queue_full":   test_queue_full();
+      "reset_core":   test_reset_core();
+      "reset_reg":    test_reset_reg();
+      "reset_tap":    test_reset_tap();
+      "mbist":        test_mbist();
+      "registers":    test_registers();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    // Nothing may be left outstanding or arrive late
+    core_cycles(60);
+    if (!stream.quiet())
+      fail($sformatf("%0d operations and %0d loads still outstanding at the end", stream.live_ops, stream.live_loads));
+    total = errors + stream.errors + axi.errors + tap.errors;
+    $display("test %s seed %0d: %0d operations, %0d stores checked, %0d load writes, %0d resets, %0d MBIST runs, %0d cycles",
+             test, seed, stream.ops_completed, stream.stores_checked, stream.loads_written, stream.flushes,
+             stream.mbist_runs, stream.cycle);
+    $display("coverage: %0d same-cycle load and operation pairs, %0d cycles of full queue, %0d loads accepted with the queue full, %0d cycles of ld_ back-pressure",
+             stream.same_cycle_pairs, stream.full_queue_cycles, stream.loads_while_queue_full, stream.ld_backpressure);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  end
+
+endmodule
