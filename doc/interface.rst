@@ -266,8 +266,9 @@ writes. Counters count core-clock cycles and wrap.
 Offset Name          Type  Contents
 ====== ============= ===== ===================================================
 0x000  ID            RO    0x7C0A0100
-0x004  CTRL          RW    Bit 0 CG_FORCE: every clock gate of the cluster
-                           open. Bit 1 CNT_EN: idle counters run. Reset 0x2
+0x004  CTRL          RW    Bit 0 CG_FORCE: the slices' root clock gates
+                           and the issue queue's clock gates open.
+                           Bit 1 CNT_EN: idle counters run. Reset 0x2
 0x008  STATUS        RO    Bit 0 queue empty, bit 1 load buffer empty,
                            bit 2 pipes empty (no picked operation or load
                            write still to report), bit 3 MBIST running,

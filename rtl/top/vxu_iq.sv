@@ -54,11 +54,11 @@ module vxu_iq
   endfunction
 
   // Entries
-  logic [IQ_DEPTH-1:0]        valid_q;
-  logic [1:0]                 entry_class [IQ_DEPTH];
-  logic [TAG_W-1:0]           entry_dst   [IQ_DEPTH];
-  logic [SRCS-1:0][TAG_W-1:0] entry_src   [IQ_DEPTH];
-  logic [SRCS-1:0]            ready_q     [IQ_DEPTH];
+  logic [IQ_DEPTH-1:0]   valid_q;
+  logic [1:0]            entry_class [IQ_DEPTH];
+  logic [TAG_W-1:0]      entry_dst   [IQ_DEPTH];
+  logic [TAG_W-1:0]      entry_src   [IQ_DEPTH][SRCS];
+  logic [SRCS-1:0]       ready_q     [IQ_DEPTH];
 
   // Buses
   logic                  even_slot8_busy;
@@ -201,9 +201,11 @@ module vxu_iq
       end
     end
 
-    assign entry_class[i] = class_q;
-    assign entry_dst[i]   = dst_q;
-    assign entry_src[i]   = src_q;
+    assign entry_class[i]  = class_q;
+    assign entry_dst[i]    = dst_q;
+    assign entry_src[i][0] = src_q[0];
+    assign entry_src[i][1] = src_q[1];
+    assign entry_src[i][2] = src_q[2];
   end
 
   // The scoreboard lookup lands in one shared register, which stands in for

@@ -616,7 +616,6 @@ module vxu_top
   logic        tap_start;
   logic        tap_ack;
   logic [61:0] tap_status;
-  logic        cluster_idle;
   logic        start_idle;
   logic        mbist_running;
   logic        mbist_done_all;
@@ -670,7 +669,7 @@ module vxu_top
     .pipes_empty   (~(iq_pipes_busy | cmpl_busy | ldw_busy | st_valid_raw)),
     .mbist_running (mbist_running),
     .status        (status),
-    .idle          (cluster_idle),
+    .idle          (),
     .count         (count)
   );
 
