@@ -37,7 +37,10 @@
     "plusargs": [
       "+test=full_load",
       "+test=bypass",
-      "+test=mixed +seed=1"
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=reset_core",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,28 +160,36 @@ module vxu_cmpl
 
   vxu_icg u_even_icg (
     .clk  (clk),
-    .en   (even_next),
+    .en   (even_next | ~rst_n),
     .se   (scan_en),
     .gclk (even_clk)
   );
 
   vxu_icg u_odd_icg (
     .clk  (clk),
-    .en   (odd_next),
+    .en   (odd_next | ~rst_n),
     .se   (scan_en),
     .gclk (odd_clk)
   );
 
   always_ff @(posedge even_clk) begin
-    even_rob <= ({ROB_W{even_sel[0]}} & rob[7])
-              | ({ROB_W{even_sel[1]}} & rob[8])
-              | ({ROB_W{even_sel[2]}} & rob[9]);
+    if (!rst_n) begin
+      even_rob <= '0;
+    end else begin
+      even_rob <= ({ROB_W{even_sel[0]}} & rob[7])
+                | ({ROB_W{even_sel[1]}} & rob[8])
+                | ({ROB_W{even_sel[2]}} & rob[9]);
+    end
   end
 
   always_ff @(posedge odd_clk) begin
-    odd_rob <= ({ROB_W{odd_sel[0]}} & rob[7])
-             | ({ROB_W{odd_sel[1]}} & rob[8])
-             | ({ROB_W{odd_sel[2]}} & rob[9]);
+    if (!rst_n) begin
+      odd_rob <= '0;
+    end else begin
+      odd_rob <= ({ROB_W{odd_sel[0]}} & rob[7])
+               | ({ROB_W{odd_sel[1]}} & rob[8])
+               | ({ROB_W{odd_sel[2]}} & rob[9]);
+    end
   end
 
   assign busy = pd_valid | (|valid) | even_valid | odd_valid;

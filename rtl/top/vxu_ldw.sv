@@ -137,13 +137,18 @@ module vxu_ldw
 
   vxu_icg u_cmpl_icg (
     .clk  (clk),
-    .en   (valid[7]),
+    .en   (valid[7] | ~rst_n),
     .se   (scan_en),
     .gclk (cmpl_clk)
   );
 
+  // Reported tags are reset too, so no port output is unknown after reset
   always_ff @(posedge cmpl_clk) begin
-    cmpl_dst <= dst[7];
+    if (!rst_n) begin
+      cmpl_dst <= '0;
+    end else begin
+      cmpl_dst <= dst[7];
+    end
   end
 
   assign busy = (|valid) | cmpl_valid;

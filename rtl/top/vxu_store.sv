@@ -34,14 +34,22 @@ module vxu_store
 
   vxu_icg u_data_icg (
     .clk  (clk),
-    .en   (std_valid),
+    .en   (std_valid | ~rst_n),
     .se   (scan_en),
     .gclk (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    st_stid <= std_stid;
-    st_rob  <= std_rob;
+    if (!rst_n) begin
+      st_stid <= '0;
+      st_rob  <= '0;
+    end else begin
+      st_stid <= std_stid;
+      st_rob  <= std_rob;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
     st_data <= std_data;
   end
 
