@@ -561,7 +561,25 @@ def gen_bypass(seed=1):
     program = Program("bypass")
     program.segment()
     bypass_groups(program, rng)
+    program.segment(fresh=False)
+    isolated_case(program, rng)
     return program
+
+
+def isolated_case(program, rng, idle=40):
+    """Each class alone after an idle gap, on both buses, and a load write alone. Every result is
+    read back by a store-data operation that is itself alone, so a slice that misses an edge its
+    result needs shows in st_data."""
+    sources = (20, 21, 22)
+    init_registers(program, rng, sources, delay=0)
+    for dst in (40, 41):
+        for cls in (ALU, MUL, DOT):
+            op = rng.choice((ADD, SUB, XOR, AVG)) if cls == ALU else rng.randrange(16)
+            program.op(cls, op, rng.randrange(3), rng.randrange(2), dst, sources,
+                       rng.choice((0xFF, 0x5A, 0xC3)), gap=idle)
+            program.std(dst, gap=idle)
+        program.load(dst, random_value(rng), emask=0xA5, delay=0, gap=idle, after_ops=len(program.ops))
+        program.std(dst, gap=idle)
 
 
 def bypass_groups(program, rng):
@@ -725,21 +743,32 @@ def gen_reset_core(seed=1):
     rng = random.Random(3000 + seed)
     program = Program("reset_core")
     regs = sorted(rng.sample(range(NUM_REGS), 32))
+
+    # Reset leaves every register ready, so reads of never-written registers are picked
+    program.segment(mode=MODE_PLAIN)
+    for reg in range(NUM_REGS):
+        program.std(reg)
     for _ in range(3):
         program.segment(mode=MODE_CUT)
         init_registers(program, rng, regs)
         random_traffic(program, rng, regs, 200, gaps=(0, 0, 1))
     for offset in range(12):
+        # The cut destination is read before it is written again, so its
+        # ready bit must have been set by the reset. Its copies may differ,
+        # so nothing that reads it is checked.
+        dst = 120 + offset % 8
+        alu_dst = 10 + dst % 2
         program.segment(mode=MODE_PLAIN)
         init_registers(program, rng, [4, 5, 6, 7], delay=0)
         program.segment(fresh=False, mode=MODE_DOT_CUT + offset)
-        program.op(DOT, 0, 0, 1, 8, (4, 5, 6))
+        program.op(DOT, 0, 0, 1, dst, (4, 5, 6))
         program.segment(fresh=False, mode=MODE_PLAIN)
-        program.cluster.regs[8] = [None] * ELEMS
-        program.op(ALU, ADD, 2, 0, 10, (4, 5, 0))
+        program.cluster.regs[dst] = [None] * ELEMS
+        program.op(ALU, ADD, 2, 0, alu_dst, (4, 5, 0))
         program.op(ALU, XOR, 0, 0, 12, (6, 7, 0))
-        program.op(ALU, MOV, 2, 0, 8, (7, 0, 0), emask=0x0F)
-        for reg in (10, 12, 4, 5, 6, 7, 8):
+        program.std(dst)
+        program.op(ALU, MOV, 2, 0, dst, (7, 0, 0), emask=0x0F)
+        for reg in (alu_dst, 12, 4, 5, 6, 7, dst):
             program.std(reg)
     program.segment(mode=MODE_PLAIN)
     init_registers(program, rng, regs)
@@ -771,6 +800,16 @@ def gen_registers(seed=1):
         program.op(ALU, ADD, 2, 0, 101 + i, (100, 100, 0))
     for i in range(10):
         program.std(101 + i)
+
+    # Independent ALU operations, one picked in every cycle, for the counter clears
+    program.segment(fresh=False)
+    sources = [reg for reg in range(NUM_REGS) if program.defined(reg)][:3]
+    dsts = [reg for reg in range(NUM_REGS) if reg not in sources][:48]
+    for i in range(240):
+        program.op(ALU, rng.randrange(16), rng.randrange(3), rng.randrange(2), dsts[i % len(dsts)],
+                   (sources[i % 3], sources[(i + 1) % 3], sources[(i + 2) % 3]))
+    for reg in dsts[::6]:
+        program.std(reg)
     return program
 
 
@@ -804,7 +843,7 @@ def gen_after_mbist(name, seed, runs, busy=False):
 def all_programs():
     return [gen_full_load(), gen_idle(), gen_partial_load(), gen_bypass(), gen_mixed(1), gen_mixed(2),
             gen_queue_full(), gen_reset_core(), gen_traffic("reset_reg", 1, 700), gen_registers(),
-            gen_after_mbist("mbist", 1, 2, busy=True), gen_after_mbist("reset_tap", 1, 2)]
+            gen_after_mbist("mbist", 1, 3, busy=True), gen_after_mbist("reset_tap", 1, 2)]
 
 # ===========================================================================
 # Self-test

@@ -222,6 +222,11 @@ module vxu_tb;
   bit          want_access;
   bit          access_waiting;
   int          release_cycle;
+  int          bvalid_rise;
+  int          rvalid_rise;
+  bit          bvalid_last;
+  bit          rvalid_last;
+  int          mbist_reference;
 
   task automatic fail(input string message);
     errors++;
@@ -262,6 +267,19 @@ module vxu_tb;
              s_axi_bvalid, s_axi_bready, s_axi_rvalid, s_axi_rready);
     $display("BENCH FAIL: watchdog expired in test %s", test);
     $finish;
+  end
+
+  // Cycles in which BVALID and RVALID last rose, counted like the stream's
+  // cycles. A response is registered at the edge at which a write takes
+  // effect or a read takes its data, so these give the edges of both.
+  always @(negedge clk) begin
+    #(0.01ns);
+    if (s_axi_bvalid && !bvalid_last)
+      bvalid_rise = stream.cycle;
+    if (s_axi_rvalid && !rvalid_last)
+      rvalid_rise = stream.cycle;
+    bvalid_last = s_axi_bvalid;
+    rvalid_last = s_axi_rvalid;
   end
 
   task automatic core_cycles(input int count);
@@ -333,9 +351,42 @@ module vxu_tb;
       fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
   endtask
 
-  // Waits for the run that follows runs_before to start and finish
-  task automatic wait_mbist_done(input string how, input int runs_before, output int cycles);
+  // Done bits appear as macros finish and stay until the next start
+  task automatic check_done_bits(input string how, input logic [31:0] done, input logic [31:0] done_before,
+                                 input int elapsed);
+    if ((done & ~ALL_MACROS) != '0)
+      fail($sformatf("MBIST_DONE reads %08h, with reserved bits set", done));
+    if ((done_before & ~done) != '0)
+      fail($sformatf("MBIST_DONE reads %08h after %08h in the run started by %s", done, done_before, how));
+    if (elapsed < MARCH_64_CYCLES && (done & MACROS_64) != '0)
+      fail($sformatf("MBIST_DONE reads %08h %0d cycles after the start by %s, before any 64-entry macro can finish",
+                     done, elapsed, how));
+    if (elapsed < MARCH_32_CYCLES && (done & MACROS_32) != '0)
+      fail($sformatf("MBIST_DONE reads %08h %0d cycles after the start by %s, before a payload macro can finish",
+                     done, elapsed, how));
+  endtask
+
+  // Clears a counter that advances in every cycle and reads it back. The
+  // offset counts the edges from the answered write to the edge from which
+  // the counter counts again.
+  task automatic clear_offset(input logic [11:0] addr, input int order, input string what, output int offset,
+                              output int write_edge, output int read_edge);
+    logic [31:0] value;
+    axi.expect_write(addr, 32'hFFFF_FFFF, 4'(order * 5), order, order, RESP_OKAY, what);
+    write_edge = bvalid_rise;
+    read_reg(addr, value, what);
+    read_edge = rvalid_rise;
+    offset = read_edge - 1 - int'(value) - write_edge;
+  endtask
+
+  // Waits for the run that follows runs_before to start and finish, with
+  // its status polled on the way. With restart set, a second start is
+  // written while the run goes on; it must be ignored.
+  task automatic wait_mbist_done(input string how, input int runs_before, output int cycles, input bit restart = 1'b0);
     logic [31:0] status;
+    logic [31:0] done;
+    logic [31:0] done_before;
+    logic [31:0] failed;
     int started;
     bit seen_running;
     started = stream.cycle;
@@ -347,12 +398,24 @@ module vxu_tb;
         return;
       end
     end
+
+    // Poll
+    started = stream.ready_low_start;
     seen_running = 1'b0;
+    done_before = '0;
     forever begin
+      read_reg(ADDR_MBIST_DONE, done, "MBIST_DONE");
+      check_done_bits(how, done, done_before, rvalid_rise - started);
+      done_before = done;
+      read_reg(ADDR_MBIST_FAIL, failed, "MBIST_FAIL");
+      if (failed != '0)
+        fail($sformatf("MBIST_FAIL reads %08h in the run started by %s", failed, how));
       read_reg(ADDR_MBIST_STATUS, status, "MBIST_STATUS");
       if (status[0] && !seen_running) begin
         seen_running = 1'b1;
         axi.expect_read(ADDR_STATUS, 32'h0000_0008, 32'h0000_0018, RESP_OKAY, "STATUS while MBIST runs");
+        if (restart)
+          write_reg(ADDR_MBIST_CTRL, 32'h1, "MBIST_CTRL while MBIST runs");
       end
       if (!status[0] && status[1])
         break;
@@ -360,15 +423,27 @@ module vxu_tb;
         fail($sformatf("MBIST started by %s did not finish (MBIST_STATUS %08h)", how, status));
         break;
       end
-      reg_cycles(20);
+      reg_cycles(8);
     end
-    cycles = stream.cycle - started;
+    if (!seen_running)
+      fail($sformatf("MBIST_STATUS never showed the run started by %s as running", how));
     if (status[2])
       fail($sformatf("MBIST started by %s reports a failing macro", how));
     axi.expect_read(ADDR_MBIST_DONE, ALL_MACROS, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_DONE");
     axi.expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_FAIL");
     while (!disp_ld_ready)
       @(negedge clk);
+    core_cycles(2);
+
+    // Run length, from the ready outputs
+    cycles = stream.mbist_length;
+    if (cycles < MARCH_64_CYCLES)
+      fail($sformatf("MBIST started by %s held the ready outputs low for only %0d cycles", how, cycles));
+    if (mbist_reference == 0)
+      mbist_reference = cycles;
+    else if (cycles != mbist_reference)
+      fail($sformatf("MBIST started by %s held the ready outputs low for %0d cycles, the first run for %0d",
+                     how, cycles, mbist_reference));
   endtask
 
   // The TAP's status copy is refreshed by handshakes, so it is read until it
@@ -384,35 +459,96 @@ module vxu_tb;
       fail($sformatf("TAP MBIST_STATUS after %s reads %016h", how, status));
   endtask
 
-  task automatic mbist_by_registers();
+  task automatic mbist_by_registers(input bit restart = 1'b0);
     int runs;
     int cycles;
     runs = stream.mbist_runs;
     stream.mbist_allowed = 1'b1;
     write_reg(ADDR_MBIST_CTRL, 32'h1, "MBIST_CTRL");
-    wait_mbist_done("MBIST_CTRL", runs, cycles);
-    core_cycles(4);
+    wait_mbist_done("MBIST_CTRL", runs, cycles, restart);
+    core_cycles(40);
     stream.mbist_allowed = 1'b0;
     if (stream.mbist_runs != runs + 1)
       fail($sformatf("MBIST_CTRL started %0d runs, expected 1", stream.mbist_runs - runs));
     $display("FIGURE mbist_cycles %0d", cycles);
   endtask
 
-  task automatic mbist_by_tap();
-    logic [63:0] unused;
+  // A core reset in the middle of a run stops it and clears its results
+  task automatic mbist_cut_by_reset();
+    logic [31:0] done;
     int runs;
-    int cycles;
     runs = stream.mbist_runs;
     stream.mbist_allowed = 1'b1;
-    tap.load_ir(IR_MBIST_START);
-    tap.scan_dr(64'd1, 1, unused);
-    tap.steps(1'b0, 10);
-    wait_mbist_done("MBIST_START", runs, cycles);
-    check_tap_status("a run started by the TAP");
-    core_cycles(4);
+    write_reg(ADDR_MBIST_CTRL, 32'h1, "MBIST_CTRL");
+    while (stream.mbist_runs == runs)
+      @(negedge clk);
+    core_cycles(300);
+    read_reg(ADDR_MBIST_DONE, done, "MBIST_DONE");
+    check_done_bits("MBIST_CTRL", done, '0, rvalid_rise - stream.ready_low_start);
+    core_reset(4, -1);
+    while (stream.in_reset)
+      @(posedge clk);
     stream.mbist_allowed = 1'b0;
+    axi.expect_read(ADDR_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after a core reset during MBIST");
+    axi.expect_read(ADDR_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_STATUS after a core reset during MBIST");
+    axi.expect_read(ADDR_MBIST_DONE, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_DONE after a core reset during MBIST");
+    axi.expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_FAIL after a core reset during MBIST");
+    core_cycles(100);
     if (stream.mbist_runs != runs + 1)
-      fail($sformatf("MBIST_START started %0d runs, expected 1", stream.mbist_runs - runs));
+      fail($sformatf("%0d MBIST runs after a core reset stopped one", stream.mbist_runs - runs - 1));
+  endtask
+
+  // After a finished run and a core reset, a start from the TAP with a read
+  // of MBIST_DONE that takes its data in the second cycle of the new run. No
+  // macro can have finished then, so a done bit that the reset failed to
+  // clear shows. The register port takes data only on reg_clk edges, so the
+  // request is moved along tck until the start lands on one.
+  task automatic mbist_by_tap_after_reset();
+    logic [63:0] unused;
+    logic [31:0] done;
+    logic [1:0] resp;
+    bit ok;
+    bit aligned;
+    int runs;
+    int cycles;
+    int requested;
+    aligned = 1'b0;
+    for (int attempt = 0; attempt < 8 && !aligned; attempt++) begin
+      core_reset(4, -1);
+      while (stream.in_reset)
+        @(posedge clk);
+      core_cycles(8);
+      axi.expect_read(ADDR_MBIST_STATUS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_STATUS after a core reset");
+      axi.expect_read(ADDR_MBIST_DONE, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_DONE after a core reset");
+      runs = stream.mbist_runs;
+      stream.mbist_allowed = 1'b1;
+
+      // Exit1-DR to Pause-DR for attempt cycles, then Update-DR. The request
+      // rises two tck edges later and is taken on the third clk edge after it.
+      tap.load_ir(IR_MBIST_START);
+      tap.shift(1'b0, 64'd1, 1, unused);
+      tap.steps(1'b0, 1 + attempt);
+      tap.steps(1'b1, 2);
+      tap.steps(1'b0, 2);
+      requested = stream.cycle;
+      @(posedge clk);
+      #(0.05ns);
+      if (reg_clk) begin
+        axi.read(ADDR_MBIST_DONE, done, resp, ok);
+        aligned = ok && stream.ready_low_start > requested && rvalid_rise == stream.ready_low_start + 2;
+        if (aligned)
+          check_done_bits("MBIST_START after a core reset", done, '0, 2);
+      end
+      tap.steps(1'b0, 10);
+      wait_mbist_done("MBIST_START", runs, cycles);
+      check_tap_status("a run started by the TAP");
+      core_cycles(40);
+      stream.mbist_allowed = 1'b0;
+      if (stream.mbist_runs != runs + 1)
+        fail($sformatf("MBIST_START started %0d runs, expected 1", stream.mbist_runs - runs));
+    end
+    if (!aligned)
+      fail("no MBIST_DONE read took its data in the second cycle of a run started from the TAP");
   endtask
 
   // One random access with the register port's checks, for traffic tests
@@ -588,6 +724,9 @@ module vxu_tb;
             fail($sformatf("no %s consumer read a partial %s write from the %s", consumer != 0 ? "store-data" : "ALU",
                            kinds[kind], windows[window]));
       end
+
+    // Each class alone after an idle gap
+    stream.run_segment(1);
   endtask
 
   task automatic test_mixed();
@@ -656,11 +795,13 @@ module vxu_tb;
     int s;
     int mode;
     bit started;
+    bit long_done;
     logic [31:0] data;
     logic [1:0] resp;
     bit ok;
     s = 0;
     started = 1'b0;
+    long_done = 1'b0;
     while (s < stream.segment_count) begin
       mode = stream.segment_mode(s);
       if (!started)
@@ -674,8 +815,9 @@ module vxu_tb;
         end
         if (stream.segment_done()) begin
           stream.wait_segment();
-        end else if (s == 0) begin
+        end else if (!long_done) begin
           // A long reset with register accesses inside it
+          long_done = 1'b1;
           fork
             core_reset(60, s + 1);
             begin
@@ -779,7 +921,7 @@ module vxu_tb;
     int runs;
     stream.run_segment(0);
     core_cycles(10);
-    mbist_by_registers();
+    mbist_by_registers(1'b1);
     stream.run_segment(1);
 
     // A start while operations wait in the queue is ignored
@@ -795,9 +937,14 @@ module vxu_tb;
     if (stream.mbist_runs != runs)
       fail("the ready outputs fell after a start written with operations in the queue");
 
-    tap.reset_by_trst();
-    mbist_by_tap();
+    // A run cut by a core reset, traffic, a full run, and one from the TAP
+    // after a core reset
+    mbist_cut_by_reset();
     stream.run_segment(3);
+    mbist_by_registers();
+    tap.reset_by_trst();
+    mbist_by_tap_after_reset();
+    stream.run_segment(4);
   endtask
 
   task automatic test_reset_tap();
@@ -904,6 +1051,12 @@ module vxu_tb;
     logic [1:0] read_resp;
     int clear_start;
     int clear_end;
+    int reference;
+    int offset;
+    int write_edge;
+    int read_edge;
+    int picks;
+    longint start_ops;
     logic [11:0] unmapped [8] = '{12'h00C, 12'h01C, 12'h030, 12'h034, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
     axi.stall_percent = 25;
 
@@ -987,6 +1140,19 @@ module vxu_tb;
     end
     write_reg(ADDR_CTRL, 32'h2, "CTRL");
 
+    // Exact clears. CYCLES, and IDLE_CYCLES in an idle cluster, count in
+    // every cycle, so each read fixes the edge of its clear. Every counter
+    // and every order of address and data must give the same offset.
+    clear_offset(ADDR_CYCLES, 0, "CYCLES", reference, write_edge, read_edge);
+    for (int order = 0; order < 3; order++) begin
+      clear_offset(ADDR_CYCLES, order, "CYCLES", offset, write_edge, read_edge);
+      if (offset != reference)
+        fail($sformatf("CYCLES cleared %0d cycles after its write, %0d the first time", offset, reference));
+      clear_offset(ADDR_IDLE_CYCLES, order, "IDLE_CYCLES", offset, write_edge, read_edge);
+      if (offset != reference)
+        fail($sformatf("IDLE_CYCLES cleared %0d cycles after its write, CYCLES %0d", offset, reference));
+    end
+
     // Counters: a write clears them whatever its data and strobes
     clear_start = stream.cycle;
     axi.expect_write(ADDR_CYCLES, 32'hFFFF_FFFF, 4'h0, 1, 1, RESP_OKAY, "CYCLES");
@@ -1031,6 +1197,23 @@ module vxu_tb;
     stream.wait_segment();
     core_cycles(10);
     axi.expect_read(ADDR_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after traffic");
+
+    // ISSUED cleared while one operation is picked in every cycle counts
+    // like CYCLES
+    stream.start_segment(2);
+    start_ops = stream.ops_completed;
+    while (stream.ops_completed < start_ops + 30)
+      @(posedge clk);
+    clear_offset(ADDR_ISSUED, 1, "ISSUED in traffic", offset, write_edge, read_edge);
+    stream.wait_segment();
+    picks = 0;
+    for (int k = stream.op_first; k < stream.op_end; k++)
+      if (stream.op_pick[k] >= write_edge - 12 && stream.op_pick[k] <= read_edge + 12)
+        picks++;
+    if (picks != read_edge - write_edge + 25)
+      fail($sformatf("only %0d picks in the %0d cycles around the ISSUED clear", picks, read_edge - write_edge + 25));
+    else if (offset != reference)
+      fail($sformatf("ISSUED cleared %0d cycles after its write, CYCLES %0d", offset, reference));
   endtask
 
   // =========================================================================
@@ -1051,6 +1234,11 @@ module vxu_tb;
     access_waiting = 1'b0;
     ctrl_shadow = CTRL_RESET;
     period_ns = 0.0;
+    bvalid_rise = 0;
+    rvalid_rise = 0;
+    bvalid_last = 1'b0;
+    rvalid_last = 1'b0;
+    mbist_reference = 0;
 
     if (!$value$plusargs("test=%s", test))
       test = "full_load";

@@ -63,4 +63,10 @@ package vxu_tb_pkg;
   // MBIST of 30 macros in parallel takes a few thousand cycles at most
   localparam int MBIST_TIMEOUT = 40000;
 
+  // No macro can finish before March C- has made its ten passes over it
+  localparam logic [31:0] MACROS_64         = 32'h3CFF_FFFF;
+  localparam logic [31:0] MACROS_32         = 32'h0300_0000;
+  localparam int          MARCH_64_CYCLES   = 640;
+  localparam int          MARCH_32_CYCLES   = 320;
+
 endpackage

@@ -208,6 +208,8 @@ module vxu_tb_stream
   longint window_loads;
   int mbist_runs;
   int ready_low_run;
+  int ready_low_start;
+  int mbist_length;
   int first_cycle_offers;
   bit mbist_allowed;
   int random_delay_max;
@@ -290,6 +292,8 @@ module vxu_tb_stream
     window_loads = 0;
     mbist_runs = 0;
     ready_low_run = 0;
+    ready_low_start = 0;
+    mbist_length = 0;
     first_cycle_offers = 0;
     foreach (bypass_cover[i, j, c])
       bypass_cover[i][j][c] = 0;
@@ -685,6 +689,7 @@ module vxu_tb_stream
     clear_tracking();
     running = 1'b0;
     next_rob = (next_rob + 64) % 256;
+    ready_low_run = 0;
     flushes++;
   endtask
 
@@ -824,12 +829,16 @@ module vxu_tb_stream
         // disp_ld_ready is low only in reset and while MBIST runs
         if (!disp_ld_ready) begin
           ready_low_run++;
+          if (ready_low_run == 1)
+            ready_low_start = cycle;
           if (ready_low_run == 6) begin
             mbist_runs++;
             if (!mbist_allowed)
               fail("disp_ld_ready low out of reset with no MBIST started");
           end
         end else begin
+          if (ready_low_run >= 6)
+            mbist_length = ready_low_run;
           ready_low_run = 0;
         end
         if (!disp_ld_ready && (disp_ready || ld_ready))
