@@ -624,8 +624,20 @@ module vxu_top
   logic [29:0] mbist_fail;
 
   // MBIST may start only in a cycle with nothing stored or in flight and no
-  // transfer taking place, so the state behind the ready outputs is exact
-  assign start_idle = iq_empty & lb_empty & ~(iq_pipes_busy | cmpl_busy | ldw_busy | st_valid_raw) & ~disp_fire & ~ld_fire;
+  // transfer taking place. The stored state is registered together with the
+  // transfers of its cycle, so that only the current cycle's transfers stay
+  // on the path from the port inputs.
+  logic start_idle_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      start_idle_q <= 1'b0;
+    end else begin
+      start_idle_q <= iq_empty & lb_empty & ~(iq_pipes_busy | cmpl_busy | ldw_busy | st_valid_raw) & ~disp_fire & ~ld_fire;
+    end
+  end
+
+  assign start_idle = start_idle_q & ~disp_fire & ~ld_fire;
 
   vxu_mbist_ctrl u_mbist_ctrl (
     .clk             (clk),

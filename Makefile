@@ -1,0 +1,265 @@
+# ===========================================================================
+# Makefile  Implementation flow of the cluster and its slice
+# ===========================================================================
+
+SHELL     := /bin/bash
+NUM_CORES := 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= $(shell command -v openroad)
+YOSYS     ?= $(shell command -v yosys)
+PYTHON    ?= python3
+BUILD     := build
+
+export FLOW_HOME NUM_CORES
+export TMPDIR := /tmp
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+SLICE := $(BUILD)/slice_flow
+TOP   := $(BUILD)/top_flow
+
+.PHONY: all slice top ci-flow check-floorplan FORCE
+all: slice top
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stage runs when the hash of its inputs changes, not when a date does.
+# The stamp is rewritten only on a new hash, so make sees it unchanged
+# otherwise.
+
+# $(call stamp,FILE,INPUT FILES,SETTINGS TEXT)
+stamp = mkdir -p $(dir $1) && { cat $2; echo '$3'; } | sha256sum > $1.new && \
+        if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis through ORFS
+# ---------------------------------------------------------------------------
+
+RTL_COMMON := rtl/pkg/vxu_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_SLICE  := $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP    := $(sort $(wildcard rtl/top/*.sv))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       PROJECT_ROOT=$(CURDIR) NUM_CORES=$(NUM_CORES) \
+       OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) \
+       DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# $(call synthesis,BUILD DIR,LEVEL,RTL FILES)
+define synthesis
+$(1)/stamps/1_synth.hash: FORCE
+	@$$(call stamp,$$@,$$(wildcard flow/$(2)/config.mk flow/$(2)/synth_hook.tcl) $(3),$$(DONT_USE_CELLS) $$(YOSYS))
+
+$(1)/1_synth.v: $(1)/stamps/1_synth.hash
+	mkdir -p $(1)/logs $(1)/reports
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/$(1)/orfs clean_synth
+	$$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/$(1)/orfs \
+	  $(CURDIR)/$(1)/orfs/results/asap7/$(2)/base/1_2_yosys.v \
+	  > $(1)/logs/1_synth.log 2>&1 || { tail -30 $(1)/logs/1_synth.log; exit 1; }
+	cp $(1)/orfs/results/asap7/$(2)/base/1_2_yosys.v $$@
+	cp $(1)/orfs/reports/asap7/$(2)/base/synth_stat.txt $(1)/reports/synth_stat.txt
+endef
+
+$(eval $(call synthesis,$(SLICE),vxu_slice,$(RTL_COMMON) $(RTL_SLICE)))
+$(eval $(call synthesis,$(TOP),vxu_top,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)))
+
+# ---------------------------------------------------------------------------
+# Team stages in OpenROAD
+# ---------------------------------------------------------------------------
+
+COMMON_TCL := flow/scripts/platform.tcl flow/scripts/scan_select.tcl
+
+# $(call stage,BUILD DIR,LEVEL,STAGE,SCRIPT,INPUT,EXTRA INPUTS)
+define stage
+$(1)/stamps/$(3).hash: FORCE | $(1)/$(5) $(6)
+	@$$(call stamp,$$@,$(4) $(COMMON_TCL) flow/$(2)/settings.tcl constraints/$(2).sdc $(1)/$(5) $(6),$$(DONT_USE_CELLS))
+
+$(1)/$(3).odb: $(1)/stamps/$(3).hash
+	mkdir -p $(1)/logs $(1)/reports
+	FLOW_LEVEL=$(2) FLOW_BUILD=$(1) $$(OPENROAD) -no_init -threads $$(NUM_CORES) -exit $(4) \
+	  > $(1)/logs/$(3).log 2>&1 || { tail -30 $(1)/logs/$(3).log; exit 1; }
+endef
+
+# Slice
+$(eval $(call stage,$(SLICE),vxu_slice,2_1_floorplan,flow/vxu_slice/floorplan.tcl,1_synth.v))
+$(eval $(call stage,$(SLICE),vxu_slice,2_2_scan_swap,flow/scripts/scan_swap.tcl,2_1_floorplan.odb))
+$(eval $(call stage,$(SLICE),vxu_slice,2_3_tapcell,flow/scripts/tapcell.tcl,2_2_scan_swap.odb))
+$(eval $(call stage,$(SLICE),vxu_slice,2_4_pdn,flow/vxu_slice/pdn.tcl,2_3_tapcell.odb))
+$(eval $(call stage,$(SLICE),vxu_slice,3_1_global_place,flow/scripts/global_place.tcl,2_4_pdn.odb))
+$(eval $(call stage,$(SLICE),vxu_slice,3_2_scan_stitch,flow/scripts/scan_stitch.tcl,3_1_global_place.odb))
+$(eval $(call stage,$(SLICE),vxu_slice,3_3_resize,flow/scripts/resize.tcl,3_2_scan_stitch.odb))
+$(eval $(call stage,$(SLICE),vxu_slice,3_4_place,flow/scripts/detail_place.tcl,3_3_resize.odb))
+
+# Abstract of the placed slice, one corner a session
+SLICE_VIEWS := $(SLICE)/abstract
+
+# $(call abstract_view,CORNER)
+define abstract_view
+$(SLICE_VIEWS)/stamps/$(1).hash: FORCE | $(SLICE)/3_4_place.odb
+	@$$(call stamp,$$@,flow/vxu_slice/abstract.tcl $(COMMON_TCL) flow/vxu_slice/settings.tcl constraints/vxu_slice.sdc $(SLICE)/3_4_place.odb,$(1))
+
+$(SLICE_VIEWS)/vxu_slice_$(1).lib: $(SLICE_VIEWS)/stamps/$(1).hash
+	mkdir -p $(SLICE)/logs
+	ABSTRACT_CORNER=$(1) FLOW_LEVEL=vxu_slice FLOW_BUILD=$(SLICE) \
+	  $$(OPENROAD) -no_init -threads $$(NUM_CORES) -exit flow/vxu_slice/abstract.tcl \
+	  > $(SLICE)/logs/abstract_$(1).log 2>&1 || { tail -30 $(SLICE)/logs/abstract_$(1).log; exit 1; }
+endef
+
+$(foreach corner,SS TT FF,$(eval $(call abstract_view,$(corner))))
+
+# The slow session writes the LEF and the clock tree estimate the others read
+$(SLICE_VIEWS)/vxu_slice.lef: $(SLICE_VIEWS)/vxu_slice_SS.lib
+$(SLICE_VIEWS)/vxu_slice_TT.lib $(SLICE_VIEWS)/vxu_slice_FF.lib: | $(SLICE_VIEWS)/vxu_slice_SS.lib
+
+.PHONY: slice-abstract
+slice-abstract: $(SLICE_VIEWS)/vxu_slice.lef $(SLICE_VIEWS)/vxu_slice_SS.lib \
+                $(SLICE_VIEWS)/vxu_slice_TT.lib $(SLICE_VIEWS)/vxu_slice_FF.lib
+
+.PHONY: slice-synth slice-floorplan slice-place top-synth
+top-synth:       $(TOP)/1_synth.v
+
+slice-synth:     $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_4_pdn.odb
+slice-place:     $(SLICE)/3_4_place.odb
+slice:           slice-place slice-abstract
+
+# Top, with the slice as a hard macro from its abstract
+TOP_VIEWS := $(SLICE_VIEWS)/vxu_slice.lef $(SLICE_VIEWS)/vxu_slice_SS.lib flow/scripts/bands.tcl
+
+$(eval $(call stage,$(TOP),vxu_top,2_1_floorplan,flow/vxu_top/floorplan.tcl,1_synth.v,$(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),vxu_top,2_2_scan_swap,flow/scripts/scan_swap.tcl,2_1_floorplan.odb,$(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),vxu_top,2_3_tapcell,flow/scripts/tapcell.tcl,2_2_scan_swap.odb,$(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),vxu_top,2_4_pdn,flow/vxu_top/pdn.tcl,2_3_tapcell.odb,$(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),vxu_top,3_1_global_place,flow/scripts/global_place.tcl,2_4_pdn.odb,$(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),vxu_top,3_2_scan_stitch,flow/scripts/scan_stitch.tcl,3_1_global_place.odb,$(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),vxu_top,3_3_resize,flow/scripts/resize.tcl,3_2_scan_stitch.odb,$(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),vxu_top,3_4_place,flow/scripts/detail_place.tcl,3_3_resize.odb,$(TOP_VIEWS)))
+
+.PHONY: top-floorplan top-place
+top-floorplan: $(TOP)/2_4_pdn.odb
+top-place:     $(TOP)/3_4_place.odb
+top:           top-place
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+check-floorplan: $(SLICE)/3_4_place.odb $(TOP)/3_4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level vxu_slice --db $(SLICE)/3_4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level vxu_top --db $(TOP)/3_4_place.odb
+
+# The slice through global placement, held to its constraints in every
+# mode, its macros, supplies and floorplan
+CI_DB    := $(SLICE)/3_2_scan_stitch.odb
+CI_MODES := flow func shift mbist
+
+ci-flow: $(CI_DB)
+	@for mode in $(CI_MODES); do \
+	  FLOW_LEVEL=vxu_slice FLOW_BUILD=$(SLICE) FLOW_DB=$(CI_DB) SDC_MODE=$$mode \
+	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/scripts/ci_checks.tcl \
+	    > $(SLICE)/logs/ci_checks_$$mode.log 2>&1 || { grep -h 'CHECK\|Error' $(SLICE)/logs/ci_checks_$$mode.log; exit 1; }; \
+	  if grep -E '\[WARNING STA-[0-9]+\] .*(not found|matched no)' $(SLICE)/logs/ci_checks_$$mode.log; then \
+	    echo "constraint matches nothing in mode $$mode"; exit 1; fi; \
+	  grep -h 'CHECK' $(SLICE)/logs/ci_checks_$$mode.log; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --level vxu_slice --db $(CI_DB)
+
+# ---------------------------------------------------------------------------
+# Project checks of the targets that sign-off does not measure
+# ---------------------------------------------------------------------------
+# Each reads what the flow has built and fails when it is missing. The
+# databases default to the placed ones until routing lands.
+
+CHECKS     := $(BUILD)/checks
+NEGATIVE   := tests/cases/negative
+SLICE_DB   ?= $(SLICE)/3_4_place.odb
+TOP_DB     ?= $(TOP)/3_4_place.odb
+SLICE_SPEF ?=
+TOP_SPEF   ?=
+
+.PHONY: check-xprop check-gating check-vt check-macro-enables check-power check-scan \
+        check-scripts-negative
+
+check-xprop:
+	$(PYTHON) scripts/xprop_reset.py
+
+check-gating:
+	$(PYTHON) scripts/gated_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v $(SLICE_DB) $(TOP_DB)
+
+check-vt:
+	$(PYTHON) scripts/vt_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v $(SLICE_DB) $(TOP_DB)
+
+check-macro-enables:
+	$(PYTHON) scripts/macro_enables.py
+
+check-power:
+	$(PYTHON) scripts/power_ratio.py --slice-db $(SLICE_DB) --top-db $(TOP_DB) \
+	  $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF))
+
+check-scan:
+	$(PYTHON) scripts/scan_shift.py $(SLICE_DB) --report $(SLICE)/reports/scan_chains.txt \
+	  --top $(TOP_DB) --top-report $(TOP)/reports/scan_chains.txt
+
+# Every script must fail on its bad input
+NEGATIVE_RUNS := \
+  "scripts/xprop_reset.py --top xprop_unreset --build $(CHECKS)/negative/xprop $(NEGATIVE)/xprop_unreset.sv" \
+  "scripts/gated_share.py $(NEGATIVE)/gated_share_ungated.v" \
+  "scripts/vt_share.py $(NEGATIVE)/vt_share_slvt.v" \
+  "scripts/macro_enables.py --vcd $(NEGATIVE)/macro_enables_idle_read.vcd" \
+  "scripts/power_ratio.py --slice-only --slice-db $(NEGATIVE)/power_ratio_not_a_database.odb --build $(CHECKS)/negative/power" \
+  "scripts/scan_shift.py --build $(CHECKS)/negative/scan $(NEGATIVE)/scan_shift_open_se.v"
+
+check-scripts-negative:
+	@mkdir -p $(CHECKS)/negative
+	@for run in $(NEGATIVE_RUNS); do \
+	  if $(PYTHON) $$run > $(CHECKS)/negative/last.log 2>&1; then \
+	    echo "PASSED ON A BAD INPUT: $$run"; exit 1; \
+	  fi; \
+	  if grep -q Traceback $(CHECKS)/negative/last.log; then \
+	    echo "CRASHED: $$run"; cat $(CHECKS)/negative/last.log; exit 1; \
+	  fi; \
+	  echo "fails as expected: $$run"; \
+	  tail -1 $(CHECKS)/negative/last.log | sed 's/^/    /'; \
+	done
+
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+# The function checks of both levels run beside the slice's flow through
+# global placement; then the early sign-off of each level, the floorplan
+# check and the project's short checks.
+
+CI := $(BUILD)/ci
+
+.PHONY: ci ci-function-slice ci-function-top ci-early ci-checks check-floorplan-negative
+
+ci:
+	$(MAKE) -j3 ci-function-slice ci-function-top ci-flow
+	$(MAKE) ci-early ci-checks
+
+ci-function-slice:
+	signoff run signoff/vxu_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI)/vxu_slice
+
+ci-function-top:
+	signoff run signoff/vxu_top.toml --only lock,design,bench,coverage,mutants -j 3 --out $(CI)/vxu_top
+
+ci-early: $(CI_DB) $(TOP)/1_synth.v
+	signoff run signoff/vxu_slice.toml --early $(CI_DB) -j 8 --out $(CI)/vxu_slice.early
+	signoff run signoff/vxu_top.toml --early $(TOP)/1_synth.v -j 8 --out $(CI)/vxu_top.early
+
+ci-checks: check-scripts-negative check-floorplan-negative check-xprop
+	$(PYTHON) scripts/gated_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v
+	$(PYTHON) scripts/vt_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v
+
+# The floorplan check must fail on settings that disagree with the layout
+check-floorplan-negative: $(CI_DB)
+	@if $(PYTHON) scripts/check_floorplan.py --level vxu_slice --db $(CI_DB) \
+	      --settings $(NEGATIVE)/floorplan_bad_settings.tcl > $(CHECKS)/negative/floorplan.log 2>&1; then \
+	  echo "PASSED ON A BAD INPUT: check_floorplan.py"; exit 1; \
+	fi
+	@grep FAIL $(CHECKS)/negative/floorplan.log | sed 's/^/    /'
+	@echo "fails as expected: check_floorplan.py on $(NEGATIVE)/floorplan_bad_settings.tcl"
+
+include flow/backend.mk

@@ -1,0 +1,54 @@
+# ===========================================================================
+# backend.tcl  Top clock tree, routing and finishing settings
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+set repair_corners     {SS FF}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The tree's root is the clk pin on the south edge; the tree builder runs
+# it up the spine to the centre of the top's registers. The slices have a
+# branch of their own from the same pin (clock_sinks.tcl), about three
+# buffers deep.
+
+set tree_root_buffer   BUFx12f_ASAP7_75t_L
+set tree_buffers       {BUFx12f_ASAP7_75t_L}
+set tree_cluster_size  24
+set tree_cluster_span  30
+set macro_clock_pins   {wclk rclk}
+set tree_extra_args    {}
+set slice_master       vxu_slice
+set branch_buffer      BUFx12f_ASAP7_75t_L
+set branch_port_offset 1.0
+set branch_delay       70
+set register_clock_delay_buffer BUFx2_ASAP7_75t_L
+set register_clock_delay_stages 12
+
+# Macros by master are clocked ahead of the registers' mean by this much
+# (ps). A local buffer with its wire from the tree took about 100 ps in
+# the slice's tree, against the 20 ps first assumed there.
+set macro_clock_advance {fakeregfile_* 60}
+set macro_distance_cost 1.0
+set macro_clock_buffer  BUFx4_ASAP7_75t_L
+set macro_buffer_delay  100
+
+# Scan shift between clock-gate branches and the slices' inputs take most
+# of the hold buffers, more than the repair's default share of a fifth.
+set hold_margin        5
+set cts_setup_margin   10
+set hold_buffer_percent 40
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set layer_adjustment   0.25
+set route_iterations   64
+set grt_setup_margin   5

@@ -1,0 +1,93 @@
+# ===========================================================================
+# settings.tcl  Cluster top implementation settings by stage
+# ===========================================================================
+
+set design_name vxu_top
+set sdc_file    constraints/vxu_top.sdc
+set slice_views $::env(FLOW_BUILD)/../slice_flow/abstract
+set macro_lefs  [list \
+  $platform_dir/lef/fakeregfile_32x46.lef \
+  $platform_dir/lef/fakeregfile_64x64.lef \
+  $slice_views/vxu_slice.lef]
+set macro_libs  [dict create]
+foreach corner {SS TT FF} {
+  dict set macro_libs $corner [list \
+    $lib_dir/fakeregfile_32x46.lib \
+    $lib_dir/fakeregfile_64x64.lib \
+    $slice_views/vxu_slice_$corner.lib]
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set slice_master       vxu_slice
+set load_buffer        fakeregfile_64x64
+set payload            fakeregfile_32x46
+set spine_utilization  0.50
+set max_channel        10.0
+set min_channel        5.0
+set macro_pitch_grid   0.048
+set macro_halo_pins    2.0
+set macro_halo_edge    1.0
+set slice_gap          2.0
+set max_layer          M7
+
+# Pins: ld_ and st_ cross the slice columns in their M6 bands, the rest
+# leave through the spine's north and south edges
+set band_pins_west     {ld_*}
+set band_pins_east     {st_*}
+set north_pins         {disp_* cmpl_*}
+set south_pins         {clk reg_clk rst_n reg_rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in* scan_out* s_axi_*}
+set pin_layer_band     M6
+set pin_layer_edge     M5
+set pin_pitch_band     2
+set pin_pitch_edge     3
+set pin_length         0.4
+set pin_clearance      0.3
+
+# ---------------------------------------------------------------------------
+# Taps and power grid
+# ---------------------------------------------------------------------------
+
+set tap_distance       25
+set rail_width         0.018
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m5_offset          0.3
+set m7_width           0.544
+set m7_pitch           10.8
+set m7_offset          2.0
+
+# M6 strap centres within each band period of the slices
+set m6_width           0.288
+set m6_vdd_offset      4.0
+set m6_vss_offset      8.0
+
+# Bump arrays, one for each rail, with an M8 and an M9 strap centred under
+# every bump line
+set upper_width        1.6
+set bump_pitch         50.0
+set vdd_bump_offset    25.0
+set vss_bump_offset    50.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set scan_chains        6
+set unscanned_clocks   {tck}
+set unscanned_flops    {stage[12]_reg$}
+set scan_strip         5.0
+set lockup_latch       DLLx1_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# Port buffers start at pins beyond the slices and legalize into the spine
+set max_displacement   {2000 200}
+set place_density      0.65
+set setup_margin       0.0
+set slow_corner        SS
