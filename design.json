@@ -1,22 +1,59 @@
 {
   "top": "vxu_top",
-  "files": ["rtl/pkg/vxu_pkg.sv", "rtl/common/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "files": [
+    "rtl/pkg/vxu_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.066667, "target_ns": 1.066667},
-    {"port": "reg_clk", "period_ns": 2.133333, "target_ns": 2.133333},
-    {"port": "tck", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 2.133333,
+      "target_ns": 2.133333
+    },
+    {
+      "port": "tck",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vxu_tb",
-    "files": ["tb/vxu_tb_pkg.sv", "tb/vxu_tb_stream.sv", "tb/vxu_tb_axi.sv", "tb/vxu_tb_tap.sv", "tb/vxu_tb.sv"],
+    "files": [
+      "tb/vxu_tb_pkg.sv",
+      "tb/vxu_tb_stream.sv",
+      "tb/vxu_tb_axi.sv",
+      "tb/vxu_tb_tap.sv",
+      "tb/vxu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=full_load",
@@ -35,9 +72,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/vxu_model.py",
-  "macros": ["fakeregfile_64x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_32x46",
+    "vxu_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vxu_top/config.mk", "sdc": ["constraints/vxu_top.func.sdc"]},
-  "goal": {"figure": "bench_ops_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vxu_top/config.mk",
+    "sdc": [
+      "constraints/vxu_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ops_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,37 @@
+.. ===========================================================================
+.. index.rst  Table of implementation runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+1. Table
+========
+
+Every run that decided something is listed below, newest last. Slack is at
+SS with 5% OCV and 32 ps setup uncertainty. Before the clock tree the clocks
+are ideal. Figures that involve the register-file macros rest on their
+typical-only timing views and are estimates.
+
+===== ========= ======================== ========= ======== ========= ========== ===== =================
+Run   Level     Stage reached            WNS (ps)  TNS (ps) Hold (ps) Overflow   DRC   Area (um2)
+===== ========= ======================== ========= ======== ========= ========== ===== =================
+S1    vxu_slice synthesis                n/a       n/a      n/a       n/a        n/a   21,697 instances
+S2    vxu_slice synthesis                n/a       n/a      n/a       n/a        n/a   19,339 cells
+P0    vxu_top   global placement         -2,200    n/a      n/a       n/a        n/a   n/a
+P1    vxu_slice detailed placement       +173      0        n/a       n/a        n/a   4,161 (54.3%)
+P1    vxu_top   detailed placement       +10.7     0        n/a       n/a        n/a   52.3% of spine
+R1    vxu_slice detailed route, GDS      +91       0        -13.9     0          0     4,327 (57%)
+===== ========= ======================== ========= ======== ========= ========== ===== =================
+
+2. Records
+==========
+
+.. toctree::
+   :maxdepth: 1
+
+   s1_slice_synthesis
+   p0_top_placement
+   p1_placement
+   r1_slice_route
