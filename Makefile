@@ -262,4 +262,25 @@ check-floorplan-negative: $(CI_DB)
 	@grep FAIL $(CHECKS)/negative/floorplan.log | sed 's/^/    /'
 	@echo "fails as expected: check_floorplan.py on $(NEGATIVE)/floorplan_bad_settings.tcl"
 
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+# Every level from RTL to GDS, the sign-off command on each, then the
+# project's own checks on the routed views.
+
+.PHONY: signoff signoff-slice signoff-top signoff-checks
+
+signoff: signoff-slice signoff-top signoff-checks
+
+signoff-slice: slice-final
+	signoff run signoff/vxu_slice.toml -j $(NUM_CORES)
+
+signoff-top: signoff-slice top-final
+	signoff run signoff/vxu_top.toml -j $(NUM_CORES)
+
+signoff-checks: slice-final top-final
+	$(MAKE) check-xprop check-gating check-vt check-macro-enables check-scan check-power \
+	  SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb \
+	  SLICE_SPEF=$(SLICE)/final.spef TOP_SPEF=$(TOP)/final.spef
+
 include flow/backend.mk

@@ -12,9 +12,10 @@ Design review
 The plan was reviewed against the requirements before design work by
 reviewers who had no part in it, and each finding came with a failing case.
 Findings R1 to R11 come from that review and cases 1 to 5 from a second
-review of the revised plan. Every row is fixed in the specification, and the
-last column names the bench run or flow check that covers it. None of these
-has run yet.
+review of the revised plan. Every row is resolved in the specification, and
+cases 1 to 5 are fixed in the RTL and the constraints. The last column names
+the bench run or check that covers each row, and marks as planned whatever
+has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,7 @@ has run yet.
      - serious
      - Every write carries one mask bit per 32-bit element, and both bypass
        windows merge element by element with the register-file read.
-     - planned: test=bypass, with coverage of each window under a partial
-       mask
+     - bench run bypass
    * - R2
      - Strict alternation of dot products and multiplies kept the buses busy
        in only 3 of 4 bus-cycles, because each change from multiply to dot
@@ -43,8 +43,8 @@ has run yet.
      - No full fix exists while one operation is picked per cycle and loads
        take slot 8. Full load uses runs of eight of each with loads on the
        free bus, 31 of 32 bus-cycles busy.
-     - planned: test=full_load prints the bus occupancy beside
-       ops_per_kcycle, against the model's schedule
+     - bench run full_load: 31 of 32 bus-cycles busy, equal to the
+       model's schedule, and ops_per_kcycle 1,000
    * - R3
      - With the queue full, a load destination waited on dispatch while its
        data was written. Its late acceptance cleared the ready bit again and
@@ -53,14 +53,14 @@ has run yet.
      - Load destinations have their own channel (disp_ld\_) that a full
        queue does not stall, and load data must follow the acceptance of
        its destination.
-     - planned: test=queue_full, and a bench assertion of the order
+     - bench run queue_full, and the bench's assertion of the order
    * - R4
      - A store-data operation has no bus slot, so its ROB id never appeared
        on cmpl\_.
      - moderate
      - The st\_ transfer carries the ROB id and is the operation's
        completion.
-     - planned: test=mixed checks every ROB id once
+     - bench run mixed (seeds 1 and 2), every ROB id reported once
    * - R5
      - A slice idle at reset kept its root clock gate closed, so a dot
        product left in E1 survived the reset and collided with the first
@@ -68,8 +68,8 @@ has run yet.
      - serious
      - cg_en resets to 1 and stays on through the reset path's stages, and
        pipe gates in front of resettable registers are open during reset.
-     - planned: test=reset_core, gate simulation from random starts, and an
-       assertion that no two results drive one bus
+     - bench run reset_core and the RTL assertion that no two results
+       drive one bus. Gate simulation from random starts is planned
    * - R6
      - Shift mode lacked tck, scan ports had delays in shift only, and
        holding scan_en or the MBIST select at 1 left the gated registers
@@ -78,8 +78,8 @@ has run yet.
      - Every clock and every port delay exists in every mode. The flow's SDC
        leaves scan_en, test_mode and mbist_sel free, and no sign-off mode
        holds a gate enable at 1 (see case 2).
-     - planned: signoff run --early in the three modes with check_setup
-       clean
+     - early sign-off in func, shift and mbist on both levels (lock,
+       placement, constrained, exceptions and sdc passed)
    * - R7
      - A TAP MBIST request left up with tck stopped was taken as new after a
        later rst_n, starting MBIST under traffic. A trst_n just after a
@@ -88,7 +88,7 @@ has run yet.
      - A request still up after rst_n is acknowledged without acting,
        trst_n keeps an open request and its data, and MBIST starts only in
        an idle cluster with every ready low while it runs.
-     - planned: test=reset_tap
+     - bench run reset_tap
    * - R8
      - Reset assertion synchronized through two stages left AWREADY and
        disp_ready high for two cycles after the reset input fell, and the
@@ -98,7 +98,7 @@ has run yet.
        each transfer is taken by running logic or refused. One taken just
        before the logic enters reset is lost like any work in flight, and
        the sender is reset with the same domain.
-     - planned: test=reset_core and test=reset_reg, at random phases with an
+     - bench runs reset_core and reset_reg, at random phases with an
        access in the first cycle after each reset
    * - R9
      - Six 28 um register-file macros need 168 um against a 105 um slice
@@ -107,8 +107,9 @@ has run yet.
      - serious
      - Even copies stand in a column on the outer edge and odd copies in a
        mirrored column on the spine-facing edge, pins facing the datapath.
-     - planned: CI floorplan check of macro places and orientation, slice
-       global route with M6 usage over the columns
+     - floorplan check on the placed slice (placement run P1), macro
+       places and orientation. Routed M6 usage over the macro columns is
+       planned
    * - R10
      - With VDD and VSS on one checkerboard, each bump fed 3,960 um2, and
        the macros alone scaled the top's drop to about 2.0%, or 4.0% with
@@ -116,30 +117,34 @@ has run yet.
      - serious
      - Each rail has its own 50 um array, offset by 25 um, each bump feeds
        M9 at several points, and the drop is split 2.0% top and 0.4% slice.
-     - planned: signoff ir at the top with sources at the bump positions,
-       and an IR estimate on the placed top
+     - planned: IR drop at the top with sources at the real bump
+       positions
    * - R11
      - The top's own flip-flops (over 4,000) did not fit four chains of
        about 1,100.
      - moderate
-     - The top gets as many chains as its first synthesis needs (six
-       planned), and load masks are kept per element (15 bits an entry).
-     - planned: scan shift simulation of every chain, CI chain check
+     - The top gets as many chains as its first synthesis needs (six), and
+       load masks are kept per element (15 bits an entry).
+     - scan shift check through all 22 chains on the netlists of
+       placement run P1, and the floorplan check's chain count and length
+       (six top chains of 670 to 671)
    * - 1
      - A load's register was dispatched again while the load still waited
        in the buffer, and the late load write overwrote the new value.
      - serious
      - Each load write is reported on cmpl_ld\_ in its WB cycle, and a load
        destination may be reused only after that report (dispatch rule 1).
-     - planned: test=mixed, reuse right after each cmpl_ld\_ report
+     - bench run mixed, load register reuse right after each cmpl_ld\_
+       report
    * - 2
      - Shift-mode sign-off held scan_en at 1, so OpenSTA passed no edge
        through the clock gates and every gated flip-flop went untimed.
      - serious
      - The shift SDC puts no case analysis on scan_en, nor on test_mode,
        which reaches the slices' root gate enable.
-     - planned: signoff run --early in shift on the placed design, no
-       unclocked register
+     - shift-mode SDC of each level (constraints/vxu_slice.shift.sdc,
+       constraints/vxu_top.shift.sdc) leaves scan_en and test_mode free,
+       and the early sign-off in shift passed on both levels
    * - 3
      - Masked writes to one register were dispatched without order against
        its earlier writers and readers, so elements came from the wrong
@@ -148,14 +153,14 @@ has run yet.
      - Dispatch rule 1 requires earlier writers and readers to complete
        before a register becomes a destination again, so a masked write
        merges into settled contents.
-     - planned: test=mixed with masked writes, checked against the model
+     - bench run mixed, masked rewrites checked against the model
    * - 4
      - An operation accepted in the same cycle as the load destination of
        its source read the register before the load.
      - serious
      - The source lookup counts a load destination accepted in the same
        cycle as not ready, as dispatch rule 3 orders the load first.
-     - planned: test=mixed with same-cycle load destinations and readers
+     - bench run mixed, same-cycle load destinations and operations
    * - 5
      - An asynchronously asserted reset gated ready outputs mid-cycle while
        the logic behind them still ran, so the two sides disagreed on a
@@ -164,5 +169,6 @@ has run yet.
      - Reset assertion and release are both synchronized through two
        stages, and the ports close at the edge at which the logic enters
        reset.
-     - planned: test=reset_core and test=reset_reg, checking that no
-       handshake completes while the logic is in reset
+     - bench runs reset_core and reset_reg, with synchronized assertion
+       and a check that no handshake completes while the logic is in
+       reset

@@ -11,12 +11,17 @@ chongzuo-vxu integration
 
 chongzuo-vxu is delivered as one hard block, vxu_top, which contains four
 placed copies of the hard slice vxu_slice. Each core carries two clusters,
-so a 96-core part carries 192. The die is 180 um by 220 um in ASAP7, with
-signal routing on M1 to M7 and the supplies on M8 and M9. It has one supply
-domain (VDD and VSS) and no power switches. Ports, operations and registers
-are specified in the interface specification, and the design in the
-specification. The figures below are the plan's until a signed-off run is
-recorded, and RTL freeze is not declared yet.
+so a 96-core part carries 192. The die is 182.088 um by 222.930 um in
+ASAP7, with signal routing on M1 to M7 and the supplies on M8 and M9. It has
+one supply domain (VDD and VSS) and no power switches. Ports, operations and
+registers are specified in the interface specification, and the design in
+the specification.
+
+The block is not signed off, and RTL freeze is not declared. Both levels are
+placed (placement run P1) and the slice is routed (route run R1), but the
+top is not routed. The outline and pins below are those of placement run P1.
+Timing figures rest on the register-file macros' typical-only timing views
+and are estimates.
 
 2. Clocks
 =========
@@ -38,8 +43,8 @@ delay. Any skew between them at the pins must come out of the core's own
 budget. The register port is timed on reg_clk at the boundary. In scan shift
 every clock runs at 10 ns from the tester. The cluster's Liberty views
 include its clock insertion delay, so port timing at the core level is taken
-from those views. They are written from an SDC without a driving cell on
-the clock ports, so their arcs do not carry the clock driver's delay.
+from those views. They are written from an SDC without driving cells on the
+inputs, so their arcs do not carry the drivers' delay.
 
 3. Resets
 =========
@@ -51,7 +56,9 @@ Because assertion is synchronized, the clock must run while the reset is
 low. rst_n must be held low for at least four clk cycles and reg_rst_n for
 at least four reg_clk cycles. trst_n acts asynchronously. It should be
 asserted at power-up and released while tms is high, so that the TAP stays
-in Test-Logic-Reset until it is used.
+in Test-Logic-Reset until it is used. trst_n does not clear the TAP's MBIST
+request, which has no reset. A request left from power-up is closed by the
+core side's acknowledge, which is held high while the core is in reset.
 
 No order is required between the resets, and each may be asserted alone
 under traffic. A reset discards the work in flight in its domain. The
@@ -84,16 +91,20 @@ ld_ready
 st\_               clk         530 ps    505 ps           registered, east edge
 cmpl\_             clk         480 ps    555 ps           registered
 s_axi\_            reg_clk     1,070 ps  1,031 ps         inputs and outputs
-tck, tms, tdi, tdo tck         5.0 ns    5.0 ns           tdo changes on the falling edge
-scan and test      clk         5.0 ns    5.0 ns           in shift, static in functional use
+rst_n              clk         320 ps    715 ps           asynchronous, see section 3
+reg_rst_n          reg_clk     320 ps    1,781 ps         asynchronous, see section 3
+scan\_, test_mode  clk         320 ps    9,648 ps         at the 10 ns shift period, static in use
+tms, tdi           tck         5.0 ns    4.97 ns          driven on the falling edge of tck
+tdo                tck         2.5 ns    2.47 ns          changes on the falling edge of tck
 ================== =========== ========= ================ =========================================
 
 Every valid and data output is driven from a register. A ready output
 depends only on registered state and the synchronized reset, never on a
-valid input. The pins of disp\_ and cmpl\_ lie on the north edge at the
-spine (x from 70 um to 110 um), those of ld\_ on the west edge and of st\_ on
-the east edge at the heights of the reserved M6 bands, and the register
-port, TAP, scan, clocks and resets on the south edge.
+valid input. The pins of disp\_ and cmpl\_ lie on the north edge over the
+spine (x from 73.3 um to 108.8 um), those of ld\_ on the west edge and of
+st\_ on the east edge in the reserved M6 bands of the slices, and the
+register port, TAP, scan, clocks and resets on the south edge over the
+spine.
 
 5. Dispatch rules
 =================
@@ -127,16 +138,17 @@ test_mode high for the whole test session, which bypasses the reset
 synchronizers and opens the slices' root clock gates. The chains map to the
 ports as below.
 
-================= ========================= =============================
-Ports             Chains                    Planned length
-================= ========================= =============================
-scan_in[4k+3:4k]  the four chains of slice  about 730 flip-flops
+================= ========================= ==========================
+Ports             Chains                    Length (placement run P1)
+================= ========================= ==========================
+scan_in[4k+3:4k]  the four chains of slice  573 flip-flops
                   k (k = 0 to 3)
-scan_in[21:16]    the top's six chains      about 670 flip-flops
-================= ========================= =============================
+scan_in[21:16]    the top's six chains      670 to 671 flip-flops
+================= ========================= ==========================
 
-scan_out has the same numbering. No chain exceeds about 1,100 flip-flops,
-so a load takes at most 11 us. The scan flip-flop has only an inverted
+scan_out has the same numbering. A load takes 6.7 us at 100 MHz. One top
+chain passes from clk to reg_clk flip-flops through a lockup latch, so
+clk and reg_clk must both be pulsed in every shift cycle. The scan flip-flop has only an inverted
 output, so a chain inverts its data once for each cell whose QN feeds the
 next, and patterns must be generated from the final netlist. The TAP, the
 reset synchronizers and the TAP handshake synchronizers are not scanned,
@@ -145,14 +157,16 @@ and the 30 macros are tested by MBIST.
 7. MBIST and TAP
 ================
 
-MBIST tests all 30 macros at speed in about 1,000 clk cycles (the plan's
-figure). It runs only on an idle cluster and leaves every register's
+MBIST tests all 30 macros at speed in 723 clk cycles (bench run mbist). It
+runs only on an idle cluster and leaves every register's
 contents undefined, so it belongs before the core uses the unit, for
 instance at boot. From the register port:
 
-#. Read STATUS and wait until bits 0 to 2 are set.
+#. Stop dispatch and loads, read STATUS and wait until bits 0 to 2 are set.
 #. Write 1 to MBIST_CTRL.
-#. Poll MBIST_STATUS until RUNNING is 0 and DONE is 1.
+#. Poll MBIST_STATUS until RUNNING is 0 and DONE is 1. If both read 0, the
+   start met a transfer or a busy cluster and was ignored, and can be
+   written again.
 #. Read MBIST_FAIL for the failing macros.
 
 From the TAP, load instruction 0x8 (MBIST_START), shift 1 into its data
@@ -171,37 +185,44 @@ this the top takes 2.0% and each slice 0.4%. Drops in the package and above
 the bumps belong to the chip.
 
 The cluster's M9 straps are fed by two bump arrays of 50 um pitch, one for
-each rail, offset by 25 um in both directions. The grid is analysed with VDD
+each rail, offset by 25 um in both directions. The grid is built for VDD
 bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um
 from the die's lower left corner, 16 and 12 bumps, so the cluster must be
-placed with its origin at that offset from the chip's arrays.
+placed with its origin at that offset from the chip's arrays. Static IR
+drop has not been analysed yet.
 
-The 30 macros are counted at 2.0 mW each, 60 mW in all (an estimate). The
-standard-cell power at full load is to be measured. Idle power (queue empty,
-no loads) is at most 15% of full load and partial-load power (an ALU
-operation every four cycles) at most 40%, for the standard cells.
+The 30 macros are counted at 2.0 mW each, 60 mW in all (an estimate). Idle
+power (queue empty, no loads) must be at most 15% of full load and
+partial-load power (an ALU operation every four cycles) at most 40%, for the
+standard cells. Power has not been measured on routed netlists. An estimate
+on the netlists of placement run P1, before the clock tree, gives 29.9 mW
+for the standard cells at full load, with idle at 1.0% and partial load at
+17.0% of it.
 
 9. Hand-off views
 =================
 
-``make views`` builds every view of both levels from a clean checkout,
-under ``build/views/vxu_top/`` and ``build/views/vxu_slice/``. The views are
-listed below. None is committed.
+The views are built by make from a clean checkout, and none is committed.
+Those that the Makefile builds today are listed below, with LEVEL standing
+for vxu_slice or vxu_top.
 
-========== ======================================== ===========================================
-View       Files for each level                     Contents
-========== ======================================== ===========================================
-GDS        LEVEL.gds                                routed layout with fill
-LEF        LEVEL.lef                                abstract with pins and obstructions
-Liberty    LEVEL_ss.lib, LEVEL_tt.lib, LEVEL_ff.lib timing model of each corner, each written
-                                                    in its own session
-Netlist    LEVEL.v                                  final netlist with scan chains
-SPEF       LEVEL_ss.spef, LEVEL_tt.spef,            parasitics of each corner
-           LEVEL_ff.spef
-SDC        LEVEL_func.sdc, LEVEL_shift.sdc,         constraints of each mode
-           LEVEL_mbist.sdc
-========== ======================================== ===========================================
+============== ============================================ ==========================================
+View           Files                                        Built by
+============== ============================================ ==========================================
+GDS            build/LEVEL_flow/final.gds (slice_flow,      make slice-final, make top-final
+               top_flow)
+DEF, netlist   build/LEVEL_flow/final.def, final.v          same, final netlist with scan chains
+SPEF           build/LEVEL_flow/final.spef                  same, one extraction with the platform's
+                                                            RC rules
+LEF            build/slice_flow/abstract/vxu_slice.lef      make slice-abstract
+Liberty        build/slice_flow/abstract/vxu_slice_SS.lib,  make slice-abstract, each corner in its
+               vxu_slice_TT.lib, vxu_slice_FF.lib           own session
+SDC            constraints/LEVEL.func.sdc, .shift.sdc,      in the repository
+               .mbist.sdc
+============== ============================================ ==========================================
 
-The slice's views are the ones that the top was built and signed off with.
-The register-file macros have typical-only timing views, so the macro paths
-in every Liberty view are estimates.
+The slice's LEF and Liberty views are the ones the top is built with. The
+Makefile does not yet build a LEF or Liberty view of vxu_top. The top has
+not been routed, so its GDS, netlist and SPEF have not been produced. The
+register-file macros have typical-only timing views, so the macro paths in
+every Liberty view are estimates.

@@ -302,7 +302,9 @@ and release. Let E0 be the first rising edge of ``clk`` that samples
 complete at E0 and E1, and reports on ``cmpl_`` and ``st_`` that are valid at
 those edges are good. From the cycle after E1 the ready outputs of these
 ports and the valid outputs of ``cmpl_`` and ``st_`` are low, and the core
-logic takes its reset state at E2.
+logic takes its reset state at E2. The reported tags (``cmpl_even_rob``,
+``cmpl_odd_rob``, ``cmpl_ld_dst``, ``st_rob`` and ``st_stid``) are 0 from E2
+until the next report.
 Operations and loads accepted before the reset and not yet reported are lost
 without a report.
 
@@ -343,9 +345,11 @@ first ``reg_clk`` cycle out of reset the port accepts an access.
 ``trst_n`` resets the test access port asynchronously. The TAP is in
 Test-Logic-Reset while ``trst_n`` is low, with IDCODE selected, and it
 follows ``tms`` from the first rising edge of ``tck`` after ``trst_n`` rises.
-A test reset changes nothing outside the TAP. A request that the TAP raised
-for MBIST before the reset is kept until the core side acknowledges it
-(section 7.3).
+A test reset changes nothing outside the TAP. The TAP's MBIST request
+register has no reset, so a request raised before the reset is kept until
+the core side acknowledges it (section 7.3). After power-up that register can
+hold a request. The core side holds its acknowledge high while the core is in
+reset, which closes such a request without starting MBIST.
 
 6.4 Test mode
 -------------
@@ -363,10 +367,11 @@ at 1 shifts every chain by one bit a cycle and opens every clock gate.
 ---------
 
 MBIST tests all 30 macros at the speed of ``clk``. It is started by writing
-1 to MBIST_CTRL bit 0, or by the TAP instruction MBIST_START. A start takes
-effect only in a cycle in which STATUS bits 0 to 2 are set and no transfer
-on ``disp_`` or ``ld_`` completes, and is ignored otherwise, as is a start
-while a run goes on. While a run goes on, MBIST_STATUS bit 0 and STATUS bit
+1 to MBIST_CTRL bit 0, or by the TAP instruction MBIST_START. The start is
+decided in the ``clk`` cycle in which the request reaches the core side. It
+takes effect only if STATUS bits 0 to 2 are set in that cycle and no
+transfer on ``disp_`` or ``ld_`` completes in it. Otherwise it is ignored and
+has no effect on the ready outputs, as is a start while a run goes on. While a run goes on, MBIST_STATUS bit 0 and STATUS bit
 3 are set and ``disp_ready``, ``disp_ld_ready`` and ``ld_ready`` are low. Each
 macro's bits in MBIST_DONE and MBIST_FAIL are set as it finishes. After the
 run the contents of every register are undefined, and the ready state of the

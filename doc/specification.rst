@@ -22,11 +22,16 @@ is written through free bus slots, and store data is read out through the
 top. The slice is hardened once and placed four times around a spine that
 holds the top's logic and macros, an AXI4-Lite register port at half the core
 clock, MBIST control and an IEEE 1149.1 test access port. The cluster has
-about 99,000 cell instances and 30 register-file macros. Its ports,
-operations, ordering rules and registers are given in the interface
-specification. RTL freeze is not declared yet. Nothing has been placed or
-measured yet, so every physical figure in this document is the plan's
-estimate unless a run is named.
+about 95,000 cell instances after synthesis, 30 of them register-file macros.
+Its ports, operations, ordering rules and registers are given in the
+interface specification.
+
+RTL freeze is not declared. Both levels have been synthesized and placed
+(placement run P1), the slice has been routed (route run R1), and the
+testbench has passed on RTL (bench). The top has not been routed, and
+neither level has had a full sign-off run, so a figure without a named run
+is the plan's. Figures that rest on the register-file macros' typical-only
+timing views are marked as estimates.
 
 2. Units
 ========
@@ -34,13 +39,30 @@ estimate unless a run is named.
 The design has two levels. The level and instance names below are used by
 the sign-off configurations, the limits and the SDC files.
 
-========== ========== ==================== ========== ==================== ==========================================
-Level      Module     Instances            Own cells  Macros               Signal layers
-========== ========== ==================== ========== ==================== ==========================================
-vxu_slice  vxu_slice  u_slice0 to u_slice3 21,000     6 fakeregfile_64x64  M1 to M6, a third of M6 left to the top
-vxu_top    vxu_top    1                    15,000     2 fakeregfile_32x46, M1 to M7, supplies on M8 and M9
-                                                      4 fakeregfile_64x64
-========== ========== ==================== ========== ==================== ==========================================
+========== ========== ==================== ==================== ==========================================
+Level      Module     Instances            Macros               Signal layers
+========== ========== ==================== ==================== ==========================================
+vxu_slice  vxu_slice  u_slice0 to u_slice3 6 fakeregfile_64x64  M1 to M6, a third of M6 left to the top
+vxu_top    vxu_top    1                    2 fakeregfile_32x46, M1 to M7, supplies on M8 and M9
+                                           4 fakeregfile_64x64
+========== ========== ==================== ==================== ==========================================
+
+Both levels are synthesized through ORFS at the slow corner. The slice maps
+to LVT and RVT cells only, because a slice synthesis with SLVT allowed
+reached 34.6% SLVT cells, over the 32% limit. The top maps to LVT, RVT and
+SLVT. The results of the current RTL are given below, with the top's own
+cells only.
+
+========== ======== ======== =============== =========== =========== ======
+Level      Cells    Plan     Standard cells  Flip-flops  Clock gates SLVT
+========== ======== ======== =============== =========== =========== ======
+vxu_slice  19,339   21,000   19,333          2,292       21          0%
+vxu_top    17,630   15,000   17,620          4,167       158         17.8%
+========== ======== ======== =============== =========== =========== ======
+
+The top has 11.4% SLVT cells after placement (placement run P1). The first
+slice synthesis, of earlier RTL with all three threshold voltages, gave
+21,697 instances and 22.1% SLVT.
 
 The units of each level are listed below.
 
@@ -204,13 +226,15 @@ Dot product    10   6                            5
 ---------------------------------
 
 DOT_PRODUCTS, a local parameter of the package vxu_pkg, is the number of
-INT8 products that a lane computes per cycle. The plan is 4, which gives 32
-MACs per cycle over eight lanes. Values from 2 to 4 are accepted, giving 16
-to 32 MACs per cycle, and the value is chosen after the first synthesis to
-bring the slice nearest 21,000 cells. With fewer than 4 products, a dot
+INT8 products that a lane computes per cycle. Values from 2 to 4 are
+accepted, giving 16 to 32 MACs per cycle. With fewer than 4 products, a dot
 product occupies its pipe for ceil(4/DOT_PRODUCTS) cycles and the picker
 blocks the next dot product for that interval. The latency stays 5 cycles.
-Note that 3 needs two passes like 2, so only 2 and 4 are useful.
+
+DOT_PRODUCTS is 4, which gives 32 MACs per cycle over eight lanes. Of the
+accepted values it brings the slice nearest 21,000 cells. Setting 3 saves
+about 250 cells and setting 2 about 1,900, so the slice stays about 8% under
+the plan's estimate with full function, and no logic is added to reach it.
 
 5. Bypass
 =========
@@ -365,13 +389,13 @@ rst_n, reg_rst_n    resets                                     two-stage reset s
 =================== ========================================== ====================================================
 
 clk enters on the south edge at the spine, runs up the spine to the die
-centre (110 um) and then to the clk pin of each slice, which lies at the
-middle of its pin edge. Each of those four branches is 77.5 um long (20 um
-across to the pin edge and 57.5 um along it), so the slices are clocked
-symmetrically. The top's own tree is balanced against the slices' insertion
-delay, taken from their timing views. reg_clk and tck enter on the south edge
-beside the register port and the TAP, and the reg_clk tree is balanced
-against clk at the register port's flip-flops.
+centre (111.5 um) and then to the clk pin of each slice, which lies at the
+middle of its pin edge. Each of those four branches is about 77 um long
+(19.7 um across to the pin edge and 57.6 um along it), so the slices are
+clocked symmetrically. The top's own tree is balanced against the slices'
+insertion delay, taken from their timing views. reg_clk and tck enter on the
+south edge beside the register port and the TAP, and the reg_clk tree is
+balanced against clk at the register port's flip-flops.
 
 10. Resets
 ==========
@@ -524,6 +548,45 @@ corners with extracted parasitics, 5% OCV and the uncertainties above, and
 placed slow-corner timing must be within 5% of the period (53 ps) before
 routing.
 
+The slice's port budgets follow from the single register stage across the
+boundary. The top loads each broadcast copy (iss\_, ldw\_, cg_en) into a
+register at the slice's pins and captures std_data beside them. With LVT
+flip-flops at SS, 57 ps of clock-to-output, 37 ps for a BUFx4_ASAP7_75t_R
+into 5 fF, 1 ps of wire and 30 ps of spread about the mean clock arrival
+add to 125 ps, budgeted as 160 ps. rst_n and the mbist\_ ports travel about
+120 um from the spine's centre and get 320 ps. The scan and test ports come
+from the top's south pins, whose own budget is 320 ps, and get 533 ps. The
+budgets are given below.
+
+========================================= ======== =====
+Slice ports                               Budget   Clock
+========================================= ======== =====
+iss\_, ldw\_ and cg_en in, std_data out    160 ps   clk
+rst_n, mbist\_                            320 ps   clk
+scan\_, test_mode                         533 ps   clk
+========================================= ======== =====
+
+The timing measured so far is given below. Every figure rests on the
+register-file macros' typical-only timing views and is an estimate. The
+placed runs use ideal clocks with the uncertainties above and 5% OCV.
+
+================== ========= ====== =========== ========== ========================================
+Run                Level     Corner Setup slack Hold slack Notes
+================== ========= ====== =========== ========== ========================================
+placement run P1   vxu_slice SS     +173 ps                WNS 0, TNS 0
+placement run P1   vxu_top   SS     +10.7 ps               WNS 0, TNS 0, RTL before the MBIST start
+                                                           change below
+route run R1       vxu_slice SS     +91 ps      -13.9 ps   mean clock arrival 274 ps
+route run R1       vxu_slice FF                 -6.3 ps    mean clock arrival 152 ps
+================== ========= ====== =========== ========== ========================================
+
+The top's worst path in placement run P1 ran from ld_valid into the MBIST
+start decision, nine cells after the 580 ps input budget. The RTL now
+registers the stored part of the idle condition, so only the transfers of
+the current cycle remain on that path. The hold violations of route run R1
+are on one path, which ends at the scan input of ``s4_sum[11]`` in
+``g_lane[0].u_dot``, and are to be fixed by ECO.
+
 12. Clock gating
 ================
 
@@ -546,7 +609,8 @@ or test_mode, so that a capture cycle clocks the slice whatever the top's
 cg_en register holds. cg_en is a top register, set one cycle before the
 slice needs a clock edge, because the ICG samples its enable in the low
 phase before the edge that it passes. It is high in the cycles below, and
-forced on by MBIST, by the CG_FORCE bit of CTRL and during reset.
+forced on by MBIST, by the CG_FORCE bit of CTRL and during reset. CG_FORCE
+also opens the issue queue's clock gates.
 
 ================== ======================= ========================================
 Work in the slice  cg_en high in cycles    Last edge needed
@@ -573,10 +637,11 @@ valid, the store register by its valid and the counters by CNT_EN.
 
 At least 90% of the flip-flops of each level must be behind a clock gate.
 Every flip-flop of a slice is behind its root gate. At the top, the plan
-leaves about 310 of about 4,100 flip-flops ungated: the occupancy masks
+left about 310 of about 4,100 flip-flops ungated: the occupancy masks
 (22), the wakeup tag pipelines (about 180), the cg_en registers (4), the
-synchronizers (8) and the TAP (about 100). That is about 92% gated, a margin
-of 2 points, to be measured on the final netlist.
+synchronizers (8) and the TAP (about 100). The project's clock-gating check
+measures 100% of the slice's flip-flops and 97.7% of the top's behind a
+gate. It has not yet run on the final netlists.
 
 13. Scan
 ========
@@ -586,26 +651,27 @@ the reset synchronizers' and both stages of each vxu_sync. Those are left out
 because the TAP has its own asynchronous reset and tck, and because a
 synchronizer stage must feed nothing but the next stage. The macros are not
 in the chains and are tested by MBIST. The RTL declares the scan ports with
-``scan_out`` tied low, and the flow stitches the chains by location.
+``scan_out`` tied low, and the flow swaps in the scan flip-flops and stitches
+the chains by location after global placement. Where a top chain passes
+from clk to reg_clk flip-flops, a DLLx1_ASAP7_75t_L lockup latch is inserted
+to avoid a hold race in shift. The top has one such latch.
 
-The chains are planned as follows. The flip-flop counts are the plan's
-estimates from the pipes' widths (for a slice, about 1,160 per lane and 600
-shared) and from the top's queue, load-buffer fields, age matrix, scoreboard
-and broadcast registers.
+The chains of the placed netlists (placement run P1) are given below. The
+cluster has 22 chains at the top's ports.
 
-========= ====== ==================== ================== =================
-Level     Chains Ports at the top     Scan flip-flops    Chain length
-========= ====== ==================== ================== =================
-vxu_slice 4      scan_in[4k+3:4k] for about 2,900        about 730
-                 slice k
-vxu_top   6      scan_in[21:16]       about 4,000        about 670
-========= ====== ==================== ================== =================
+========= ====== ========================== ================ ==============
+Level     Chains Ports at the top           Scan flip-flops  Chain length
+========= ====== ========================== ================ ==============
+vxu_slice 4      scan_in[4k+3:4k], slice k  2,292            573
+vxu_top   6      scan_in[21:16]             4,023            670 to 671
+========= ====== ========================== ================ ==============
 
 No chain may exceed about 1,100 flip-flops. Shift runs at 100 MHz, so the
-longest planned chain loads in about 7.3 us. The scan flip-flop has only an
-inverted output, so a chain inverts at each cell whose QN feeds the next scan
-input. The scan shift simulation predicts each chain's output from its
-order.
+longest chain loads in 6.7 us. The scan flip-flop has only an inverted
+output, so a chain inverts at each cell whose QN feeds the next scan input.
+The project's scan shift simulation predicts each chain's output from its
+order. It passes through all 4 slice chains and all 22 chains at the top's
+ports on the netlists of placement run P1.
 
 14. MBIST
 =========
@@ -613,16 +679,19 @@ order.
 Each level has an at-speed MBIST engine that tests its own six macros in
 parallel with March C- and a write-mask pass, so one run tests all 30 macros.
 The 64-entry macros set the length of a run. March C- alone takes 640 cycles
-on them, and with the mask pass a run takes about 1,000 clk cycles (about
-1.1 us), to be measured.
+on them, and with the mask pass a run takes 723 clk cycles (0.77 us) in
+bench run mbist.
 
 A run is started from the register port (MBIST_CTRL) or from the TAP
-(MBIST_START). It starts only in a cycle in which the cluster is idle and no
-transfer on ``disp_`` or ``ld_`` completes. The cluster is idle when the
-queue and the load buffer are empty and no operation or load write is in
-flight. Store-data operations take no bus slot, so the occupancy masks alone
-do not show them, and the idle condition must include them up to their
-``st_`` transfer. A start in any other cycle is ignored. While a run goes on,
+(MBIST_START). The start is decided in the cycle of the request. It takes
+effect only if the cluster is idle and no transfer on ``disp_`` or ``ld_``
+takes place in that cycle. The cluster is idle when the queue and the load
+buffer are empty and no operation or load write is in flight. Store-data
+operations take no bus slot, so the occupancy masks alone do not show them,
+and the idle condition must include them up to their ``st_`` transfer. The
+stored part of the condition is registered to keep the decision within one
+cycle, and the transfers of the current cycle are added to it. A start in
+any other cycle is ignored and has no effect on the ready outputs. While a run goes on,
 ``disp_ready``, ``disp_ld_ready`` and ``ld_ready`` are low. Each macro reports
 done and fail, which stay until the next start or a core reset. Afterwards
 the contents of the register file, the load buffer and the payload memory
@@ -647,11 +716,12 @@ rises until the acknowledge returns.
 A reset of either side alone must never start MBIST, which three rules
 ensure:
 
-* A test reset (trst_n) does not clear an open request or its data, so a
-  reset just after a request cannot let the clk side sample half-cleared
-  data.
-* After rst_n ends, the clk side acknowledges a request that is still up
-  without acting on it.
+* The TAP's request flip-flop has no reset, so a test reset (trst_n) never
+  clears an open request or its data, and a reset just after a request
+  cannot let the clk side sample half-cleared data.
+* The clk side's acknowledge is held high during a core reset, which closes
+  a request left from power-up. After rst_n ends, the clk side acknowledges
+  a request that is still up without acting on it.
 * A request is acted on only when the cluster is idle (section 14), never
   under live traffic.
 
@@ -685,7 +755,7 @@ fakeregfile_32x46 6.08 x 16.80     102 um2   152          one 16.8 um edge on M4
 Each element write-mask bit drives 32 bits of ``wmask_in``. A macro is
 enabled only in a cycle with an access. A register-file copy is read only
 for a source that its operation reads, and written only by a write to its
-half. The shipped behavioural models have the wrong ports, so the project
+half with at least one element mask bit set. The shipped behavioural models have the wrong ports, so the project
 writes its own, in which a read and a write of one address in one cycle
 return the old data. The macros have typical-only timing views, so every
 figure that rests on them is an estimate.
@@ -696,105 +766,116 @@ figure that rests on them is an estimate.
 17.1 Slice
 ----------
 
-The slice is a 3:2 rectangle with its long edge upright. About 2,900 scan
-flip-flops of 0.365 um2 and 18,100 other cells of about 0.081 um2 give about
-2,530 um2 of cells, and the six macros 1,405 um2. At a starting utilization
-of 54% the core is (2,530 + 1,405) / 0.54 = 7,290 um2, which at 3:2 is 70 um
-by 105 um. The outline is recomputed from the counted cells of the first
-synthesis.
+The slice is a 3:2 rectangle with its long edge upright, sized from the
+counted cells of its synthesis. The standard cells, with every flip-flop
+counted at its scan size, take 2,716 um2 and the six macros 1,405 um2. At
+54% this gives a core of 7,631 um2, which at 3:2 and on the ASAP7 site and
+row grid is 71.334 um wide and 107.190 um tall. A spare row at the north and
+south edges keeps the outer rails inside the die, so the outline is
+71.334 um by 107.730 um. Utilization is 53.9% at floorplan, 54.3% placed
+(placement run P1) and 57% after routing (route run R1).
 
-Six 28 um macros need 168 um along one edge, more than 105 um, and a second
-column behind the first would have to be crossed by about 630 nets on M6,
-72% of the slice's share of M6 over it. The register file is therefore split
-by half. The three even-half copies stand in an abutted column flush with the
-outer long edge and the three odd-half copies in a mirrored column flush with
-the spine-facing edge, pins facing inward in both. Each column is 84 um tall
-and flush with the north edge, which leaves a band of 21 um (77 rows) at the
-south end. The two columns leave 53.3 um between them, and a keep-out of
-about 4 um at each column's pin face for pin access leaves 45 um for the
+Six 28 um macros need 168 um along one edge, more than the slice's height,
+and a second column behind the first would have to be crossed by about 630
+nets on M6, 72% of the slice's share of M6 over it. The register file is
+therefore split by half. The three even-half copies stand in a column flush
+with the west (outer) edge in orientation MY, and the three odd-half copies
+in a column flush with the east (spine-facing) edge in R0, so the pins of
+both face the datapath. Both columns are flush with the north edge and
+ordered by read port from north to south. The copies are stacked on the
+M4 track pitch, so each column is 84.06 um tall and leaves a band of
+23.7 um at the south end. The columns leave 54.6 um between them, and a
+2 um halo at each pin face for access buffers leaves 50.6 um for the
 operand path and both lanes' pipes. Each half's result bus runs back to its
 own column, and the read data of both halves meets in the middle.
 
-A third of the M6 tracks is reserved for the top. The slice's 105 um height
-holds 1,640 M6 tracks, and six horizontal bands of 92 tracks (5.89 um),
-centred 15 um apart at 15 um to 90 um from the slice's south edge, reserve
-552 of them (33.7%). The bands are symmetric about the slice's middle, so a
-flipped slice keeps them in place, and the middle itself stays free for the
-clk pin. The slice's router and power grid leave them empty.
+A third of the M6 tracks is reserved for the top. Twelve horizontal bands of
+3.2 um, one every 9.6 um from the south edge, are left empty by the slice's
+router and power grid. The last band is cut to 2.1 um by the north edge, so
+the bands hold about 583 of the slice's 1,683 M6 tracks (34.7%). The middle
+of the edge lies between two bands and is kept for the clk pin.
 
-The slice has 206 signal pins, all on the spine-facing long edge and outside
-the reserved bands. The control pins are on M4 in the south band (437
-tracks) and the rest on M6 over the odd column, where five bands leave about
-850 tracks. At one pin per two tracks this offers about 640 places. clk lies
-at the middle of the edge. The slice's figures are summarized below, in its
-own coordinates.
+The slice has 205 signal pins, all on the east edge and outside the bands.
+The 180 pins of clk, iss\_, ldw\_, cg_en and std_data are on M6 over the odd
+column, two tracks apart, with clk at the middle of the edge. The 25 pins of
+rst_n, mbist\_, scan_en, test_mode, scan_in and scan_out are on M4 in the
+south band, four tracks apart. The power grid has M5 straps and M6 straps
+outside the bands, and the supply pins are on M6. The slice's figures are
+summarized below, in its own coordinates.
 
-======================= ===================================== ==========================
-Item                    Derivation                            Plan
-======================= ===================================== ==========================
-Cell area               2,900 x 0.365 + 18,100 x 0.081 um2    2,530 um2
-Macro area              6 x 8.36 x 28.00 um2                  1,405 um2
-Core                    (2,530 + 1,405) / 0.54, 3:2           70 x 105 um (7,350 um2)
-Datapath width          70 - 2 x 8.36 - 2 x 4 um              45 um
-Pin band                105 - 3 x 28 um                       21 um
-Reserved M6             6 x 92 of 1,640 tracks                552 tracks (33.7%)
-Signal pins             iss\_, ldw\_, std\_, mbist\_, scan,   206
-                        clk, rst_n, cg_en
-======================= ===================================== ==========================
+======================= ========================================== ===========================
+Item                    Derivation                                 Result
+======================= ========================================== ===========================
+Cell area               counted, flip-flops at scan size           2,716 um2
+Macro area              6 x 8.36 x 28.00 um2                       1,405 um2
+Core                    (2,716 + 1,405) / 0.54 at 3:2, on the grid 71.334 x 107.190 um
+Outline                 core and two spare rows                    71.334 x 107.730 um
+Utilization             floorplan, placed (P1), routed (R1)        53.9%, 54.3%, 57%
+Datapath width          71.334 - 2 x 8.36 - 2 x 2 um               50.6 um
+South band              below the columns                          23.7 um
+Reserved M6             12 bands of 3.2 um every 9.6 um            34.7% of the tracks
+Signal pins             180 on M6, 25 on M4                        205
+======================= ========================================== ===========================
 
 17.2 Top
 --------
 
 The top places the four slices in two columns around a vertical spine, with
-slices 0 and 1 on the west and slices 2 and 3 on the east. Every slice's pin
-edge faces the spine, and the two south slices are also flipped about the
-horizontal axis so that every slice's pin band faces the die centre, where
-the picker and the iss\_ registers are. The placements are listed below, with
-the origin at the die's lower left corner.
+slices 0 and 1 on the west and slices 2 and 3 on the east. The east slices
+are mirrored so that every slice's pin edge faces the spine. The north
+slices start at 115.2 um, the first multiple of the 9.6 um band period that
+leaves a channel of at least 5 um, so the bands of all four slices and the
+spine's M6 straps share one pattern of heights. The placements are listed
+below, with the origin at the die's lower left corner.
 
-======== ============== ========================== ===========
-Instance Position       Place                      Orientation
-======== ============== ========================== ===========
-u_slice0 (0, 0)         west column, south         MX
-u_slice1 (0, 115)       west column, north         R0
-u_slice2 (110, 0)       east column, south         R180
-u_slice3 (110, 115)     east column, north         MY
-======== ============== ========================== ===========
+======== ================== ========================== ===========
+Instance Position (um)      Place                      Orientation
+======== ================== ========================== ===========
+u_slice0 (0, 0)             west column, south         R0
+u_slice1 (0, 115.200)       west column, north         R0
+u_slice2 (110.754, 0)       east column, south         MY
+u_slice3 (110.754, 115.200) east column, north         MY
+======== ================== ========================== ===========
 
-The two slices of a column are separated by a channel of 10 um, the largest
-allowed, which is blocked for cells. The spine is 40 um wide and holds every
-top cell and macro. The picker and queue lie at the centre, the payload
-macros beside them, and load-buffer macro k on the side of slice k, clear of its pin
-band, with its pins facing the spine's centre line. The width follows from
-the contents. The top's own cells (about 4,000 scan flip-flops and 11,000
-other cells, about 2,350 um2) need about 20 um of the spine's 220 um height
-at 54%, and the load-buffer macros on both sides take 16.7 um. With room for
-the repeaters of the 256-bit buses this gives 40 um, in which the cells and
-the 1,141 um2 of macros fill about 40%.
+The two slices of a column are separated by a channel of 7.47 um, within the
+10 um allowed, which is blocked for cells. The spine holds every top cell
+and macro. The picker and queue lie at the centre, and the payload macros
+stand at the die centre, one on each side of the spine. Load-buffer macro k
+stands at the spine's edge beside slice k, at the middle of that slice's pin
+column. Every spine macro's pins face the spine's centre line.
 
-The die is 2 x 70 + 40 = 180 um wide and 2 x 105 + 10 = 220 um tall
-(0.0396 mm2), and holds about 99,000 cells (4 x 21,000 + 15,000).
+The spine's width follows from its contents. The top's own cells, with the
+flip-flops at scan size, take 2,802 um2 and its macros 1,141 um2, so at 50%
+over the die's 222.93 um height they need 35.4 um. A 2 um gap to the slices
+on each side gives 39.42 um on the site grid. Spine utilization is 50.1% at
+floorplan and 52.3% placed (placement run P1).
+
+The die is 2 x 71.334 + 39.42 = 182.088 um wide and
+2 x 107.730 + 7.47 = 222.930 um tall (0.0406 mm2). It holds about 95,000
+cell instances after synthesis (4 x 19,339 + 17,630).
 
 17.3 Top pins
 -------------
 
 Load data enters on the west edge and store data leaves on the east edge.
 Both buses cross a column of slices on M6 inside the reserved bands, so the
-pins of ``ld_`` and ``st_`` lie at those bands' heights. The other pins are
-placed by the data flow as below.
+pins of ``ld_`` and ``st_`` lie in the bands of that column's slices. The
+other pins leave the spine's north and south edges on M5, three tracks
+apart. The pins and the places offered for them in placement run P1 are
+given below.
 
-====== ========================================= ===== ===========================================
-Edge   Ports                                     Pins  Room
-====== ========================================= ===== ===========================================
-North  disp\_, disp_ld\_, cmpl\_ at the spine    99    40 um, 833 M5 tracks
-West   ld\_                                      273   12 bands, 1,104 M6 tracks
-East   st\_                                      271   12 bands, 1,104 M6 tracks
-South  s_axi\_, TAP, scan, clocks, resets        161   180 um
-====== ========================================= ===== ===========================================
+====== ========================================= ===== ===== =============================
+Edge   Ports                                     Pins  Layer Places
+====== ========================================= ===== ===== =============================
+North  disp\_, disp_ld\_, cmpl\_                 99    M5    242 over the spine
+West   ld\_                                      273   M6    486 in 24 bands
+East   st\_                                      271   M6    486 in 24 bands
+South  s_axi\_, TAP, scan, clocks, resets        161   M5    242 over the spine
+====== ========================================= ===== ===== =============================
 
-The top uses about a quarter of the reserved M6 tracks of a slice (about 137
-of 552 for half a load or store bus), which leaves the rest for repeaters and
-later changes.
+Half a load or store bus (about 137 wires) crosses each slice of a column,
+which uses about a quarter of its 583 reserved M6 tracks and leaves the rest
+for repeaters and later changes.
 
 18. Power grid and IR drop
 ==========================
@@ -810,7 +891,8 @@ The slice has M1 and M2 rails, vertical M5 straps and horizontal M6 straps
 outside the reserved bands, and the M6 straps are its power pins. The M5
 straps reach the macros' supply pins on M4. The top has the same rails in the
 spine, vertical M7 straps that land on the slices' M6 straps and the spine's
-grid, horizontal M8 straps and vertical M9 straps.
+grid, and M8 and M9 straps of 1.6 um, one of each centred under every line of
+its rail's bump array.
 
 Each rail has its own bump array at 50 um pitch, and the VDD and VSS arrays
 are offset by 25 um in both directions. Each rail's bump then feeds 2,500 um2
@@ -820,9 +902,9 @@ on one 50 um grid. The plan analyses the die with VDD bumps at
 VDD and 12 VSS bumps, so VSS is the weaker rail. Each bump feeds the M9
 straps under its pad at several points, which the IR check takes as its
 sources. The 30 macros alone draw 60 mW, about 1.5 W/mm2 over the die or
-86 mA at 0.70 V (7.1 mA for each VSS bump), so the widths and pitches of the
-M8 and M9 straps are set from an IR estimate on the placed top with the
-first synthesis's power.
+86 mA at 0.70 V (7.1 mA for each VSS bump). Static IR drop has not been
+analysed yet, either with sources at the real bumps or as an estimate on the
+placed top.
 
 19. Power
 =========
@@ -860,87 +942,133 @@ steady-state window, which must reach 1,000, and the bus occupancy of the
 same window. The macro enables of that run are counted against the accesses
 that it makes.
 
+Power has not yet been measured on routed netlists. An estimate on the
+netlists of placement run P1, before the clock tree, with the activity of
+the bench runs full_load, idle and partial_load, is given below for the
+standard cells of the cluster.
+
+============= =================== ================ ==========
+Workload      Standard cells      Share of full    Limit
+============= =================== ================ ==========
+Full load     29.9 mW             100%
+Idle                              1.0%             15%
+Partial load                      17.0%            40%
+============= =================== ================ ==========
+
+Bench run full_load completes 1,000 operations per 1,000 cycles and keeps
+both buses busy in 31 of 32 bus-cycles, equal to the reference model's
+schedule. It enables no macro in a cycle without an access.
+
 20. Targets
 ===========
 
-Every target of the cluster is listed below with its figure and the check
-that judges it. No figure has been measured yet.
+Every target of the cluster is listed below with its figure, the check that
+judges it and the result so far. A result names the run or check that gave
+it, and "not run" marks a target that nothing has measured yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 30
+   :widths: 18 28 18 36
 
    * - Target
      - Figure
      - Checked by
+     - Result so far
    * - Core clock
      - 937.5 MHz (1.0667 ns) in func and mbist
      - signoff timing
+     - placement run P1: WNS 0 on both levels. Route run R1: slice setup
+       +91 ps at SS (estimates)
    * - Register clock
      - 468.75 MHz (2.1333 ns), divided, synchronous
      - signoff timing
+     - placement run P1: WNS 0 at the top (estimate)
    * - Test clock and scan shift
      - 100 MHz, every clock at 10 ns in shift
      - signoff timing
+     - shift constraints passed the early sign-off on both levels. Shift
+       timing not run
    * - Clock uncertainty
      - setup 32 ps, hold 8 ps, every mode
      - signoff sdc
+     - early sign-off sdc check passed in every mode on both levels
    * - Corners
      - SS (0.63 V, 100 C), TT, FF with extracted parasitics and 5% OCV
      - signoff corners, slack
+     - route run R1: slice hold -13.9 ps at SS and -6.3 ps at FF on one
+       scan-input path, to be fixed by ECO. Top not routed
    * - Placed timing
      - slow-corner slack within 5% of the period (53 ps) before routing
      - flow
+     - placement run P1: slice +173 ps, top +10.7 ps (estimates)
    * - Port delays
      - disp\_ 430 ps, ld\_ 580 ps, st\_ 530 ps, cmpl\_ 480 ps, s_axi\_
        1,070 ps, TAP half a tck period
      - signoff sdc, slack
+     - met in placement run P1 (estimate)
    * - Port drivers and loads
      - BUFx4_ASAP7_75t_R, 5 fF
      - signoff sdc
+     - early sign-off sdc check passed
    * - Cells
      - slice about 21,000, top about 15,000 of its own
      - signoff size
+     - synthesis: slice 19,339, top 17,630
    * - SLVT cells
      - at most 32% of the cells of each level
      - own script
+     - slice 0%, top 11.6% on the netlists of placement run P1
    * - Slice outline
      - 3:2, 54% starting utilization, signal pins on the spine-facing edge
      - CI floorplan check
+     - passed on the placed slice (placement run P1), 53.9% at floorplan
    * - Routing layers
      - slice M1 to M6 with a third of M6 reserved, top M1 to M7, supplies
        on M8 and M9
      - signoff routing, CI floorplan check
+     - floorplan check passed on both placed levels (placement run P1).
+       Route run R1: 0 detailed-route and 0 antenna violations
    * - Channels
      - at most 10 um between slices
      - CI floorplan check
+     - 7.47 um, passed (placement run P1)
    * - Static IR drop
      - 2.4% at full load (3% at 1.25 times), top 2.0%, slice 0.4%
      - signoff ir
+     - not run
    * - Idle power
      - standard cells at most 15% of full load
      - own script
+     - 1.0% on the netlists of placement run P1 (estimate)
    * - Partial-load power
      - standard cells at most 40% of full load
      - own script
+     - 17.0% on the netlists of placement run P1 (estimate)
    * - Clock gating
      - at least 90% of the flip-flops of each level behind a gate
      - own script
+     - slice 100%, top 97.7%
    * - Memory enables
      - enabled only in cycles with an access, in the sustained run
      - own script
+     - no idle enable in bench run full_load
    * - Throughput
      - ops_per_kcycle at least 1,000, 32 INT8 MACs per cycle at plan
      - signoff goals
+     - bench run full_load: 1,000, with DOT_PRODUCTS at 4
    * - Scan
      - 22 chains, none over about 1,100 flip-flops
      - own scan shift simulation, CI
+     - 22 chains of at most 671, shift passes on the netlists of placement
+       run P1
    * - MBIST and TAP
      - all 30 macros tested, shown on the final netlists
      - signoff gatesim
+     - bench runs mbist and reset_tap pass on RTL. Gate simulation not run
    * - Reset
      - no control output unknown after reset
      - own four-state simulation
+     - 0 of 21 control outputs unknown (Icarus, RTL)
 
 21. Verification and sign-off
 =============================
@@ -950,7 +1078,10 @@ that judges it. No figure has been measured yet.
 
 The self-checking testbench is written from the interface specification and
 this document, and checks every output against the reference model. Its
-runs are listed below. None has run yet.
+runs are listed below. Run mixed runs with seeds 1 and 2, so the top has 12
+runs, and all 12 pass on RTL (bench). The slice's configuration runs
+full_load, bypass, mixed (both seeds), reset_core and mbist with slice 0
+as the design under test.
 
 ==================== ==========================================================================
 Run                  Traffic and checks
@@ -977,7 +1108,16 @@ test=registers       register map, byte strobes, unmapped addresses, counters
 
 The bench asserts that load data follows the acceptance of its destination
 and that no handshake completes while the logic behind its port is in reset.
-An assertion in the RTL checks that no two results drive one bus.
+An assertion in the RTL checks that no two results drive one bus. The
+coverage and mutant results of the bench are given below.
+
+========= ============== ================ ================ ================
+Level     Line coverage  Branch coverage  Mutants caught,  Mutants caught,
+                                          all logic        control logic
+========= ============== ================ ================ ================
+vxu_top   99.9%          99.5%            28 of 30         18 of 20
+vxu_slice 100%           99.3%            30 of 30         15 of 20
+========= ============== ================ ================ ================
 
 21.2 Sign-off
 -------------
@@ -990,22 +1130,29 @@ Sign-off is the installed ``signoff`` command, configured for each level:
   the slice's passing run on the same GDS and RTL.
 
 The limits stand in ``signoff/vxu_slice.limits.toml`` and
-``signoff/vxu_top.limits.toml``. ``make signoff`` rebuilds both levels from a
-clean checkout to GDS and runs the command and the project's own scripts,
-which cover what the command does not:
+``signoff/vxu_top.limits.toml``. The project's own checks cover what the
+command does not, and each has a make target that reads what the flow has
+built and fails when it is missing:
 
-* A scan shift simulation through every chain.
+* A scan shift simulation through every chain (check-scan).
 * A four-state simulation (Icarus) in which no control output is unknown
-  after reset.
-* Flat timing across the hierarchy, from each level's final netlist and
-  parasitics.
-* The idle and partial-load power ratios, the clock-gating share, the SLVT
-  share and the macro enables.
+  after reset (check-xprop).
+* The idle and partial-load power ratios (check-power), the clock-gating
+  share (check-gating), the SLVT share (check-vt) and the macro enables
+  (check-macro-enables).
 
-CI runs ``signoff run --only lock,design,bench`` on every landing, with
-mutants from the first landing whose testbench passes and coverage from RTL
-freeze on. It also runs ``signoff run --early`` on each level, the slice's
-flow through global placement, and a check of the placed design against the
-floorplan and scan targets of sections 13 and 17. Each target still missed
-stands in ``signoff/pending`` with its figure until one full run passes at
-every level.
+Neither level has had a full sign-off run. The early sign-off has passed in
+all three modes on both levels (lock, placement, constrained, exceptions and
+sdc). Still to run are the routing of the top, IR drop with sources at the
+real bumps, power on the routed netlists, gate simulation, and flat timing
+across the hierarchy from each level's final netlist and parasitics.
+
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on both
+levels at every landing, beside the slice's flow through global placement
+and scan stitching. That database is timed in the flow, func, shift and
+mbist constraints, fails on an unconstrained endpoint or a constraint that
+matches nothing, and is held to the floorplan and scan targets of sections
+13 and 17 by the floorplan check. CI then runs ``signoff run --early`` on
+that slice database and on the top's synthesized netlist, and the project's
+short checks. Each target still missed stands in ``signoff/pending`` with its
+figure until one full run passes at every level.

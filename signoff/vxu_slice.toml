@@ -90,6 +90,17 @@ name  = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# In scan shift test_mode has no case analysis, so that every gated flop is
+# clocked, and it is bounded by a maximum delay like an asynchronous input
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "test_mode is set before a test starts and held for its whole length"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 

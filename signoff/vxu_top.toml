@@ -109,6 +109,11 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so the tester controls the reset"
 
 [[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "test_mode is set before a test starts and held for its whole length"
+
+[[crossing]]
 scheme = "other"
 from   = ["trst_n"]
 reason = "IEEE 1149.1 test reset, asynchronous to tck by the standard, resets only TAP flops"
