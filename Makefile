@@ -201,6 +201,21 @@ check-scan:
 	$(PYTHON) scripts/scan_shift.py $(SLICE_DB) --report $(SLICE)/reports/scan_chains.txt \
 	  --top $(TOP_DB) --top-report $(TOP)/reports/scan_chains.txt
 
+# Flat timing of both routed levels, every mode at the slow and fast corners
+FLAT_MODES   := func shift mbist
+FLAT_CORNERS := SS FF
+
+check-flat:
+	@mkdir -p $(CHECKS)/flat
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  SLICE_NETLIST=$(SLICE)/final.v SLICE_SPEF=$(SLICE)/final.spef \
+	  TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$$mode.$$corner.log 2>&1; \
+	  grep -h '^flat_\|^FLAT' $(CHECKS)/flat/$$mode.$$corner.log || echo "FLAT FAIL: no result for $$mode $$corner"; \
+	done; done | tee $(CHECKS)/flat/summary.txt
+	@! grep -q 'FLAT FAIL' $(CHECKS)/flat/summary.txt
+
 # Every script must fail on its bad input
 NEGATIVE_RUNS := \
   "scripts/xprop_reset.py --top xprop_unreset --build $(CHECKS)/negative/xprop $(NEGATIVE)/xprop_unreset.sv" \
@@ -233,7 +248,7 @@ check-scripts-negative:
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function-slice ci-function-top ci-early ci-checks check-floorplan-negative
+.PHONY: ci ci-function-slice ci-function-top ci-early ci-checks check-floorplan-negative check-flat-negative check-flat
 
 ci:
 	$(MAKE) -j3 ci-function-slice ci-function-top ci-flow
@@ -249,9 +264,20 @@ ci-early: $(CI_DB) $(TOP)/1_synth.v
 	signoff run signoff/vxu_slice.toml --early $(CI_DB) -j 8 --out $(CI)/vxu_slice.early
 	signoff run signoff/vxu_top.toml --early $(TOP)/1_synth.v -j 8 --out $(CI)/vxu_top.early
 
-ci-checks: check-scripts-negative check-floorplan-negative check-xprop
+ci-checks: check-scripts-negative check-floorplan-negative check-flat-negative check-xprop
 	$(PYTHON) scripts/gated_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v
 	$(PYTHON) scripts/vt_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v
+
+# The flat timing check must fail on a top with one slice copy
+check-flat-negative: $(SLICE)/1_synth.v
+	@mkdir -p $(CHECKS)/negative
+	@if FLAT_MODE=func FLAT_CORNER=SS SLICE_NETLIST=$(SLICE)/1_synth.v SLICE_SPEF=$(NEGATIVE)/flat_timing_one_slice.v \
+	      TOP_NETLIST=$(NEGATIVE)/flat_timing_one_slice.v TOP_SPEF=$(NEGATIVE)/flat_timing_one_slice.v \
+	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/negative/flat.log 2>&1; then \
+	  echo "PASSED ON A BAD INPUT: flat_timing.tcl"; exit 1; \
+	fi
+	@grep 'FLAT FAIL' $(CHECKS)/negative/flat.log | sed 's/^/    /'
+	@echo "fails as expected: flat_timing.tcl on $(NEGATIVE)/flat_timing_one_slice.v"
 
 # The floorplan check must fail on settings that disagree with the layout
 check-floorplan-negative: $(CI_DB)
@@ -279,7 +305,7 @@ signoff-top: signoff-slice top-final
 	signoff run signoff/vxu_top.toml -j $(NUM_CORES)
 
 signoff-checks: slice-final top-final
-	$(MAKE) check-xprop check-gating check-vt check-macro-enables check-scan check-power \
+	$(MAKE) check-xprop check-gating check-vt check-macro-enables check-scan check-power check-flat \
 	  SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb \
 	  SLICE_SPEF=$(SLICE)/final.spef TOP_SPEF=$(TOP)/final.spef
 
