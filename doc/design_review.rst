@@ -108,8 +108,9 @@ has not run yet.
      - Even copies stand in a column on the outer edge and odd copies in a
        mirrored column on the spine-facing edge, pins facing the datapath.
      - floorplan check on the placed slice (placement run P1), macro
-       places and orientation. Routed M6 usage over the macro columns is
-       planned
+       places and orientation. Global route of the slice (route run R1):
+       M6 use over the even column 0.7%, over the odd column 21.6%, no
+       overflow
    * - R10
      - With VDD and VSS on one checkerboard, each bump fed 3,960 um2, and
        the macros alone scaled the top's drop to about 2.0%, or 4.0% with
@@ -118,7 +119,9 @@ has not run yet.
      - Each rail has its own 50 um array, offset by 25 um, each bump feeds
        M9 at several points, and the drop is split 2.0% top and 0.4% slice.
      - planned: IR drop at the top with sources at the real bump
-       positions
+       positions. The slice's own drop (0.4% budget) was measured in its
+       first whole sign-off run at 2.32% on VDD, so its grid must be
+       strengthened
    * - R11
      - The top's own flip-flops (over 4,000) did not fit four chains of
        about 1,100.
