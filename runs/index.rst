@@ -23,6 +23,7 @@ P0    vxu_top   global placement         -2,200    n/a      n/a       n/a       
 P1    vxu_slice detailed placement       +173      0        n/a       n/a        n/a   4,161 (54.3%)
 P1    vxu_top   detailed placement       +10.7     0        n/a       n/a        n/a   52.3% of spine
 R1    vxu_slice detailed route, GDS      +91       0        -13.9     0          0     4,327 (57%)
+SO1   vxu_slice whole sign-off run       +91       0        -13.8     0          0     2,888 cells
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -35,3 +36,4 @@ R1    vxu_slice detailed route, GDS      +91       0        -13.9     0         
    p0_top_placement
    p1_placement
    r1_slice_route
+   so1_slice_signoff

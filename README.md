@@ -22,11 +22,11 @@ end (route run R1, picture made by `flow/scripts/layout_image.py`).
 ## Status
 
 The design is **not signed off**. Both levels are placed at the mission
-clock and the slice is routed to GDS. The first whole sign-off run of the
-slice passed 24 checks, DRC, LVS, equivalence, gate simulation, clocks and
-power among them, and failed four: crossings (test_mode in scan shift, now
-listed as a static input), slack (one scan-input hold path, -13.8 ps at SS),
-IR drop (2.32% against the slice's 0.4%) and record. The top's clock tree is
+clock and the slice is routed to GDS. The whole sign-off run of the slice
+(run SO1) passes 25 checks, DRC, LVS, equivalence, gate simulation, clocks,
+crossings, coverage, mutants and power among them, and fails two: slack
+(one scan-input hold path, -13.8 ps at SS) and IR drop (2.32% against the
+slice's 0.4%). The top's clock tree is
 built and its routing, its sign-off run and the IR analysis with the real
 bumps are open. Every miss stands in `signoff/pending`. RTL freeze is not declared. The figures below come from
 the runs named beside them (`runs/index.rst`), on commit `bc3c3c6` of the
@@ -34,7 +34,7 @@ RTL unless the run record says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +91 ps at SS; hold -13.8 ps on one scan-input path, every other endpoint met | R1, slice sign-off run |
+| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +91 ps at SS; hold -13.8 ps on one scan-input path, every other endpoint met | R1, SO1 |
 | Core clock at SS, top | 937.5 MHz, WNS >= 0 | +10.7 ps placed, ideal clocks | P1 |
 | Placed slack within 5% of the period | WNS >= -53 ps | slice +173 ps, top +10.7 ps | P1 |
 | Sustained issue rate | ops_per_kcycle >= 1000 | 1000, buses busy 31 of 32 bus-cycles | bench, test=full_load |
@@ -46,7 +46,7 @@ RTL unless the run record says otherwise.
 | Slice outline | 3:2 at 54% | 71.3 x 107.7 um, 53.9% at floorplan | P1 |
 | Channels between slices | <= 10 um | 7.47 um | P1 |
 | M6 left to the top in the slice | one third | 34.7% in 12 bands | P1 |
-| Static IR drop, slice | 0.4% at full load | VDD 2.32%, VSS 1.61% (estimate: macros at 2.0 mW) | slice sign-off run |
+| Static IR drop, slice | 0.4% at full load | VDD 2.32%, VSS 1.61% (estimate: macros at 2.0 mW) | SO1 |
 | Static IR drop, top | 2.0% at full load | not measured | open |
 | Slice size | about 21,000 cells | 19,339 cells at DOT_PRODUCTS 4 | S2 |
 | Top's own size | about 15,000 cells | 17,630 cells | S2 |
