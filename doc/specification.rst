@@ -1140,12 +1140,17 @@ built and fails when it is missing:
 * The idle and partial-load power ratios (check-power), the clock-gating
   share (check-gating), the SLVT share (check-vt) and the macro enables
   (check-macro-enables).
+* Flat timing across the hierarchy in sta, from both final netlists with
+  each slice copy's parasitics read under its instance, in every mode at
+  the slow and fast corners (check-flat).
 
-Neither level has had a full sign-off run. The early sign-off has passed in
-all three modes on both levels (lock, placement, constrained, exceptions and
-sdc). Still to run are the routing of the top, IR drop with sources at the
-real bumps, power on the routed netlists, gate simulation, and flat timing
-across the hierarchy from each level's final netlist and parasitics.
+``make signoff`` builds every level to GDS, runs the command on each and then
+these checks on the routed views. The slice has had whole sign-off runs
+(run SO1): 25 checks pass, and slack (one scan-input hold path) and IR drop
+fail. The top has had none. The early sign-off has passed in all three modes
+on both levels (lock, placement, constrained, exceptions and sdc). Still to
+run are the routing of the top, IR drop with sources at the real bumps,
+power on the routed netlists and flat timing across the hierarchy.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on both
 levels at every landing, beside the slice's flow through global placement

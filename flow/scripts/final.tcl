@@ -7,7 +7,12 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/$::env(FLOW_LEVEL)/backend.tcl
 
 read_corners $repair_corners $macro_libs
-read_db $::env(FLOW_BUILD)/5_2_route.odb
+# A level with an ECO stage is finished from its output
+set routed_stage 5_2_route
+if {[file exists flow/$::env(FLOW_LEVEL)/eco.tcl]} {
+  set routed_stage 5_3_eco
+}
+read_db $::env(FLOW_BUILD)/$routed_stage.odb
 set_parasitic_estimates
 
 set build   $::env(FLOW_BUILD)

@@ -24,11 +24,18 @@ set reports $::env(FLOW_BUILD)/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+# A level may accept overflow that detailed routing can resolve; the
+# reason stands with its setting
+set congestion_args {}
+if {$route_allow_congestion} {
+  lappend congestion_args -allow_congestion
+}
+
 pin_access
 global_route \
   -congestion_iterations $route_iterations \
   -congestion_report_file $reports/grt_congestion.rpt \
-  -verbose
+  -verbose {*}$congestion_args
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -43,14 +50,14 @@ set_placement_padding -global -left 1 -right 1
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt {*}$congestion_args
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt {*}$congestion_args
 check_placement -verbose
 
 # ASAP7's technology LEF states no antenna rules and the kit has no diode

@@ -40,6 +40,7 @@ set signal_layers      M2-M6
 set clock_layers       M4-M6
 set layer_adjustment   0.25
 set route_iterations   64
+set route_allow_congestion 0
 set grt_setup_margin   5
 
 # ---------------------------------------------------------------------------

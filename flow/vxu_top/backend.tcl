@@ -50,5 +50,11 @@ set hold_buffer_percent 40
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set layer_adjustment   0.25
-set route_iterations   64
+# The ld_ and st_ pins lie in the slices' M6 bands up to 0.3 um from a band
+# edge, inside global-route cells that the slices' M6 blockage half covers.
+# Those cells get no horizontal capacity, and the overflow on the crossing
+# buses does not clear with more iterations, so it is handed to detailed
+# routing, which sees the real tracks.
+set route_iterations   15
+set route_allow_congestion 1
 set grt_setup_margin   5

@@ -93,6 +93,7 @@ for {set i 0} {$i < $register_clock_delay_stages} {incr i} {
   set next_net [odb::dbNet_create $block reg_clk_delay_${i}_out]
   $next_net setSigType CLOCK
   foreach iterm [$previous_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
     $iterm disconnect
     $iterm connect $next_net
   }
