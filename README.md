@@ -27,8 +27,11 @@ clock and the slice is routed to GDS. The whole sign-off run of the slice
 crossings, coverage, mutants and power among them, and fails two: slack
 (one scan-input hold path, -13.8 ps at SS) and IR drop (2.32% against the
 slice's 0.4%). The top's clock tree is
-built and its routing, its sign-off run and the IR analysis with the real
-bumps are open. Every miss stands in `signoff/pending`. RTL freeze is not declared. The figures below come from
+built (-17.5 ps at SS before routing), and its first global route ended
+with 166 overflows, 144 of them on M7 (run R2). The top's routing, its
+sign-off run and the IR analysis with the real bumps are open, and the top
+must be placed again from the current RTL, whose MBIST start decision gained
+a register after placement run P1. Every miss stands in `signoff/pending`. RTL freeze is not declared. The figures below come from
 the runs named beside them (`runs/index.rst`), on commit `bc3c3c6` of the
 RTL unless the run record says otherwise.
 
