@@ -48,8 +48,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_span \
-  -apply_ndr none \
-  {*}$tree_extra_args
+  -apply_ndr none
 
 # ---------------------------------------------------------------------------
 # Macro clock pins back on the register tree
@@ -91,6 +90,22 @@ proc slow_arrival {iterm} {
     return ""
   }
   return [sta::time_sta_ui [dict get $arrivals clk $::slow_corner]]
+}
+
+# The candidate net whose arrival plus the local buffer's delay is nearest
+# the target, with a cost for distance from the pins
+proc nearest_tree_net {candidates x y target delay} {
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net arrival location
+    lassign $location lx ly
+    set distance [um [expr {abs($lx - $x) + abs($ly - $y)}]]
+    set cost [expr {abs($arrival + $delay - $target) + $::macro_distance_cost * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival $distance]
+    }
+  }
+  return [lrange $best 1 end]
 }
 
 set_propagated_clock [all_clocks]
@@ -146,17 +161,8 @@ dict for {key iterms} $macro_pins {
     set x [expr {$x + $pin_x / [llength $iterms]}]
     set y [expr {$y + $pin_y / [llength $iterms]}]
   }
-  set best {}
-  foreach candidate [dict get $candidates $root_name] {
-    lassign $candidate net arrival location
-    lassign $location lx ly
-    set distance [um [expr {abs($lx - $x) + abs($ly - $y)}]]
-    set cost [expr {abs($arrival + $macro_buffer_delay - $macro_target) + $macro_distance_cost * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival $distance]
-    }
-  }
-  lassign $best cost net arrival distance
+  lassign [nearest_tree_net [dict get $candidates $root_name] $x $y $macro_target $macro_buffer_delay] \
+    net arrival distance
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$buffer_index]
   set buffer_width [$buffer_master getWidth]
   $buffer setLocation [expr {int($x - $buffer_width / 2)}] [expr {int($y)}]
@@ -200,17 +206,7 @@ foreach item $hung {
     continue
   }
   set delay [expr {$arrival_in_place - $source_arrival}]
-  set best {}
-  foreach candidate [dict get $candidates $root_name] {
-    lassign $candidate net arrival location
-    lassign $location lx ly
-    set distance [um [expr {abs($lx - $x) + abs($ly - $y)}]]
-    set cost [expr {abs($arrival + $delay - $macro_target) + $macro_distance_cost * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $arrival]
-    }
-  }
-  lassign $best cost net arrival
+  lassign [nearest_tree_net [dict get $candidates $root_name] $x $y $macro_target $delay] net arrival
   if {$net ne $source} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
@@ -224,7 +220,11 @@ foreach item $hung {
   lassign $item buffer pin
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
-    puts [format "%-48s clock arrival %s ps" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [slow_arrival $iterm]]
+    set arrival [slow_arrival $iterm]
+    if {$arrival ne ""} {
+      set arrival [format %.1f $arrival]
+    }
+    puts [format "%-48s clock arrival %s ps" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $arrival]
   }
 }
 

@@ -23,6 +23,9 @@ set reports $::env(FLOW_BUILD)/reports
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # A level may accept overflow that detailed routing can resolve; the
 # reason stands with its setting

@@ -13,19 +13,18 @@ set repair_corners     {SS FF}
 # ---------------------------------------------------------------------------
 # The tree's root is the clk pin on the south edge; the tree builder runs
 # it up the spine to the centre of the top's registers. The slices have a
-# branch of their own from the same pin (clock_sinks.tcl), about three
-# buffers deep.
+# branch of their own from the same pin (clock_sinks.tcl). Its three
+# buffers and 190 um of wire took 131 ps at SS after the tree.
 
 set tree_root_buffer   BUFx12f_ASAP7_75t_L
 set tree_buffers       {BUFx12f_ASAP7_75t_L}
 set tree_cluster_size  24
 set tree_cluster_span  30
 set macro_clock_pins   {wclk rclk}
-set tree_extra_args    {}
 set slice_master       vxu_slice
 set branch_buffer      BUFx12f_ASAP7_75t_L
 set branch_port_offset 1.0
-set branch_delay       70
+set branch_delay       131
 set register_clock_delay_buffer BUFx2_ASAP7_75t_L
 set register_clock_delay_stages 12
 
@@ -46,15 +45,17 @@ set hold_buffer_percent 40
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+# The global router blocks a block's obstructions on the layer above its
+# highest one when that layer is the top routing layer. With M7 on top, the
+# slices' M6 blockage was copied to M7, and the ld_ and st_ buses found no
+# vertical track over the slice columns (5,535 overflow). M8 is therefore
+# named the top layer and given no capacity, so signals stay on M7 and
+# below while M7 keeps its tracks over the slices.
 
-set signal_layers      M2-M7
+set signal_layers      M2-M8
 set clock_layers       M4-M7
 set layer_adjustment   0.25
-# The ld_ and st_ pins lie in the slices' M6 bands up to 0.3 um from a band
-# edge, inside global-route cells that the slices' M6 blockage half covers.
-# Those cells get no horizontal capacity, and the overflow on the crossing
-# buses does not clear with more iterations, so it is handed to detailed
-# routing, which sees the real tracks.
-set route_iterations   15
-set route_allow_congestion 1
+set layer_adjustments  {M8 1.0}
+set route_iterations   30
+set route_allow_congestion 0
 set grt_setup_margin   5
