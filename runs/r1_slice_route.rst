@@ -46,3 +46,10 @@ The mean clock arrival is 274 ps at SS and 152 ps at FF.
 
 The hold miss on the scan input is left for the ECO stage on the routed
 database. The full sign-off run on this layout is recorded separately.
+
+The clock-tree script changed after this run. Its pass that hangs the
+register files' clock pins on the register tree measured no arrivals,
+because timing was not updated after the edits, so in this run the slice's
+macros are clocked 0 to 30 ps after the registers' mean instead of 60 ps
+before it. The corrected pass has run only on the top, so the next slice
+run will differ from this one.
