@@ -6,7 +6,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT      ?= $(shell command -v klayout)
 
 BACKEND_TCL := flow/scripts/cts.tcl flow/scripts/global_route.tcl \
-               flow/scripts/detail_route.tcl flow/scripts/final.tcl
+               flow/scripts/detail_route.tcl flow/scripts/eco.tcl flow/scripts/final.tcl
 
 # ---------------------------------------------------------------------------
 # Slice, from placement to its final database
@@ -17,7 +17,8 @@ SLICE_BACKEND := flow/vxu_slice/backend.tcl
 $(eval $(call stage,$(SLICE),vxu_slice,4_1_cts,flow/scripts/cts.tcl,3_4_place.odb,$(SLICE_BACKEND)))
 $(eval $(call stage,$(SLICE),vxu_slice,5_1_grt,flow/scripts/global_route.tcl,4_1_cts.odb,$(SLICE_BACKEND)))
 $(eval $(call stage,$(SLICE),vxu_slice,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.odb,$(SLICE_BACKEND)))
-$(eval $(call stage,$(SLICE),vxu_slice,final,flow/scripts/final.tcl,5_2_route.odb,$(SLICE_BACKEND)))
+$(eval $(call stage,$(SLICE),vxu_slice,5_3_eco,flow/scripts/eco.tcl,5_2_route.odb,$(SLICE_BACKEND) flow/vxu_slice/eco.tcl))
+$(eval $(call stage,$(SLICE),vxu_slice,final,flow/scripts/final.tcl,5_3_eco.odb,$(SLICE_BACKEND)))
 
 # ---------------------------------------------------------------------------
 # Slice views from the routed slice, one corner a session
@@ -93,9 +94,10 @@ $(eval $(call gds,$(TOP),vxu_top,$(TOP_LEFS),$(TOP_GDS)))
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: slice-cts slice-route slice-final top-cts top-route top-final
+.PHONY: slice-cts slice-route slice-eco slice-final top-cts top-route top-final
 slice-cts:   $(SLICE)/4_1_cts.odb
 slice-route: $(SLICE)/5_2_route.odb
+slice-eco:   $(SLICE)/5_3_eco.odb
 slice-final: $(SLICE)/final.gds
 top-cts:     $(TOP)/4_1_cts.odb
 top-route:   $(TOP)/5_2_route.odb

@@ -24,6 +24,7 @@ P1    vxu_slice detailed placement       +173      0        n/a       n/a       
 P1    vxu_top   detailed placement       +10.7     0        n/a       n/a        n/a   52.3% of spine
 R1    vxu_slice detailed route, GDS      +91       0        -13.9     0          0     4,327 (57%)
 SO1   vxu_slice whole sign-off run       +91       0        -13.8     0          0     2,888 cells
+E1    vxu_slice ECO, final, GDS            +88.4     0        +4.7      0          0     new route
 R2    vxu_top   global route (failed)    -17.5     n/a      n/a       166        n/a   87% of core
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
@@ -39,3 +40,4 @@ R2    vxu_top   global route (failed)    -17.5     n/a      n/a       166       
    r1_slice_route
    so1_slice_signoff
    r2_top_route
+   e1_slice_hold_eco

@@ -26,7 +26,9 @@ clock and the slice is routed to GDS. The whole sign-off run of the slice
 (run SO1) passes 25 checks, DRC, LVS, equivalence, gate simulation, clocks,
 crossings, coverage, mutants and power among them, and fails two: slack
 (one scan-input hold path, -13.8 ps at SS) and IR drop (2.32% against the
-slice's 0.4%). The top's clock tree is
+slice's 0.4%). The hold path is fixed by an ECO stage on the routed database
+(run E1), after which every slack item of the slice passes; the whole run
+has not been repeated on that database. The top's clock tree is
 built (-17.5 ps at SS before routing), and its first global route ended
 with 166 overflows, 144 of them on M7 (run R2). The top's routing, its
 sign-off run and the IR analysis with the real bumps are open, and the top
@@ -37,7 +39,7 @@ RTL unless the run record says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +91 ps at SS; hold -13.8 ps on one scan-input path, every other endpoint met | R1, SO1 |
+| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +88.4 ps at SS, hold +4.7 ps at FF, every mode and corner | E1 |
 | Core clock at SS, top | 937.5 MHz, WNS >= 0 | +10.7 ps placed, ideal clocks | P1 |
 | Placed slack within 5% of the period | WNS >= -53 ps | slice +173 ps, top +10.7 ps | P1 |
 | Sustained issue rate | ops_per_kcycle >= 1000 | 1000, buses busy 31 of 32 bus-cycles | bench, test=full_load |
