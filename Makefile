@@ -91,24 +91,10 @@ $(eval $(call stage,$(SLICE),vxu_slice,3_2_scan_stitch,flow/scripts/scan_stitch.
 $(eval $(call stage,$(SLICE),vxu_slice,3_3_resize,flow/scripts/resize.tcl,3_2_scan_stitch.odb))
 $(eval $(call stage,$(SLICE),vxu_slice,3_4_place,flow/scripts/detail_place.tcl,3_3_resize.odb))
 
-# Abstract of the placed slice, one corner a session
+# Slice views for the top, from the routed slice (backend.mk)
 SLICE_VIEWS := $(SLICE)/abstract
 
-# $(call abstract_view,CORNER)
-define abstract_view
-$(SLICE_VIEWS)/stamps/$(1).hash: FORCE | $(SLICE)/3_4_place.odb
-	@$$(call stamp,$$@,flow/vxu_slice/abstract.tcl $(COMMON_TCL) flow/vxu_slice/settings.tcl constraints/vxu_slice.sdc $(SLICE)/3_4_place.odb,$(1))
-
-$(SLICE_VIEWS)/vxu_slice_$(1).lib: $(SLICE_VIEWS)/stamps/$(1).hash
-	mkdir -p $(SLICE)/logs
-	ABSTRACT_CORNER=$(1) FLOW_LEVEL=vxu_slice FLOW_BUILD=$(SLICE) \
-	  $$(OPENROAD) -no_init -threads $$(NUM_CORES) -exit flow/vxu_slice/abstract.tcl \
-	  > $(SLICE)/logs/abstract_$(1).log 2>&1 || { tail -30 $(SLICE)/logs/abstract_$(1).log; exit 1; }
-endef
-
-$(foreach corner,SS TT FF,$(eval $(call abstract_view,$(corner))))
-
-# The slow session writes the LEF and the clock tree estimate the others read
+# The slow session writes the LEF as well
 $(SLICE_VIEWS)/vxu_slice.lef: $(SLICE_VIEWS)/vxu_slice_SS.lib
 $(SLICE_VIEWS)/vxu_slice_TT.lib $(SLICE_VIEWS)/vxu_slice_FF.lib: | $(SLICE_VIEWS)/vxu_slice_SS.lib
 
@@ -168,57 +154,75 @@ ci-flow: $(CI_DB)
 # ---------------------------------------------------------------------------
 # Project checks of the targets that sign-off does not measure
 # ---------------------------------------------------------------------------
-# Each reads what the flow has built and fails when it is missing. The
-# databases default to the placed ones until routing lands.
+# Each reads the routed views of both levels, the database with the netlist
+# and parasitics that the final stage writes beside it, and fails when one
+# of them is missing.
 
-CHECKS     := $(BUILD)/checks
-NEGATIVE   := tests/cases/negative
-SLICE_DB   ?= $(SLICE)/3_4_place.odb
-TOP_DB     ?= $(TOP)/3_4_place.odb
-SLICE_SPEF ?=
-TOP_SPEF   ?=
+CHECKS        := $(BUILD)/checks
+NEGATIVE      := tests/cases/negative
+SLICE_DB      ?= $(SLICE)/final.odb
+TOP_DB        ?= $(TOP)/final.odb
+SLICE_SPEF    ?= $(SLICE_DB:.odb=.spef)
+TOP_SPEF      ?= $(TOP_DB:.odb=.spef)
+SLICE_NETLIST  = $(SLICE_DB:.odb=.v)
+TOP_NETLIST    = $(TOP_DB:.odb=.v)
 
-.PHONY: check-xprop check-gating check-vt check-macro-enables check-power check-scan \
-        check-scripts-negative
+.PHONY: check-xprop check-xprop-netlist check-gating check-vt check-macro-enables check-power \
+        check-scan check-floorplan-routed check-scripts-negative
 
+# Four-state reset run of the RTL, and of the routed netlists
 check-xprop:
 	$(PYTHON) scripts/xprop_reset.py
 
+check-xprop-netlist:
+	$(PYTHON) scripts/xprop_reset.py --netlist $(SLICE_NETLIST) $(TOP_NETLIST) --build $(CHECKS)/xprop_netlist
+
 check-gating:
-	$(PYTHON) scripts/gated_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v $(SLICE_DB) $(TOP_DB)
+	$(PYTHON) scripts/gated_share.py $(SLICE_DB) $(TOP_DB)
 
 check-vt:
-	$(PYTHON) scripts/vt_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v $(SLICE_DB) $(TOP_DB)
+	$(PYTHON) scripts/vt_share.py $(SLICE_DB) $(TOP_DB)
 
-check-macro-enables:
-	$(PYTHON) scripts/macro_enables.py
-
+# The bench image of the netlists is built once for these two
 check-power:
 	$(PYTHON) scripts/power_ratio.py --slice-db $(SLICE_DB) --top-db $(TOP_DB) \
-	  $(if $(SLICE_SPEF),--slice-spef $(SLICE_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF))
+	  --slice-spef $(SLICE_SPEF) --top-spef $(TOP_SPEF)
+
+check-macro-enables:
+	$(PYTHON) scripts/macro_enables.py --netlists $(SLICE_DB) $(TOP_DB) --build $(CHECKS)/macro_enables
 
 check-scan:
-	$(PYTHON) scripts/scan_shift.py $(SLICE_DB) --report $(SLICE)/reports/scan_chains.txt \
-	  --top $(TOP_DB) --top-report $(TOP)/reports/scan_chains.txt
+	$(PYTHON) scripts/scan_shift.py $(SLICE_DB) --report $(dir $(SLICE_DB))reports/scan_chains.txt \
+	  --top $(TOP_DB) --top-report $(dir $(TOP_DB))reports/scan_chains.txt
 
-# Flat timing of both routed levels, every mode at the slow and fast corners
+check-floorplan-routed:
+	$(PYTHON) scripts/check_floorplan.py --level vxu_slice --db $(SLICE_DB)
+	$(PYTHON) scripts/check_floorplan.py --level vxu_top --db $(TOP_DB)
+
+# Flat timing and clock arrival of both routed levels, every mode at the
+# slow and fast corners
 FLAT_MODES   := func shift mbist
 FLAT_CORNERS := SS FF
 
 check-flat:
 	@mkdir -p $(CHECKS)/flat
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(CHECKS)/flat/$$mode.$$corner.log; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	  SLICE_NETLIST=$(SLICE)/final.v SLICE_SPEF=$(SLICE)/final.spef \
-	  TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$$mode.$$corner.log 2>&1; \
-	  grep -h '^flat_\|^FLAT' $(CHECKS)/flat/$$mode.$$corner.log || echo "FLAT FAIL: no result for $$mode $$corner"; \
+	  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
+	  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+	    timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^flat_\|^FLAT' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^FLAT PASS $$mode $$corner" $$log; then \
+	    echo "FLAT FAIL: $$mode $$corner ended with status $$status, see $$log"; fi; \
 	done; done | tee $(CHECKS)/flat/summary.txt
 	@! grep -q 'FLAT FAIL' $(CHECKS)/flat/summary.txt
 
 # Every script must fail on its bad input
 NEGATIVE_RUNS := \
   "scripts/xprop_reset.py --top xprop_unreset --build $(CHECKS)/negative/xprop $(NEGATIVE)/xprop_unreset.sv" \
+  "scripts/xprop_reset.py --netlist --top xprop_unreset_netlist --build $(CHECKS)/negative/xprop_netlist $(NEGATIVE)/xprop_unreset_netlist.v" \
   "scripts/gated_share.py $(NEGATIVE)/gated_share_ungated.v" \
   "scripts/vt_share.py $(NEGATIVE)/vt_share_slvt.v" \
   "scripts/macro_enables.py --vcd $(NEGATIVE)/macro_enables_idle_read.vcd" \
@@ -268,16 +272,29 @@ ci-checks: check-scripts-negative check-floorplan-negative check-flat-negative c
 	$(PYTHON) scripts/gated_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v
 	$(PYTHON) scripts/vt_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v
 
-# The flat timing check must fail on a top with one slice copy
-check-flat-negative: $(SLICE)/1_synth.v
+# The flat timing check must fail on a top with one slice copy, and on
+# slices whose registers the clock does not reach
+check-flat-negative: $(SLICE)/1_synth.v $(TOP)/1_synth.v
 	@mkdir -p $(CHECKS)/negative
 	@if FLAT_MODE=func FLAT_CORNER=SS SLICE_NETLIST=$(SLICE)/1_synth.v SLICE_SPEF=$(NEGATIVE)/flat_timing_one_slice.v \
 	      TOP_NETLIST=$(NEGATIVE)/flat_timing_one_slice.v TOP_SPEF=$(NEGATIVE)/flat_timing_one_slice.v \
-	      sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/negative/flat.log 2>&1; then \
+	      sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/negative/flat.log 2>&1; then \
 	  echo "PASSED ON A BAD INPUT: flat_timing.tcl"; exit 1; \
 	fi
+	@grep -q 'FLAT FAIL: found 1 slice instances' $(CHECKS)/negative/flat.log || \
+	  { echo "flat_timing.tcl failed for another reason, see $(CHECKS)/negative/flat.log"; exit 1; }
 	@grep 'FLAT FAIL' $(CHECKS)/negative/flat.log | sed 's/^/    /'
 	@echo "fails as expected: flat_timing.tcl on $(NEGATIVE)/flat_timing_one_slice.v"
+	@if FLAT_MODE=func FLAT_CORNER=SS SLICE_NETLIST=$(NEGATIVE)/flat_timing_unclocked_slice.v \
+	      SLICE_SPEF=$(NEGATIVE)/flat_timing_unclocked_slice.spef TOP_NETLIST=$(TOP)/1_synth.v \
+	      TOP_SPEF=$(NEGATIVE)/flat_timing_unclocked_slice.spef \
+	      sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/negative/flat_clock.log 2>&1; then \
+	  echo "PASSED ON A BAD INPUT: flat_timing.tcl"; exit 1; \
+	fi
+	@grep -q 'FLAT FAIL: no register clocked by clk' $(CHECKS)/negative/flat_clock.log || \
+	  { echo "flat_timing.tcl failed for another reason, see $(CHECKS)/negative/flat_clock.log"; exit 1; }
+	@grep 'FLAT FAIL' $(CHECKS)/negative/flat_clock.log | sed 's/^/    /'
+	@echo "fails as expected: flat_timing.tcl on $(NEGATIVE)/flat_timing_unclocked_slice.v"
 
 # The floorplan check must fail on settings that disagree with the layout
 check-floorplan-negative: $(CI_DB)
@@ -304,9 +321,12 @@ signoff-slice: slice-final
 signoff-top: signoff-slice top-final
 	signoff run signoff/vxu_top.toml -j $(NUM_CORES)
 
+# Every check runs, failed or not; the power check builds the bench image
+# that the macro enable check then reuses
 signoff-checks: slice-final top-final
-	$(MAKE) check-xprop check-gating check-vt check-macro-enables check-scan check-power check-flat \
-	  SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb \
-	  SLICE_SPEF=$(SLICE)/final.spef TOP_SPEF=$(TOP)/final.spef
+	$(MAKE) -k check-xprop-netlist check-gating check-vt check-floorplan-routed check-scan \
+	  check-power check-macro-enables check-flat \
+	  SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb
 
 include flow/backend.mk
+include flow/views.mk

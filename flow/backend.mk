@@ -23,9 +23,6 @@ $(eval $(call stage,$(SLICE),vxu_slice,final,flow/scripts/final.tcl,5_3_eco.odb,
 # ---------------------------------------------------------------------------
 # Slice views from the routed slice, one corner a session
 # ---------------------------------------------------------------------------
-# These explicit rules take precedence over the pattern rules for the
-# placed estimate, so the top is placed against the routed slice.
-
 SLICE_CORNERS := SS TT FF
 
 define slice_view

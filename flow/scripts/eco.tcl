@@ -30,13 +30,22 @@ proc load_extracted_timing {spef} {
   }
 }
 
+proc hold_slack {pin corner} {
+  set path [find_timing_paths -to [get_pins $pin] -path_delay min -scenes $corner]
+  return [sta::time_sta_ui [$path slack]]
+}
+
+proc setup_slack {pin corner} {
+  set path [find_timing_paths -to [get_pins $pin] -path_delay max -scenes $corner]
+  return [sta::time_sta_ui [$path slack]]
+}
+
 proc report_eco_pins {label} {
-  foreach {pin cell} $::eco_delay_cells {
+  foreach pin $::eco_pins {
     foreach corner $::repair_corners {
       report_checks -to [get_pins $pin] -path_delay min_max -scenes $corner -format end -digits 1 \
         >> $::reports/eco_pins.rpt
-      set path [find_timing_paths -to [get_pins $pin] -path_delay min -scenes $corner]
-      puts [format "%-7s hold %-60s %s %6.1f ps" $label $pin $corner [sta::time_sta_ui [$path slack]]]
+      puts [format "%-7s hold %-60s %s %6.1f ps" $label $pin $corner [hold_slack $pin $corner]]
     }
   }
   report_worst_slack -max -digits 1
@@ -50,7 +59,37 @@ proc report_eco_pins {label} {
 define_process_corner -ext_model_index 0 X
 file delete $reports/eco_pins.rpt
 load_extracted_timing $build/5_3_eco_before.spef
+
+# Hold endpoints below the target at any repair corner
+set eco_pins {}
+foreach corner $repair_corners {
+  set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max [sta::time_ui_sta $eco_hold_target]]
+  foreach path $paths {
+    if {[[$path pin] is_top_level_port]} {
+      error "output [get_full_name [$path pin]] misses the hold target, which a delay cell at a load pin cannot mend"
+    }
+    lappend eco_pins [get_full_name [$path pin]]
+  }
+}
+set eco_pins [lsort -unique $eco_pins]
+puts "hold endpoints below $eco_hold_target ps: [llength $eco_pins]"
 report_eco_pins before
+
+# Nothing to mend: the routed database stands
+if {![llength $eco_pins]} {
+  write_stage 5_3_eco
+  file copy -force $build/5_3_eco_before.spef $build/5_3_eco_after.spef
+  exit
+}
+
+# A delay cell must not cost the path its setup
+foreach pin $eco_pins {
+  set slack [setup_slack $pin $slow_corner]
+  if {$slack - 30 < $eco_setup_floor} {
+    error "$pin has $slack ps of setup at $slow_corner, too little for a delay cell"
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Delay cells
@@ -69,7 +108,8 @@ foreach inst [$block getInsts] {
 
 set touched_nets {}
 set index 0
-foreach {pin cell} $eco_delay_cells {
+foreach pin $eco_pins {
+  set cell $eco_delay_cell
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   lappend touched_nets [[$iterm getNet] getName]
   lassign [$iterm getAvgXY] found x y
@@ -136,11 +176,13 @@ write_stage 5_3_eco
 load_extracted_timing $build/5_3_eco_after.spef
 report_eco_pins after
 
-foreach {pin cell} $eco_delay_cells {
+foreach pin $eco_pins {
   foreach corner $repair_corners {
-    set path [find_timing_paths -to [get_pins $pin] -path_delay min -scenes $corner]
-    if {[sta::time_sta_ui [$path slack]] < $eco_hold_floor} {
+    if {[hold_slack $pin $corner] < $eco_hold_floor} {
       error "hold at $pin ($corner) is below $eco_hold_floor ps after the ECO"
     }
+  }
+  if {[setup_slack $pin $slow_corner] < $eco_setup_floor} {
+    error "setup at $pin ($slow_corner) is below $eco_setup_floor ps after the ECO"
   }
 }

@@ -45,8 +45,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 define_pdn_grid -name registers -voltage_domains CORE -macro -cells $register_file \
   -halo [list $macro_halo_edge $macro_halo_edge $macro_halo_edge $macro_halo_edge]
-add_pdn_stripe -grid registers -layer M5 -width $m5_width -spacing $m5_spacing \
-  -pitch $m5_pitch -offset $m5_offset -starts_with POWER
+add_pdn_stripe -grid registers -layer M5 -width $macro_m5_width -spacing $macro_m5_spacing \
+  -pitch $macro_m5_pitch -offset $macro_m5_offset -starts_with POWER
 add_pdn_connect -grid registers -layers {M4 M5}
 add_pdn_connect -grid registers -layers {M5 M6}
 

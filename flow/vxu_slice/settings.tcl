@@ -47,11 +47,19 @@ set band_pins          {rst_n mbist_* scan_en test_mode scan_in* scan_out*}
 
 set tap_distance       25
 set rail_width         0.018
-set m5_width           0.12
+set m5_width           0.216
 set m5_spacing         0.072
-set m5_pitch           5.4
+set m5_pitch           2.7
 set m5_offset          0.3
 set m6_width           0.288
+
+# Each register file draws about 7 mW through its M4 rails, so the M5
+# straps over it stand close. Between pairs they leave 0.216 um, where
+# the column pins' wires drop from M6; 0.12 um left three of them short.
+set macro_m5_width     0.216
+set macro_m5_spacing   0.216
+set macro_m5_pitch     0.864
+set macro_m5_offset    0.1
 
 # M6 strap centres within each band period
 set m6_vdd_offset      4.0
