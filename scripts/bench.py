@@ -2,11 +2,13 @@
 # bench.py  Verilator builds and runs of the testbench with a dump
 # ===========================================================================
 
+import glob
 import json
 import re
 import subprocess
 from pathlib import Path
 
+import kit_models
 import netlist
 
 ROOT = netlist.ROOT
@@ -25,7 +27,7 @@ def bench_files():
     return [str(ROOT / f) for f in design()["bench"]["files"]] + [str(ROOT / "scripts" / "vxu_dump_tb.sv")]
 
 
-def build(files, folder, threads=8, timeout=3600):
+def build(files, folder, threads=4, timeout=3600):
     """Verilator image of the files and the testbench, with tracing."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -73,3 +75,20 @@ def run(image, plusargs, dump, timeout=3600):
         raise BenchError(f"run {plusargs} did not pass, see {dump}.log")
     figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) ([-\d.]+)", result.stdout, re.M)}
     return result.stdout, figures
+
+
+def gate_image(slice_netlist, top_netlist, folder):
+    """Verilator image of the bench around the netlists; the top runs as RTL without one."""
+    if top_netlist is None:
+        designs = [str(ROOT / "rtl/pkg/vxu_pkg.sv")] + sorted(glob.glob(str(ROOT / "rtl/common/*.sv")))
+        designs += sorted(glob.glob(str(ROOT / "rtl/top/*.sv"))) + [str(slice_netlist)]
+    else:
+        designs = [str(slice_netlist), str(top_netlist)]
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    try:
+        kit_models.write_models(kit_models.used_cells(designs), folder / "kit_cells.v")
+    except kit_models.LibraryError as error:
+        raise BenchError(str(error))
+    macros = sorted(glob.glob(str(ROOT / "models/*.v")))
+    return build([folder / "kit_cells.v", *macros, *designs], folder)

@@ -101,6 +101,8 @@ def dump(db_path, out_path):
                 "status": inst.getPlacementStatus(),
                 "box": bbox,
             })
+        elif master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP")):
+            continue
         else:
             data["cell_area"] += (bbox[2] - bbox[0]) * (bbox[3] - bbox[1])
             data["cells"].append(bbox)

@@ -40,6 +40,11 @@ table of the interface specification:
 A read counts as an access even when the bypass then replaces every element
 of it. Enables while the macro's MBIST select is high are the engine's and
 are counted apart.
+
+With --netlists the bench runs on the routed slice netlist and the top's
+netlist (or the top's RTL when only the slice is given). The wrappers are
+flattened there, so the select is read from the MBIST engine's register of
+the macro's level.
 """
 
 SLICE_MACRO = re.compile(r"\.u_slice(\d)\.u_rf\.g_port\[(\d)\]\.u_(even|odd)\.u_macro$")
@@ -48,6 +53,7 @@ LBUF_MACRO = re.compile(r"\.u_lbuf\.g_macro\[(\d)\]\.u_rf\.u_macro$")
 MACRO_PINS = ["rclk", "wclk", "ren_in", "wen_in", "wmask_in"]
 SLICE_PINS = ["iss_valid", "iss_class", "iss_op", "iss_src0", "iss_src1", "iss_src2", "ldw_valid"]
 TOP_PINS = ["clk", "disp_valid", "disp_ready", "ld_valid", "ld_ready"]
+ENGINES = {"rf": "u_rf.u_mbist", "payload": "u_pl_mbist", "lbuf": "u_lb_mbist"}
 ALU_ABS, ALU_MOV, ALU_SEL = 13, 14, 12
 CLASS_ALU, CLASS_MUL, CLASS_DOT = 0, 1, 2
 
@@ -81,10 +87,13 @@ def find_signals(variables):
         fail(f"found {len(macros)} macros in the dump, expected 30")
 
     signals = {}
-    for scope in macros:
+    inverted = set()
+    for scope, (kind, _) in macros.items():
         for pin in MACRO_PINS:
             signals[(scope, pin)] = f"{scope}.{pin}"
-        signals[(scope, "mbist_sel")] = scope.rsplit(".", 1)[0] + ".mbist_sel"
+        signals[(scope, "mbist_sel")], invert = select_signal(scope, kind, variables)
+        if invert:
+            inverted.add(scope)
     for k in range(4):
         for pin in SLICE_PINS:
             signals[(k, pin)] = f"{dut}.u_slice{k}.{pin}"
@@ -93,10 +102,26 @@ def find_signals(variables):
     missing = [path for path in signals.values() if path not in variables]
     if missing:
         fail(f"signals missing from the dump: {', '.join(missing[:5])}")
-    return macros, {key: variables[path][0] for key, path in signals.items()}
+    return macros, {key: variables[path][0] for key, path in signals.items()}, inverted
 
 
-def sample(stream, codes):
+def select_signal(scope, kind, variables):
+    """The macro's MBIST select, and whether the signal is its inverse."""
+    wrapper = scope.rsplit(".", 1)[0] + ".mbist_sel"
+    if wrapper in variables:
+        return wrapper, False
+
+    # Netlist: the engine's select flop, whose only output is QN
+    level = scope[:scope.index(".u_rf.")] if kind == "rf" else scope[:scope.rindex(".u_" + kind)]
+    prefix = f"{level}.{ENGINES[kind]}.mbist_sel"
+    found = sorted(path for path in variables if path.startswith(prefix) and path.endswith(".QN")
+                   and path.count(".") == prefix.count(".") + 1)
+    if len(found) != 1:
+        fail(f"found {len(found)} MBIST select registers for {scope} under {prefix}")
+    return found[0], True
+
+
+def sample(stream, codes, inverted):
     """Values before each rising clk edge, and the macro clocks that rose."""
     wanted = set(codes.values())
     clocks = {key: code for key, code in codes.items() if key[1] in ("rclk", "wclk")}
@@ -106,6 +131,10 @@ def sample(stream, codes):
         rose = lambda code: values[code] == "0" and changes.get(code, "0") == "1"
         if rose(codes[("top", "clk")]):
             state = {key: vcd.as_int(values[code]) for key, code in codes.items()}
+            # An unknown MBIST select counts as functional, where every enable needs an access
+            for scope in {key[0] for key in codes if key[1] == "mbist_sel"}:
+                raw = values[codes[(scope, "mbist_sel")]]
+                state[(scope, "mbist_sel")] = int(raw == ("0" if scope in inverted else "1"))
             state["edges"] = {key for key, code in clocks.items() if rose(code)}
             cycles.append(state)
         values.update(changes)
@@ -156,10 +185,26 @@ def main():
     parser.add_argument("--vcd", help="use this dump of a full_load run instead of building and running the bench")
     parser.add_argument("--build", default=str(netlist.CHECKS / "rtl_bench"))
     parser.add_argument("--plusargs", default="+test=full_load")
+    parser.add_argument("--netlists", nargs="+", metavar="NETLIST",
+                        help="slice netlist or database, then the top's; the bench runs on them")
+    parser.add_argument("--bench-build", help="folder of the netlists' Verilator image, shared with power_ratio.py")
     args = parser.parse_args()
 
     if args.vcd:
         dump = Path(args.vcd)
+    elif args.netlists:
+        if len(args.netlists) > 2:
+            fail("--netlists takes the slice and the top")
+        try:
+            slice_netlist = netlist.netlist_of(args.netlists[0])
+            top_netlist = netlist.netlist_of(args.netlists[1]) if len(args.netlists) == 2 else None
+            image_build = args.bench_build or netlist.CHECKS / ("gate_bench" if top_netlist else "gate_bench_rtl_top")
+            image = bench.gate_image(slice_netlist, top_netlist, image_build)
+            Path(args.build).mkdir(parents=True, exist_ok=True)
+            dump = Path(args.build) / "full_load.vcd"
+            bench.run(image, args.plusargs, dump)
+        except (netlist.NetlistError, bench.BenchError, OSError) as error:
+            fail(str(error))
     else:
         design = bench.design()
         files = [f for pattern in design["files"] for f in sorted(glob.glob(str(netlist.ROOT / pattern)))]
@@ -177,8 +222,8 @@ def main():
 
     with open(dump) as stream:
         try:
-            macros, codes = find_signals(vcd.read_header(stream))
-            cycles = sample(stream, codes)
+            macros, codes, inverted = find_signals(vcd.read_header(stream))
+            cycles = sample(stream, codes, inverted)
         except (vcd.VcdError, ValueError) as error:
             fail(f"{dump}: {error}")
     if len(cycles) < 100:

@@ -178,6 +178,13 @@ def netlist_of(path):
         raise NetlistError(f"{path} does not exist")
     if path.suffix != ".odb":
         return path
+
+    # The final stage writes its netlist just after the database. One more
+    # than a minute older than the database is left from an earlier run.
+    beside = path.with_suffix(".v")
+    if beside.exists() and beside.stat().st_mtime >= path.stat().st_mtime - 60:
+        return beside
+
     out = CHECKS / "netlists" / (path.parent.name + "_" + path.stem + ".v")
     if out.exists() and out.stat().st_mtime > path.stat().st_mtime:
         return out

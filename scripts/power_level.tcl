@@ -18,9 +18,12 @@ source constraints/$::env(POWER_LEVEL).sdc
 
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
+  report_parasitic_annotation
+  puts "POWER_PARASITICS spef"
 } else {
   set_parasitic_estimates
   estimate_parasitics -placement
+  puts "POWER_PARASITICS estimated"
 }
 
 set scene [lindex [sta::scenes] 0]

@@ -4,7 +4,6 @@
 # ===========================================================================
 
 import argparse
-import glob
 import os
 import re
 import subprocess
@@ -33,19 +32,9 @@ def fail(message):
     sys.exit(f"power_ratio: {message}")
 
 
-def simulate(slice_netlist, top_netlist, build):
+def simulate(slice_netlist, top_netlist, build, image_build):
     """Gate-level runs of the three workloads, each dump cut to its window."""
-    # Without a top netlist the top runs as RTL around the slice netlist
-    if top_netlist is None:
-        rtl = [str(ROOT / "rtl/pkg/vxu_pkg.sv")] + sorted(glob.glob(str(ROOT / "rtl/common/*.sv")))
-        rtl += sorted(glob.glob(str(ROOT / "rtl/top/*.sv")))
-        designs = [*rtl, slice_netlist]
-    else:
-        designs = [slice_netlist, top_netlist]
-    kit_models.write_models(kit_models.used_cells(designs), build / "kit_cells.v")
-    macros = sorted(glob.glob(str(ROOT / "models/*.v")))
-    folder = build / ("bench" if top_netlist else "bench_rtl_top")
-    image = bench.build([build / "kit_cells.v", *macros, *designs], folder)
+    image = bench.gate_image(slice_netlist, top_netlist, image_build)
 
     windows = {}
     for name, (plusargs, start, end) in WORKLOADS.items():
@@ -68,7 +57,7 @@ def power(level, database, spef, runs, build):
                FLOW_BUILD=str(Path(database).resolve().parent))
     log = build / f"power_{level}.log"
     try:
-        result = subprocess.run(["openroad", "-no_init", "-threads", "4", "-exit",
+        result = subprocess.run(["openroad", "-no_init", "-threads", "2", "-exit",
                                  str(ROOT / "scripts/power_level.tcl")],
                                 cwd=ROOT, env=env, capture_output=True, text=True, timeout=3600)
     except FileNotFoundError:
@@ -76,6 +65,12 @@ def power(level, database, spef, runs, build):
     except subprocess.TimeoutExpired:
         fail(f"openroad timed out on {level}")
     log.write_text(result.stdout + result.stderr)
+    source = re.search(r"^POWER_PARASITICS (\w+)", result.stdout, re.M)
+    if result.returncode != 0 or not source or source.group(1) != ("spef" if spef else "estimated"):
+        fail(f"openroad did not read the parasitics of {level}, see {log}")
+    unannotated = re.search(r"^Found (\d+) unannotated drivers", result.stdout, re.M)
+    print(f"parasitics of {level}: " + (f"{spef}, {unannotated.group(1) if unannotated else 'unknown'} "
+                                         "drivers without them" if spef else "estimated from placement"))
     results = {}
     for block in re.split(r"(?=^Annotated \d+ pin activities)", result.stdout, flags=re.M)[1:]:
         annotated = re.search(r"^vcd\s+(\d+)", block, re.M)
@@ -96,24 +91,29 @@ def main():
                     "idle and partial-load runs, at the typical corner and 937.5 MHz. The netlists written from "
                     "the databases are simulated with the testbench under Verilator, and each run's dump is cut "
                     "to the window that its FIGURE lines give. The cluster is the top's own cells plus each "
-                    "slice instance's cells with that instance's activity. Without a top database the top runs "
-                    "as RTL and only the four slices are counted. Fails when idle exceeds 15% or partial load "
+                    "slice instance's cells with that instance's activity. With --slice-only the top runs as RTL "
+                    "and only the four slices are counted. Fails when idle exceeds 15% or partial load "
                     f"40% of full load, or when under {MIN_ANNOTATED_PCT:.0f}% of the pins get activity.")
-    parser.add_argument("--slice-db", default=str(ROOT / "build/slice_flow/3_4_place.odb"))
-    parser.add_argument("--top-db", default=str(ROOT / "build/top_flow/3_4_place.odb"))
+    parser.add_argument("--slice-db", default=str(ROOT / "build/slice_flow/final.odb"))
+    parser.add_argument("--top-db", default=str(ROOT / "build/top_flow/final.odb"))
     parser.add_argument("--slice-spef", help="slice parasitics; without it they are estimated from placement")
     parser.add_argument("--top-spef", help="top parasitics; without it they are estimated from placement")
-    parser.add_argument("--slice-only", action="store_true", help="leave the top out even when it is placed")
+    parser.add_argument("--slice-only", action="store_true", help="leave the top out and run it as RTL")
     parser.add_argument("--build", default=str(netlist.CHECKS / "power"))
+    parser.add_argument("--bench-build", help="folder of the Verilator image, shared with macro_enables.py")
     args = parser.parse_args()
 
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
-    with_top = not args.slice_only and Path(args.top_db).exists()
+    with_top = not args.slice_only
+    image_build = args.bench_build or netlist.CHECKS / ("gate_bench" if with_top else "gate_bench_rtl_top")
+    for spef in (args.slice_spef, args.top_spef if with_top else None):
+        if spef and not Path(spef).is_file():
+            fail(f"{spef} does not exist")
     try:
         slice_netlist = netlist.netlist_of(args.slice_db)
         top_netlist = netlist.netlist_of(args.top_db) if with_top else None
-        windows = simulate(slice_netlist, top_netlist, build)
+        windows = simulate(slice_netlist, top_netlist, build, image_build)
     except (netlist.NetlistError, kit_models.LibraryError, bench.BenchError, vcd.VcdError, OSError) as error:
         fail(str(error))
 

@@ -34,44 +34,45 @@ def next_element(module, loads, pins_of, bit, blocks):
     outputs = set(module.bits("scan_out"))
     start = bit
     found = []
-    queue = [(bit, 0)]
+    queue = [(bit, 0, 0)]
     seen = set()
     while queue:
-        bit, inversions = queue.pop()
+        bit, inversions, cells = queue.pop()
         if bit in seen:
             continue
         seen.add(bit)
         if bit in outputs:
-            found.append(("out", bit, inversions))
+            found.append(("out", bit, inversions, cells))
         for cell, inst, pin, index in loads.get(bit, []):
             pins = pins_of[inst][1] if cell != "assign" else None
             if SCAN_FLOP.match(cell) and pin == "SI":
-                found.append(("flop", inst, inversions))
+                found.append(("flop", inst, inversions, cells))
             elif LOCKUP.match(cell) and pin == "D":
-                found.append(("lockup", inst, inversions))
+                found.append(("lockup", inst, inversions, cells))
             elif cell in blocks and pin == "scan_in":
-                found.append(("block", (inst, index), inversions))
+                found.append(("block", (inst, index), inversions, cells))
             elif cell == "assign":
-                queue.append((pin, inversions))
+                queue.append((pin, inversions, cells))
             elif BUFFER.match(cell) and pin == "A":
-                queue.append((pins["Y"][0], inversions))
+                queue.append((pins["Y"][0], inversions, cells + 1))
             elif INVERTER.match(cell) and pin == "A":
-                queue.append((pins["Y"][0], inversions + 1))
+                queue.append((pins["Y"][0], inversions + 1, cells + 1))
     if len(found) != 1:
         raise netlist.NetlistError(f"scan path from {start} reaches {len(found)} scan inputs: {found[:3]}")
     return found[0]
 
 
 def trace_chains(module, blocks):
-    """Flops, lockups, inversions and output of each chain of a module."""
+    """Flops, lockups, buffers, inversions and output of each chain of a module."""
     loads = module.load_map()
     pins_of = {inst: (cell, pins) for cell, inst, pins in module.instances}
     chains = {}
     for start in reversed(module.bits("scan_in")):
-        bit, flops, lockups, inversions = start, 0, 0, 0
+        bit, flops, lockups, buffers, inversions = start, 0, 0, 0, 0
         for _ in range(100000):
-            kind, where, inverted = next_element(module, loads, pins_of, bit, blocks)
+            kind, where, inverted, passed = next_element(module, loads, pins_of, bit, blocks)
             inversions += inverted
+            buffers += passed
             if kind == "out":
                 break
             if kind == "flop":
@@ -86,12 +87,13 @@ def trace_chains(module, blocks):
                 inner = blocks[pins_of[inst][0]][index]
                 flops += inner["flops"]
                 lockups += inner["lockups"]
+                buffers += inner["buffers"]
                 inversions += inner["inversions"]
                 bit = list(reversed(pins_of[inst][1]["scan_out"]))[inner["out"]]
         else:
             raise netlist.NetlistError(f"chain from {start} does not end")
         out_index = list(reversed(module.bits("scan_out"))).index(where)
-        chains[len(chains)] = {"start": start, "flops": flops, "lockups": lockups,
+        chains[len(chains)] = {"start": start, "flops": flops, "lockups": lockups, "buffers": buffers,
                                "inversions": inversions, "out": out_index}
     return chains
 
@@ -246,8 +248,9 @@ def main():
             errors, checked = verdicts[index]
             ok = errors == 0 and chain["flops"] <= MAX_CHAIN_FLOPS
             passed += ok
+            polarity = "inverting" if chain["inversions"] % 2 else "direct"
             print(f"{module.name} {chain['start']:14s} -> scan_out[{chain['out']}]  {chain['flops']:5d} flops "
-                  f"{chain['lockups']:2d} lockups  {'inverting' if chain['inversions'] % 2 else 'direct':9s}  "
+                  f"{chain['lockups']:2d} lockups {chain['buffers']:4d} buffers  {polarity:9s}  "
                   f"{'pass' if ok else f'FAIL ({errors} of {checked} bits wrong, limit {MAX_CHAIN_FLOPS} flops)'}")
         failed |= passed != len(chains)
         print(f"scan_chains_passed {module.name} {passed} of {len(chains)}")

@@ -36,6 +36,23 @@ def top_ports(files, top):
     fail(f"module {top} not found in the RTL")
 
 
+def netlist_ports(files, top):
+    for name in files:
+        try:
+            modules = netlist.read_verilog(name)
+        except (netlist.NetlistError, OSError) as error:
+            fail(f"{name}: {error}")
+        if top in modules:
+            module = modules[top]
+            ports = []
+            for port, direction in module.ports.items():
+                bits = module.bits(port)
+                width = f"[{len(bits) - 1}:0]" if bits != [port] else ""
+                ports.append((direction, width, port))
+            return ports
+    fail(f"module {top} not found in the netlists")
+
+
 def bench_text(top, ports, reset_cycles, check_cycles):
     inputs = [(w, n) for d, w, n in ports if d == "input"]
     controls = [n for d, w, n in ports if d == "output" and n not in DATA_OUTPUTS]
@@ -83,21 +100,31 @@ def bench_text(top, ports, reset_cycles, check_cycles):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Icarus four-state simulation of the top RTL: every input at a known value, clocks running, "
-                    "rst_n, reg_rst_n and trst_n low for the reset cycles, then every output except the data "
-                    "outputs st_data and scan_out must be free of X and Z at each falling clk edge for the "
-                    "check cycles. Macros use the models in models/, kit cells models written from Liberty.")
-    parser.add_argument("files", nargs="*", help="RTL files (default: the files of design.json)")
+        description="Icarus four-state simulation of the top, as RTL or as netlists: every input at a known "
+                    "value, clocks running, rst_n, reg_rst_n and trst_n low for the reset cycles, then every "
+                    "output except the data outputs st_data and scan_out must be free of X and Z at each falling "
+                    "clk edge for the check cycles. Macros use the models in models/, kit cells models written "
+                    "from Liberty.")
+    parser.add_argument("files", nargs="*", help="RTL files (default: the files of design.json), or netlists "
+                                                 "with --netlist, such as the routed slice and top")
+    parser.add_argument("--netlist", action="store_true", help="the files are gate-level netlists")
     parser.add_argument("--top", help="top module (default: design.json)")
-    parser.add_argument("--reset-cycles", type=int, default=8)
+    # The TAP's request flop has no reset and is closed only by the core's
+    # acknowledge, which crosses to tck and back. Resets are held for about
+    # six tck periods, so that a netlist leaves reset with a known request.
+    parser.add_argument("--reset-cycles", type=int, default=64)
     parser.add_argument("--check-cycles", type=int, default=100)
     parser.add_argument("--build", default=str(netlist.CHECKS / "xprop"))
     args = parser.parse_args()
 
     design = json.loads((ROOT / "design.json").read_text())
     top = args.top or design["top"]
+    if args.netlist and not args.files:
+        fail("--netlist needs the netlist files")
     if args.files:
         files = [str(Path(f).resolve()) for f in args.files]
+        if args.netlist:
+            files += sorted(str(f) for f in (ROOT / "models").glob("*.v"))
     else:
         files = [f for pattern in design["files"] for f in sorted(glob.glob(str(ROOT / pattern)))]
         files += sorted(glob.glob(str(ROOT / "models" / "*.v")))
@@ -115,7 +142,8 @@ def main():
     except (kit_models.LibraryError, OSError) as error:
         fail(str(error))
 
-    bench, controls = bench_text(top, top_ports(files, top), args.reset_cycles, args.check_cycles)
+    ports = netlist_ports(reversed(args.files), top) if args.netlist else top_ports(files, top)
+    bench, controls = bench_text(top, ports, args.reset_cycles, args.check_cycles)
     (build / "xprop_bench.sv").write_text(bench)
 
     # Compile and run
@@ -123,12 +151,12 @@ def main():
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "xprop_bench",
                str(cell_file), *files, str(build / "xprop_bench.sv")]
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=900)
         noise = re.compile(r"sorry: constant selects in always_\* processes")
         messages = [l for l in result.stderr.splitlines() if l.strip() and not noise.search(l)]
         if result.returncode != 0:
             fail("Icarus cannot compile the RTL:\n" + "\n".join(messages[:20]))
-        result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=300)
+        result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, timeout=900)
     except FileNotFoundError as error:
         fail(f"tool missing: {error}")
     except subprocess.TimeoutExpired as error:
