@@ -134,12 +134,30 @@ foreach item $macro_clocks {
   dict set candidates $root_name $found
 }
 
-# One local buffer a macro, at its clock pins
+# Pins marked direct join the chosen net as they are
 set macro_pins {}
 foreach item $macro_clocks {
-  lassign $item iterm root_name
+  lassign $item iterm root_name kind
+  if {$kind eq "direct"} {
+    set inst_name [[$iterm getInst] getName]
+    set target $register_mean
+    foreach {pattern advance} $macro_clock_advance {
+      if {[string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+        set target [expr {$register_mean - $advance}]
+        break
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [nearest_tree_net [dict get $candidates $root_name] $x $y $target 0.0] net arrival distance
+    $iterm connect $net
+    puts [format "%-40s on %-36s arrival %6.1f ps, target %6.1f ps, %5.1f um" $inst_name [$net getName] \
+      $arrival $target $distance]
+    continue
+  }
   dict lappend macro_pins [list [[$iterm getInst] getName] $root_name] $iterm
 }
+
+# One local buffer a macro, at its clock pins
 
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set buffer_index 0

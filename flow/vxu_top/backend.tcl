@@ -25,8 +25,9 @@ set slice_master       vxu_slice
 set branch_buffer      BUFx12f_ASAP7_75t_L
 set branch_port_offset 1.0
 set branch_delay       131
-set register_clock_delay_buffer BUFx2_ASAP7_75t_L
-set register_clock_delay_stages 12
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set core_clock_delay_stages     2
+set register_clock_delay_stages 14
 
 # Macros by master are clocked ahead of the registers' mean by this much
 # (ps). A local buffer with its wire from the tree took about 100 ps in
@@ -55,7 +56,12 @@ set hold_buffer_percent 40
 set signal_layers      M2-M8
 set clock_layers       M4-M7
 set layer_adjustment   0.25
-set layer_adjustments  {M8 1.0}
+
+# Over the slices, M6 carries only the ld_ and st_ buses in straight runs
+# along the bands and M7 their few jogs. The usual quarter held back there
+# left a band three wires a routing cell, and 600 to 800 overflows at the
+# die edges, so M6 and M7 keep all their tracks.
+set layer_adjustments  {M8 1.0 M6 0.0 M7 0.0}
 set route_iterations   30
 set route_allow_congestion 0
 set grt_setup_margin   5

@@ -72,33 +72,43 @@ dict for {height iterms} $pairs {
   puts "slice clock row at $height um: [lmap iterm $iterms {[$iterm getInst] getName}]"
 }
 
-lappend macro_clocks [list [$south findITerm A] [[$clock_port getNet] getName]]
+# The branch's own buffers stand in for a macro's local buffer
+lappend macro_clocks [list [$south findITerm A] [[$clock_port getNet] getName] direct]
 lappend macro_clock_advance $branch_buffer [expr {$slice_insertion + $branch_delay}]
 
 # ---------------------------------------------------------------------------
-# Register clock delay
+# Clock delay chains
 # ---------------------------------------------------------------------------
-# reg_clk is divided from clk outside the cluster with aligned edges, and
-# the register port and the core trade data every reg_clk cycle. Its own
-# tree is a few buffers deep against clk's clock gates, so a delay chain
-# at its pin brings its registers near clk's.
+# The branch reaches the slices' registers about 390 ps after the clk pin
+# at SS, some 30 ps after the mean of the top's registers. A short chain
+# at the clk pin ahead of the top's own tree closes that gap; the branch
+# stays on the pin's net. reg_clk is divided from clk outside the cluster
+# with aligned edges, and the register port and the core trade data every
+# reg_clk cycle. Its own tree is a few buffers deep against clk's clock
+# gates, so a longer chain at its pin brings its registers near clk's.
 
-set previous_net [[$block findBTerm reg_clk] getNet]
-set delay_master [[ord::get_db] findMaster $register_clock_delay_buffer]
-set delay_box [[$block findBTerm reg_clk] getBBox]
-for {set i 0} {$i < $register_clock_delay_stages} {incr i} {
-  set inst [odb::dbInst_create $block $delay_master reg_clk_delay_$i]
-  $inst setLocation [$delay_box xMin] [expr {[$delay_box yMin] + [to_dbu $branch_port_offset]}]
-  $inst setPlacementStatus PLACED
-  set next_net [odb::dbNet_create $block reg_clk_delay_${i}_out]
-  $next_net setSigType CLOCK
-  foreach iterm [$previous_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect $next_net
+proc delay_chain {port_name master_name stages} {
+  set block [ord::get_db_block]
+  set previous_net [[$block findBTerm $port_name] getNet]
+  set delay_master [[ord::get_db] findMaster $master_name]
+  set delay_box [[$block findBTerm $port_name] getBBox]
+  for {set i 0} {$i < $stages} {incr i} {
+    set inst [odb::dbInst_create $block $delay_master ${port_name}_delay_$i]
+    $inst setLocation [$delay_box xMin] [expr {[$delay_box yMin] + [to_dbu $::branch_port_offset]}]
+    $inst setPlacementStatus PLACED
+    set next_net [odb::dbNet_create $block ${port_name}_delay_${i}_out]
+    $next_net setSigType CLOCK
+    foreach iterm [$previous_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      $iterm disconnect
+      $iterm connect $next_net
+    }
+    [$inst findITerm A] connect $previous_net
+    [$inst findITerm Y] connect $next_net
+    set previous_net $next_net
   }
-  [$inst findITerm A] connect $previous_net
-  [$inst findITerm Y] connect $next_net
-  set previous_net $next_net
+  puts "$port_name delay chain: $stages x $master_name"
 }
-puts "reg_clk delay chain: $register_clock_delay_stages x $register_clock_delay_buffer"
+
+delay_chain clk     $clock_delay_buffer $core_clock_delay_stages
+delay_chain reg_clk $clock_delay_buffer $register_clock_delay_stages

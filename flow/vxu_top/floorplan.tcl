@@ -211,7 +211,7 @@ proc ordered_ports {patterns} {
 }
 
 # Track centres of a layer inside the given spans, every pitch-th track
-proc track_slots {layer_name direction spans pitch_tracks} {
+proc track_slots {layer_name direction spans pitch_tracks clearance} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid  [[ord::get_db_block] findTrackGrid $layer]
   set coordinates [expr {$direction eq "y" ? [$grid getGridY] : [$grid getGridX]}]
@@ -221,7 +221,7 @@ proc track_slots {layer_name direction spans pitch_tracks} {
     set count 0
     foreach value_dbu $coordinates {
       set value [um $value_dbu]
-      if {$value < $low + $::pin_clearance || $value > $high - $::pin_clearance} continue
+      if {$value < $low + $clearance || $value > $high - $clearance} continue
       if {$count % $pitch_tracks == 0} {
         lappend slots $value
       }
@@ -252,19 +252,44 @@ proc place_group {names layer edge slots} {
   }
 }
 
-# Bands of both slices of a column, in die coordinates
+# Bands of both slices of a column, in die coordinates, cut to whole
+# routing cells
 set column_bands {}
 foreach y0 [list 0.0 $north_y] {
   foreach band $bands {
-    lappend column_bands [list [expr {$y0 + [lindex $band 0]}] [expr {$y0 + [lindex $band 1]}]]
+    set low  [expr {ceil(($y0 + [lindex $band 0]) / $route_cell - 1e-6) * $route_cell}]
+    set high [expr {floor(($y0 + [lindex $band 1]) / $route_cell + 1e-6) * $route_cell}]
+    lappend column_bands [list $low $high]
   }
 }
-set band_slots [track_slots $pin_layer_band y $column_bands $pin_pitch_band]
-place_group [ordered_ports $band_pins_west] $pin_layer_band west $band_slots
-place_group [ordered_ports $band_pins_east] $pin_layer_band east $band_slots
+# Bus bits in the bands of the row whose slices use them, the two slices'
+# bits interleaved, so that each crosses to its load-buffer macro or from
+# its store data without leaving the row. Control pins sit at the channel.
+proc band_order {bus controls} {
+  for {set bit 0} {$bit < $::slice_count * $::slice_share} {incr bit} {
+    set slice [expr {$bit / $::slice_share}]
+    set offset [expr {$bit % $::slice_share}]
+    set row [expr {$slice % 2}]
+    lappend pairs($row,$offset) "${bus}\[$bit\]"
+  }
+  set order {}
+  set control_names [ordered_ports $controls]
+  for {set offset 0} {$offset < $::slice_share} {incr offset} {
+    lappend order {*}$pairs(0,$offset)
+  }
+  lappend order {*}$control_names
+  for {set offset 0} {$offset < $::slice_share} {incr offset} {
+    lappend order {*}$pairs(1,$offset)
+  }
+  return $order
+}
+
+set band_slots [track_slots $pin_layer_band y $column_bands $pin_pitch_band $band_pin_clearance]
+place_group [band_order ld_data $band_controls_west] $pin_layer_band west $band_slots
+place_group [band_order st_data $band_controls_east] $pin_layer_band east $band_slots
 
 set spine_span [list [list [expr {$spine_x0 + $slice_gap}] [expr {$spine_x1 - $slice_gap}]]]
-set edge_slots [track_slots $pin_layer_edge x $spine_span $pin_pitch_edge]
+set edge_slots [track_slots $pin_layer_edge x $spine_span $pin_pitch_edge $pin_clearance]
 place_group [ordered_ports $north_pins] $pin_layer_edge north $edge_slots
 place_group [ordered_ports $south_pins] $pin_layer_edge south $edge_slots
 

@@ -62,8 +62,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $load_buffer $payload] \
   -halo [list $macro_halo_edge $macro_halo_edge $macro_halo_edge $macro_halo_edge]
-add_pdn_stripe -grid memories -layer M5 -width $m5_width -spacing $m5_spacing \
-  -pitch $m5_pitch -offset $m5_offset -starts_with POWER
+add_pdn_stripe -grid memories -layer M5 -width $macro_m5_width -spacing $macro_m5_spacing \
+  -pitch $macro_m5_pitch -offset $macro_m5_offset -starts_with POWER
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

@@ -35,16 +35,25 @@ set max_layer          M7
 
 # Pins: ld_ and st_ cross the slice columns in their M6 bands, the rest
 # leave through the spine's north and south edges
-set band_pins_west     {ld_*}
-set band_pins_east     {st_*}
+set band_controls_west {ld_valid ld_ready ld_dst* ld_emask*}
+set band_controls_east {st_valid st_stid* st_rob*}
+set slice_count        4
+set slice_share        64
 set north_pins         {disp_* cmpl_*}
 set south_pins         {clk reg_clk rst_n reg_rst_n tck trst_n tms tdi tdo scan_en test_mode scan_in* scan_out* s_axi_*}
 set pin_layer_band     M6
 set pin_layer_edge     M5
-set pin_pitch_band     2
+set pin_pitch_band     3
 set pin_pitch_edge     3
 set pin_length         0.4
 set pin_clearance      0.3
+
+# Band pins stand only in the global router's cells (0.57 um from the die
+# origin) that lie wholly inside a band. A cell that straddles the band
+# edge counts the slice's M6 blockage and has no room for a pin's wire.
+# At two tracks apart, five pins a cell forced jogs on M7 at the die edge.
+set route_cell         0.57
+set band_pin_clearance 0.064
 
 # ---------------------------------------------------------------------------
 # Taps and power grid
@@ -56,6 +65,13 @@ set m5_width           0.12
 set m5_spacing         0.072
 set m5_pitch           5.4
 set m5_offset          0.3
+
+# Each register file draws about 7 mW through its M4 rails, so the M5
+# straps over it stand close, with 0.216 um between pairs for signals
+set macro_m5_width     0.216
+set macro_m5_spacing   0.216
+set macro_m5_pitch     0.864
+set macro_m5_offset    0.1
 set m7_width           0.544
 set m7_pitch           10.8
 set m7_offset          2.0
