@@ -203,26 +203,30 @@ for the standard cells at full load, with idle at 1.0% and partial load at
 =================
 
 The views are built by make from a clean checkout, and none is committed.
-Those that the Makefile builds today are listed below, with LEVEL standing
-for vxu_slice or vxu_top.
+``make views`` collects them for each level in build/views/LEVEL, with
+LEVEL standing for vxu_slice or vxu_top, as listed below.
 
 ============== ============================================ ==========================================
-View           Files                                        Built by
+View           Files in build/views/LEVEL                   Source
 ============== ============================================ ==========================================
-GDS            build/LEVEL_flow/final.gds (slice_flow,      make slice-final, make top-final
-               top_flow)
-DEF, netlist   build/LEVEL_flow/final.def, final.v          same, final netlist with scan chains
-SPEF           build/LEVEL_flow/final.spef                  same, one extraction with the platform's
+GDS            final.gds                                    the final stage of each level
+Netlist        final.v                                      same, with scan chains and hold buffers
+SPEF           final.spef                                   same, one extraction with the platform's
                                                             RC rules
-LEF            build/slice_flow/abstract/vxu_slice.lef      make slice-abstract
-Liberty        build/slice_flow/abstract/vxu_slice_SS.lib,  make slice-abstract, each corner in its
-               vxu_slice_TT.lib, vxu_slice_FF.lib           own session
-SDC            constraints/LEVEL.func.sdc, .shift.sdc,      in the repository
-               .mbist.sdc
+LEF            LEVEL.lef                                    the routed level's abstract: signal pins
+                                                            as placed, supply pins (slice M6, top
+                                                            M9 straps), every other area blocked
+Liberty        LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib     write_timing_model on the routed level
+                                                            with its SPEF, each corner in its own
+                                                            session, no driving cell on the ports
+SDC            LEVEL.sdc and LEVEL.func.sdc, .shift.sdc,    the repository's constraints; the mode
+               .mbist.sdc                                   files source the flow file beside them
 ============== ============================================ ==========================================
 
 The slice's LEF and Liberty views are the ones the top is built with. The
-Makefile does not yet build a LEF or Liberty view of vxu_top. The top has
-not been routed, so its GDS, netlist and SPEF have not been produced. The
-register-file macros have typical-only timing views, so the macro paths in
-every Liberty view are estimates.
+flow SDC leaves test_mode free, so each Liberty view holds arcs from
+rst_n, reg_rst_n and test_mode to the valid and ready outputs through the
+reset bypass; functional timing at the next level must hold test_mode at
+0. The SDC files name cells inside the level and apply to its own netlist
+only. The register-file macros have typical-only timing views, so the
+macro paths in every Liberty view are estimates.

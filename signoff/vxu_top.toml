@@ -135,3 +135,39 @@ reason = "scan flops are swapped in and stitched after placement"
 [power]
 from_ns = "steady_start_ns"
 to_ns   = "steady_end_ns"
+
+# Supply bumps at a 50 um pitch, VDD at (25 + 50i, 25 + 50j) and VSS at
+# (50 + 50i, 50 + 50j) um. Each bump feeds the M9 strap and the M8 strap
+# under its 16 um pad at points up to 6 um from its centre.
+sources.VDD = [
+  ["M9", 25.0, 25.0], ["M9", 25.0, 31.0], ["M8", 19.0, 25.0], ["M8", 31.0, 25.0],
+  ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0], ["M8", 19.0, 75.0], ["M8", 31.0, 75.0],
+  ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0], ["M8", 19.0, 125.0], ["M8", 31.0, 125.0],
+  ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M8", 19.0, 175.0], ["M8", 31.0, 175.0],
+  ["M9", 75.0, 25.0], ["M9", 75.0, 31.0], ["M8", 69.0, 25.0], ["M8", 81.0, 25.0],
+  ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0], ["M8", 69.0, 75.0], ["M8", 81.0, 75.0],
+  ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0], ["M8", 69.0, 125.0], ["M8", 81.0, 125.0],
+  ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M8", 69.0, 175.0], ["M8", 81.0, 175.0],
+  ["M9", 125.0, 25.0], ["M9", 125.0, 31.0], ["M8", 119.0, 25.0], ["M8", 131.0, 25.0],
+  ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0], ["M8", 119.0, 75.0], ["M8", 131.0, 75.0],
+  ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0], ["M8", 119.0, 125.0], ["M8", 131.0, 125.0],
+  ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M8", 119.0, 175.0], ["M8", 131.0, 175.0],
+  ["M9", 175.0, 25.0], ["M9", 175.0, 31.0], ["M8", 169.0, 25.0], ["M8", 181.0, 25.0],
+  ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0], ["M8", 169.0, 75.0], ["M8", 181.0, 75.0],
+  ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0], ["M8", 169.0, 125.0], ["M8", 181.0, 125.0],
+  ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M8", 169.0, 175.0], ["M8", 181.0, 175.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 50.0], ["M9", 50.0, 56.0], ["M8", 44.0, 50.0], ["M8", 56.0, 50.0],
+  ["M9", 50.0, 94.0], ["M9", 50.0, 100.0], ["M9", 50.0, 106.0], ["M8", 44.0, 100.0], ["M8", 56.0, 100.0],
+  ["M9", 50.0, 144.0], ["M9", 50.0, 150.0], ["M9", 50.0, 156.0], ["M8", 44.0, 150.0], ["M8", 56.0, 150.0],
+  ["M9", 50.0, 194.0], ["M9", 50.0, 200.0], ["M8", 44.0, 200.0], ["M8", 56.0, 200.0],
+  ["M9", 100.0, 50.0], ["M9", 100.0, 56.0], ["M8", 94.0, 50.0], ["M8", 106.0, 50.0],
+  ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0], ["M8", 94.0, 100.0], ["M8", 106.0, 100.0],
+  ["M9", 100.0, 144.0], ["M9", 100.0, 150.0], ["M9", 100.0, 156.0], ["M8", 94.0, 150.0], ["M8", 106.0, 150.0],
+  ["M9", 100.0, 194.0], ["M9", 100.0, 200.0], ["M8", 94.0, 200.0], ["M8", 106.0, 200.0],
+  ["M9", 150.0, 50.0], ["M9", 150.0, 56.0], ["M8", 144.0, 50.0], ["M8", 156.0, 50.0],
+  ["M9", 150.0, 94.0], ["M9", 150.0, 100.0], ["M9", 150.0, 106.0], ["M8", 144.0, 100.0], ["M8", 156.0, 100.0],
+  ["M9", 150.0, 144.0], ["M9", 150.0, 150.0], ["M9", 150.0, 156.0], ["M8", 144.0, 150.0], ["M8", 156.0, 150.0],
+  ["M9", 150.0, 194.0], ["M9", 150.0, 200.0], ["M8", 144.0, 200.0], ["M8", 156.0, 200.0],
+]
