@@ -48,7 +48,8 @@ TOP_BACKEND := flow/vxu_top/backend.tcl flow/vxu_top/clock_sinks.tcl $(TOP_VIEWS
 $(eval $(call stage,$(TOP),vxu_top,4_1_cts,flow/scripts/cts.tcl,3_4_place.odb,$(TOP_BACKEND)))
 $(eval $(call stage,$(TOP),vxu_top,5_1_grt,flow/scripts/global_route.tcl,4_1_cts.odb,$(TOP_BACKEND)))
 $(eval $(call stage,$(TOP),vxu_top,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.odb,$(TOP_BACKEND)))
-$(eval $(call stage,$(TOP),vxu_top,final,flow/scripts/final.tcl,5_2_route.odb,$(TOP_BACKEND)))
+$(eval $(call stage,$(TOP),vxu_top,5_3_eco,flow/scripts/eco.tcl,5_2_route.odb,$(TOP_BACKEND) flow/vxu_top/eco.tcl))
+$(eval $(call stage,$(TOP),vxu_top,final,flow/scripts/final.tcl,5_3_eco.odb,$(TOP_BACKEND)))
 
 # ---------------------------------------------------------------------------
 # GDS through KLayout
@@ -66,7 +67,16 @@ SLICE_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SLICE_GDS  := $(CELL_GDS)
 TOP_LEFS   := $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
               $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_VIEWS)/vxu_slice.lef
-TOP_GDS    := $(CELL_GDS) $(SLICE)/final.gds
+TOP_GDS    := $(CELL_GDS) $(SLICE)/final_cells.gds
+
+# The slice's own cells, vias among them, renamed for the top's stream
+$(SLICE)/stamps/final_cells.hash: FORCE | $(SLICE)/final.gds
+	@$(call stamp,$@,flow/scripts/gds_prefix.py $(SLICE)/final.gds $(CELL_GDS),)
+
+$(SLICE)/final_cells.gds: $(SLICE)/stamps/final_cells.hash
+	$(KLAYOUT) -zz -rd in_gds=$(SLICE)/final.gds -rd out_gds=$@ -rd prefix=vxu_slice_ \
+	  -rd keep="$(CELL_GDS)" -r flow/scripts/gds_prefix.py > $(SLICE)/logs/final_cells.log 2>&1 \
+	  || { tail -30 $(SLICE)/logs/final_cells.log; exit 1; }
 
 # $(call gds,BUILD DIR,DESIGN,LEFS,GDS FILES)
 define gds
@@ -91,13 +101,14 @@ $(eval $(call gds,$(TOP),vxu_top,$(TOP_LEFS),$(TOP_GDS)))
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: slice-cts slice-route slice-eco slice-final top-cts top-route top-final
+.PHONY: slice-cts slice-route slice-eco slice-final top-cts top-route top-eco top-final
 slice-cts:   $(SLICE)/4_1_cts.odb
 slice-route: $(SLICE)/5_2_route.odb
 slice-eco:   $(SLICE)/5_3_eco.odb
 slice-final: $(SLICE)/final.gds
 top-cts:     $(TOP)/4_1_cts.odb
 top-route:   $(TOP)/5_2_route.odb
+top-eco:     $(TOP)/5_3_eco.odb
 top-final:   $(TOP)/final.gds
 
 slice: slice-final

@@ -60,6 +60,50 @@ define_process_corner -ext_model_index 0 X
 file delete $reports/eco_pins.rpt
 load_extracted_timing $build/5_3_eco_before.spef
 
+# ---------------------------------------------------------------------------
+# Clock delays
+# ---------------------------------------------------------------------------
+# A clock gate whose enable misses setup by a few ps takes a buffer at its
+# clock pin, so that it and its registers are clocked that much later. The
+# hold endpoints below are found after it.
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Cells in place before the ECO stay where they are
+set settled {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend settled $inst
+  }
+}
+
+set touched_nets {}
+set clock_delays [expr {[info exists eco_clock_delays] ? $eco_clock_delays : {}}]
+set index 0
+foreach {pin cell} $clock_delays {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lappend touched_nets [[$iterm getNet] getName]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
+    -buffer_name eco_clock_$index -net_name eco_clock_net_$index
+  lappend touched_nets [[$iterm getNet] getName]
+  [$iterm getNet] setSigType CLOCK
+  incr index
+}
+if {[llength $clock_delays]} {
+  sta::worst_slack_cmd max
+  foreach {pin cell} $clock_delays {
+    foreach corner $repair_corners {
+      report_checks -to [get_pins [file dirname $pin]/*] -path_delay max -scenes $corner -format end -digits 1
+    }
+  }
+}
+
 # Hold endpoints below the target at any repair corner
 set eco_pins {}
 foreach corner $repair_corners {
@@ -76,10 +120,13 @@ set eco_pins [lsort -unique $eco_pins]
 puts "hold endpoints below $eco_hold_target ps: [llength $eco_pins]"
 report_eco_pins before
 
-# Nothing to mend: the routed database stands
-if {![llength $eco_pins]} {
-  write_stage 5_3_eco
+# Nothing to mend: the routed database stands as it is. Extraction has
+# dropped the router's patches from the one in memory, so the file is
+# copied instead.
+if {![llength $eco_pins] && ![llength $clock_delays]} {
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
   file copy -force $build/5_3_eco_before.spef $build/5_3_eco_after.spef
+  file mtime $build/5_3_eco.odb [clock seconds]
   exit
 }
 
@@ -95,18 +142,6 @@ foreach pin $eco_pins {
 # Delay cells
 # ---------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -start_incremental
-
-set settled {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend settled $inst
-  }
-}
-
-set touched_nets {}
 set index 0
 foreach pin $eco_pins {
   set cell $eco_delay_cell
@@ -159,6 +194,9 @@ foreach net [$block getNets] {
 }
 puts "wires removed for routing again: $cleared"
 
+# The router is held to the level's top layer. Given the global router's
+# empty M8, it put 70 wire segments there on the top's first route.
+set_routing_layers -signal [lindex [split $signal_layers -] 0]-$max_layer -clock $clock_layers
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -verbose 1
