@@ -196,8 +196,8 @@ check-scan:
 	  --top $(TOP_DB) --top-report $(dir $(TOP_DB))reports/scan_chains.txt
 
 check-floorplan-routed:
-	$(PYTHON) scripts/check_floorplan.py --level vxu_slice --db $(SLICE_DB)
-	$(PYTHON) scripts/check_floorplan.py --level vxu_top --db $(TOP_DB)
+	$(PYTHON) scripts/check_floorplan.py --routed --level vxu_slice --db $(SLICE_DB)
+	$(PYTHON) scripts/check_floorplan.py --routed --level vxu_top --db $(TOP_DB)
 
 # Flat timing and clock arrival of both routed levels, every mode at the
 # slow and fast corners
@@ -313,7 +313,14 @@ check-floorplan-negative: $(CI_DB)
 
 .PHONY: signoff signoff-slice signoff-top signoff-checks
 
-signoff: signoff-slice signoff-top signoff-checks
+# Every part runs even when an earlier one fails, and the target fails
+# when any of them did
+signoff: slice-final top-final
+	@status=0; \
+	signoff run signoff/vxu_slice.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/vxu_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
 
 signoff-slice: slice-final
 	signoff run signoff/vxu_slice.toml -j $(NUM_CORES)

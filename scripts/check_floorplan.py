@@ -16,8 +16,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # Utilization may grow by this many points from the floorplan's target
-# through buffering and repair before placement is done.
+# through buffering and repair before placement is done, and by the second
+# figure on a routed database, whose clock tree and hold buffers add more
+# (over 2,300 hold buffers in the top's spine).
 UTILIZATION_GROWTH = 6.0
+ROUTED_GROWTH = 15.0
 TOLERANCE = 0.05
 MAX_CHAIN = 1100
 
@@ -254,7 +257,7 @@ def check_slice(data, settings, report):
     macro_area = sum(area(m["box"]) for m in data["macros"])
     utilization = 100.0 * (data["cell_area"] + macro_area) / core_area
     target = 100.0 * settings["core_utilization"]
-    report.check(target - 1.0 <= utilization <= target + UTILIZATION_GROWTH,
+    report.check(target - 1.0 <= utilization <= target + settings["growth"],
                  f"utilization {utilization:.1f}% against a floorplan target of {target:.1f}%")
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = height / width
@@ -373,7 +376,7 @@ def check_top(data, settings, report):
     spine_area = (spine[1] - spine[0] - 2 * settings["slice_gap"]) * (data["core"][3] - data["core"][1])
     utilization = 100.0 * (data["cell_area"] + sum(area(m["box"]) for m in spine_macros)) / spine_area
     target = 100.0 * settings["spine_utilization"]
-    report.check(target - 1.0 <= utilization <= target + UTILIZATION_GROWTH,
+    report.check(target - 1.0 <= utilization <= target + settings["growth"],
                  f"spine utilization {utilization:.1f}% against a floorplan target of {target:.1f}%")
     outside = sum(1 for cell in data["cells"] if cell[0] < spine[0] - 1e-3 or cell[2] > spine[1] + 1e-3)
     report.check(outside == 0, f"every top cell in the spine ({outside} outside)")
@@ -449,11 +452,13 @@ def main():
     parser.add_argument("--level", required=True, choices=["vxu_slice", "vxu_top"])
     parser.add_argument("--db", required=True)
     parser.add_argument("--settings")
+    parser.add_argument("--routed", action="store_true")
     args = parser.parse_args()
 
     settings_path = Path(args.settings or ROOT / "flow" / args.level / "settings.tcl")
     limits_path = ROOT / "signoff" / f"{args.level}.limits.toml"
     settings = read_settings(settings_path)
+    settings["growth"] = ROUTED_GROWTH if args.routed else UTILIZATION_GROWTH
     limits = tomllib.loads(limits_path.read_text())
     if not Path(args.db).is_file():
         raise FileNotFoundError(f"no database at {args.db}")

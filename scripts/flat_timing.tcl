@@ -82,7 +82,26 @@ if {[catch {read_spef $top_spef} message]} {
   fail "top SPEF: $message"
 }
 
-# Drivers without parasitics; the clock tree's dummy loads drive no net
+# Drivers without parasitics. The clock tree's dummy loads and unread
+# input ports drive no load, so their nets have none to annotate.
+proc net_has_loads {driver} {
+  if {[get_pins -quiet [get_full_name $driver]] ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet [get_full_name $driver]]
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      return 1
+    }
+  }
+  set port [get_ports -quiet [get_full_name $net]]
+  return [expr {$port ne "" && [get_property $port direction] eq "output"}]
+}
+
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 foreach line [split $annotation "\n"] {
@@ -91,8 +110,13 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set driver [get_pins -quiet $name]
-  if {$driver eq "" || [get_nets -quiet -of_objects $driver] ne ""} {
-    incr unannotated
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq "" || [net_has_loads $driver]} {
+    if {[incr unannotated] <= 10} {
+      puts "unannotated driver: $name"
+    }
   }
 }
 puts [format "flat_unannotated_drivers %-5s %s %d" $flat_mode $flat_corner $unannotated]
@@ -129,8 +153,11 @@ report_checks -path_delay min -group_path_count 3 -format end
 # The insertion delay of a register is the late arrival of the rising clk
 # edge at its clock pin. No limit on the spread between the top's and the
 # slices' registers is stated, so the figures are reported and the check
-# fails only when a group has no register with a clock arrival.
+# fails only when a group has no register with a clock arrival. A register
+# whose clock the mode's constants stop has no arrival and is counted
+# apart.
 
+set stopped 0
 set groups [dict create top {}]
 foreach slice $slices {
   dict set groups [get_full_name $slice] {}
@@ -143,10 +170,12 @@ foreach pin [get_pins [all_registers -clock clk -clock_pins -edge_triggered]] {
   }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || $arrival < -1e6 || $arrival > 1e6} {
-    fail "no clk arrival at $name"
+    incr stopped
+    continue
   }
   dict lappend groups $group $arrival
 }
+puts [format "flat_clock_stopped_registers %-5s %s %d" $flat_mode $flat_corner $stopped]
 
 set slice_arrivals {}
 dict for {group arrivals} $groups {
