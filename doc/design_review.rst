@@ -78,8 +78,10 @@ has not run yet.
      - Every clock and every port delay exists in every mode. The flow's SDC
        leaves scan_en, test_mode and mbist_sel free, and no sign-off mode
        holds a gate enable at 1 (see case 2).
-     - early sign-off in func, shift and mbist on both levels (lock,
-       placement, constrained, exceptions and sdc passed)
+     - early sign-off in func, shift and mbist on both levels; whole
+       sign-off run SO2 of the routed slice, whose slack passes in all
+       three modes at SS, TT and FF (shift hold +6.3 ps at FF), and the
+       top's run SO4
    * - R7
      - A TAP MBIST request left up with tck stopped was taken as new after a
        later rst_n, starting MBIST under traffic. A trst_n just after a
@@ -107,10 +109,10 @@ has not run yet.
      - serious
      - Even copies stand in a column on the outer edge and odd copies in a
        mirrored column on the spine-facing edge, pins facing the datapath.
-     - floorplan check on the placed slice (placement run P1), macro
-       places and orientation. Global route of the slice (route run R1):
-       M6 use over the even column 0.7%, over the odd column 21.6%, no
-       overflow
+     - floorplan check on the placed and routed slice, macro places and
+       orientation. Route run R3 of the slice: M6 use over the even column
+       0.0%, over the odd column 22.1%, no overflow, and routing passes in
+       run SO2
    * - R10
      - With VDD and VSS on one checkerboard, each bump fed 3,960 um2, and
        the macros alone scaled the top's drop to about 2.0%, or 4.0% with
@@ -118,19 +120,20 @@ has not run yet.
      - serious
      - Each rail has its own 50 um array, offset by 25 um, each bump feeds
        M9 at several points, and the drop is split 2.0% top and 0.4% slice.
-     - planned: IR drop at the top with sources at the real bump
-       positions. The slice's own drop (0.4% budget) was measured in its
-       first whole sign-off run at 2.32% on VDD, so its grid must be
-       strengthened
+     - The slice's drop is 0.35% on VDD and 0.25% on VSS (run SO2, after
+       run R3 strengthened its grid over the register files). At the top,
+       with the bumps as sources, run SO3 measured 14.99% on VDD and 9.80%
+       on VSS: the top grid fails and is open (signoff/pending)
    * - R11
      - The top's own flip-flops (over 4,000) did not fit four chains of
        about 1,100.
      - moderate
      - The top gets as many chains as its first synthesis needs (six), and
        load masks are kept per element (15 bits an entry).
-     - scan shift check through all 22 chains on the netlists of
-       placement run P1, and the floorplan check's chain count and length
-       (six top chains of 670 to 671)
+     - scan shift check through all 22 chains on the final netlists of
+       both levels (make check-scan on the routed views), and the
+       floorplan check's chain count and length (six top chains of 670 to
+       671)
    * - 1
      - A load's register was dispatched again while the load still waited
        in the buffer, and the late load write overwrote the new value.

@@ -188,16 +188,18 @@ The cluster's M9 straps are fed by two bump arrays of 50 um pitch, one for
 each rail, offset by 25 um in both directions. The grid is built for VDD
 bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um
 from the die's lower left corner, 16 and 12 bumps, so the cluster must be
-placed with its origin at that offset from the chip's arrays. Static IR
-drop has not been analysed yet.
+placed with its origin at that offset from the chip's arrays. With those
+bumps as sources, the slice's drop is 0.35% (run SO2) and the top's 15.0%
+on VDD and 9.8% on VSS (runs SO3 and SO4), so the top's grid does not yet meet its
+budget (signoff/pending).
 
-The 30 macros are counted at 2.0 mW each, 60 mW in all (an estimate). Idle
-power (queue empty, no loads) must be at most 15% of full load and
-partial-load power (an ALU operation every four cycles) at most 40%, for the
-standard cells. Power has not been measured on routed netlists. An estimate
-on the netlists of placement run P1, before the clock tree, gives 29.9 mW
-for the standard cells at full load, with idle at 1.0% and partial load at
-17.0% of it.
+Sign-off counts each macro at its Liberty power plus 2.0 mW (an estimate),
+and gives the whole cluster 256.5 mW at full load at TT (run SO4). Idle power
+(queue empty, no loads) must be at most 15% of full load and partial-load
+power (an ALU operation every four cycles) at most 40%, for the standard
+cells. On the routed netlists with their SPEF, after the top's ECO stage,
+the standard cells draw 39.9 mW at full load, idle 5.2% and partial load
+23.9% of it (make check-power).
 
 9. Hand-off views
 =================

@@ -26,12 +26,14 @@ about 95,000 cell instances after synthesis, 30 of them register-file macros.
 Its ports, operations, ordering rules and registers are given in the
 interface specification.
 
-RTL freeze is not declared. Both levels have been synthesized and placed
-(placement run P1), the slice has been routed (route run R1), and the
-testbench has passed on RTL (bench). The top has not been routed, and
-neither level has had a full sign-off run, so a figure without a named run
-is the plan's. Figures that rest on the register-file macros' typical-only
-timing views are marked as estimates.
+RTL freeze is declared at commit 18d318d, the last commit that changed the
+RTL. Later RTL changes need a reason from a report, a review or a failing
+test, written in the commit. Both levels are routed to GDS (runs R3, R4 and
+E2) and have had whole sign-off runs (SO2 for the slice, SO3 and SO4 for the
+top); the runs' records give their results, and what is still open stands
+in signoff/pending. A figure without a named run is the plan's. Figures that
+rest on the register-file macros' typical-only timing views are marked as
+estimates.
 
 2. Units
 ========
@@ -902,9 +904,17 @@ on one 50 um grid. The plan analyses the die with VDD bumps at
 VDD and 12 VSS bumps, so VSS is the weaker rail. Each bump feeds the M9
 straps under its pad at several points, which the IR check takes as its
 sources. The 30 macros alone draw 60 mW, about 1.5 W/mm2 over the die or
-86 mA at 0.70 V (7.1 mA for each VSS bump). Static IR drop has not been
-analysed yet, either with sources at the real bumps or as an estimate on the
-placed top.
+86 mA at 0.70 V (7.1 mA for each VSS bump).
+
+Over each register file the slice's M5 straps stand in pairs 0.864 um apart
+at 0.216 um, and in the core at 2.7 um, because each register file draws
+about 7 mW through its own M4 rails. The slice's drop is 0.35% on VDD and
+0.25% on VSS (run SO2, an estimate). The top's grid as built fails its
+budget: with the bumps as sources its drop is 15.0% on VDD and 9.8% on VSS
+(run SO3, an estimate), because its 0.544 um M7 straps at 10.8 um and its M8
+and M9 straps under the bump lines alone cannot carry the four slices'
+current. A top grid with wide M7 straps and M8 straps between the bump lines
+is open.
 
 19. Power
 =========

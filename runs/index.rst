@@ -23,9 +23,16 @@ P0    vxu_top   global placement         -2,200    n/a      n/a       n/a       
 P1    vxu_slice detailed placement       +173      0        n/a       n/a        n/a   4,161 (54.3%)
 P1    vxu_top   detailed placement       +10.7     0        n/a       n/a        n/a   52.3% of spine
 R1    vxu_slice detailed route, GDS      +91       0        -13.9     0          0     4,327 (57%)
-SO1   vxu_slice whole sign-off run       +91       0        -13.8     0          0     2,888 cells
-E1    vxu_slice ECO, final, GDS            +88.4     0        +4.7      0          0     new route
+SO1   vxu_slice whole sign-off run       +91       0        -13.8     0          0     2,888
+E1    vxu_slice ECO, final, GDS          +88.4     0        +4.7      0          0     new route
 R2    vxu_top   global route (failed)    -17.5     n/a      n/a       166        n/a   87% of core
+R3    vxu_slice detailed route, GDS      +89.5     0        +6.4      0          0     4,314 (56%)
+SO2   vxu_slice whole sign-off run       +89.5     0        +6.3      0          6     2,874
+G1    vxu_top   global route trials      -2.3      -2.3     +1.9      0          n/a   scratch build
+R4    vxu_top   detailed route, GDS      -8.9      -13.0    -6.0      0          0     87% of core
+SO3   vxu_top   whole sign-off run       -10.0     n/a      -6.5      0          10312 3,316
+E2    vxu_top   ECO, final, GDS          +8.7      0        -5.2      0          0     new route
+SO4   vxu_top   whole sign-off run       +8.1      0        -5.2      0          1312  3,335
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -41,3 +48,10 @@ R2    vxu_top   global route (failed)    -17.5     n/a      n/a       166       
    so1_slice_signoff
    r2_top_route
    e1_slice_hold_eco
+   r3_slice_grid
+   so2_slice_signoff
+   g1_top_global_route
+   r4_top_route
+   so3_top_signoff
+   e2_top_eco
+   so4_top_signoff
