@@ -68,7 +68,8 @@ $(eval $(call synthesis,$(TOP),vxu_top,$(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)))
 # Team stages in OpenROAD
 # ---------------------------------------------------------------------------
 
-COMMON_TCL := flow/scripts/platform.tcl flow/scripts/scan_select.tcl
+COMMON_TCL := flow/scripts/platform.tcl flow/scripts/scan_select.tcl \
+              flow/scripts/pin_keepouts.tcl flow/scripts/macro_vias.tcl
 
 # $(call stage,BUILD DIR,LEVEL,STAGE,SCRIPT,INPUT,EXTRA INPUTS)
 define stage

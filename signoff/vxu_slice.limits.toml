@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.032]
 [power]
 workload = "test=full_load"
 macro_mw.fakeregfile_64x64 = 2.0
+
+# outline at RTL freeze: 3:2 at 54% starting utilization, 7,685 um2
+[[goal]]
+figure = "die_area_um2"
+max = 7760

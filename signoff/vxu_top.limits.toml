@@ -100,3 +100,9 @@ macro_mw.fakeregfile_32x46 = 2.0
 [[goal]]
 figure = "bench_ops_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: four slices, channels of at most 10 um and the
+# spine, 40,581 um2
+[[goal]]
+figure = "die_area_um2"
+max = 41000

@@ -7,7 +7,8 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/$::env(FLOW_LEVEL)/backend.tcl
 source flow/$::env(FLOW_LEVEL)/eco.tcl
 
-read_corners $repair_corners $macro_libs
+set eco_corners [expr {[info exists eco_corners] ? $eco_corners : $repair_corners}]
+read_corners $eco_corners $macro_libs
 read_db $::env(FLOW_BUILD)/5_2_route.odb
 set_parasitic_estimates
 
@@ -19,13 +20,13 @@ set reports $build/reports
 proc load_extracted_timing {spef} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
-  foreach corner $::repair_corners {
+  foreach corner $::eco_corners {
     read_spef -corner $corner $spef
   }
   set ::clock_tree_built 1
   read_sdc $::sdc_file
   set_propagated_clock [all_clocks]
-  foreach corner $::repair_corners {
+  foreach corner $::eco_corners {
     read_spef -corner $corner $spef
   }
 }
@@ -40,9 +41,9 @@ proc setup_slack {pin corner} {
   return [sta::time_sta_ui [$path slack]]
 }
 
-proc report_eco_pins {label} {
-  foreach pin $::eco_pins {
-    foreach corner $::repair_corners {
+proc report_eco_pins {label pins} {
+  foreach pin $pins {
+    foreach corner $::eco_corners {
       report_checks -to [get_pins $pin] -path_delay min_max -scenes $corner -format end -digits 1 \
         >> $::reports/eco_pins.rpt
       puts [format "%-7s hold %-60s %s %6.1f ps" $label $pin $corner [hold_slack $pin $corner]]
@@ -52,170 +53,167 @@ proc report_eco_pins {label} {
   report_worst_slack -min -digits 1
 }
 
+# Hold endpoints below the target at any corner
+proc hold_endpoints {} {
+  set pins {}
+  foreach corner $::eco_corners {
+    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::eco_hold_target]
+    foreach path $paths {
+      if {[[$path pin] is_top_level_port]} {
+        error "output [get_full_name [$path pin]] misses the hold target, which a delay cell at a load pin cannot mend"
+      }
+      lappend pins [get_full_name [$path pin]]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A buffer or delay cell at each load pin, on a net of its own
+proc insert_at_pins {pins cell prefix} {
+  set touched {}
+  set index 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lappend touched [[$iterm getNet] getName]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    lappend touched [[$iterm getNet] getName]
+    incr index
+  }
+  return $touched
+}
+
+# New cells legalized with every other cell locked, their nets routed
+# globally, then every signal wire routed again in detail
+proc route_changes {touched_nets settled round} {
+  set block [ord::get_db_block]
+  foreach inst $settled {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement -max_displacement $::max_displacement
+  foreach inst $settled {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "rerouted net $name"
+  }
+  global_route -end_incremental -congestion_report_file $::reports/grt_congestion_eco_$round.rpt
+
+  # The routed wires hold the router's zero-length patches, which the
+  # router cannot read back (checkConnectivity break, then a crash).
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "wires removed for routing again: $cleared"
+
+  # The router is held to the level's top layer. Given the global
+  # router's empty M8, it put 70 wire segments there on the top's first
+  # route.
+  set_routing_layers -signal [lindex [split $::signal_layers -] 0]-$::max_layer -clock $::clock_layers
+  detailed_route -output_drc $::reports/eco_drc_$round.rpt -verbose 1
+  check_antennas -report_file $::reports/eco_antennas.rpt
+  global_connect
+  report_design_area
+}
+
 # ---------------------------------------------------------------------------
-# Timing of the routed database
+# Rounds on the routed database
 # ---------------------------------------------------------------------------
+# The first round puts a buffer at each listed clock pin (a clock gate
+# whose enable misses setup by a few ps moves later with its registers).
+# Every round after it extracts the routed result, new clock nets
+# included, and gives a delay cell to each endpoint under the hold target
+# at any corner, until none is left.
 
 define_process_corner -ext_model_index 0 X
 file delete $reports/eco_pins.rpt
-load_extracted_timing $build/5_3_eco_before.spef
-
-# ---------------------------------------------------------------------------
-# Clock delays
-# ---------------------------------------------------------------------------
-# A clock gate whose enable misses setup by a few ps takes a buffer at its
-# clock pin, so that it and its registers are clocked that much later. The
-# hold endpoints below are found after it.
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# Cells in place before the ECO stay where they are
-set settled {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend settled $inst
-  }
-}
-
-set touched_nets {}
 set clock_delays [expr {[info exists eco_clock_delays] ? $eco_clock_delays : {}}]
-set index 0
-foreach {pin cell} $clock_delays {
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  lappend touched_nets [[$iterm getNet] getName]
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
-    -buffer_name eco_clock_$index -net_name eco_clock_net_$index
-  lappend touched_nets [[$iterm getNet] getName]
-  [$iterm getNet] setSigType CLOCK
-  incr index
-}
-if {[llength $clock_delays]} {
-  sta::worst_slack_cmd max
-  foreach {pin cell} $clock_delays {
-    foreach corner $repair_corners {
-      report_checks -to [get_pins [file dirname $pin]/*] -path_delay max -scenes $corner -format end -digits 1
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
+set mended {}
+set round 0
+while {1} {
+  load_extracted_timing $build/5_3_eco_round$round.spef
+  if {$round == 0} {
+    file copy -force $build/5_3_eco_round0.spef $build/5_3_eco_before.spef
+  }
+  if {$round > 0 || ![llength $clock_delays]} {
+    set pins [hold_endpoints]
+    puts "round $round: hold endpoints below $eco_hold_target ps: [llength $pins]"
+    report_eco_pins "round$round" $pins
+    if {![llength $pins]} {
+      break
+    }
+    if {$round > $rounds} {
+      error "hold endpoints remain after $rounds rounds of delay cells"
+    }
+    # A delay cell must not cost the path its setup
+    foreach pin $pins {
+      set slack [setup_slack $pin $slow_corner]
+      if {$slack - 30 < $eco_setup_floor} {
+        error "$pin has $slack ps of setup at $slow_corner, too little for a delay cell"
+      }
     }
   }
-}
 
-# Hold endpoints below the target at any repair corner
-set eco_pins {}
-foreach corner $repair_corners {
-  set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max [sta::time_ui_sta $eco_hold_target]]
-  foreach path $paths {
-    if {[[$path pin] is_top_level_port]} {
-      error "output [get_full_name [$path pin]] misses the hold target, which a delay cell at a load pin cannot mend"
+  # Cells in place before the round stay where they are
+  set settled {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend settled $inst
     }
-    lappend eco_pins [get_full_name [$path pin]]
   }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+
+  if {$round == 0 && [llength $clock_delays]} {
+    set touched {}
+    set index 0
+    foreach {pin cell} $clock_delays {
+      lappend touched {*}[insert_at_pins [list $pin] $cell eco_clock_$index]
+      [[sta::sta_to_db_pin [get_pins $pin]] getNet] setSigType CLOCK
+      incr index
+    }
+    sta::worst_slack_cmd max
+    foreach {pin cell} $clock_delays {
+      foreach corner $eco_corners {
+        report_checks -to [get_pins [file dirname $pin]/*] -path_delay max -scenes $corner -format end -digits 1
+      }
+    }
+  } else {
+    set touched [insert_at_pins $pins $eco_delay_cell eco_hold_${round}]
+    lappend mended {*}$pins
+  }
+  route_changes $touched $settled $round
+  write_stage 5_3_eco
+  incr round
 }
-set eco_pins [lsort -unique $eco_pins]
-puts "hold endpoints below $eco_hold_target ps: [llength $eco_pins]"
-report_eco_pins before
 
 # Nothing to mend: the routed database stands as it is. Extraction has
 # dropped the router's patches from the one in memory, so the file is
 # copied instead.
-if {![llength $eco_pins] && ![llength $clock_delays]} {
+if {$round == 0} {
   file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-  file copy -force $build/5_3_eco_before.spef $build/5_3_eco_after.spef
   file mtime $build/5_3_eco.odb [clock seconds]
-  exit
 }
+file copy -force $build/5_3_eco_round$round.spef $build/5_3_eco_after.spef
 
-# A delay cell must not cost the path its setup
-foreach pin $eco_pins {
-  set slack [setup_slack $pin $slow_corner]
-  if {$slack - 30 < $eco_setup_floor} {
-    error "$pin has $slack ps of setup at $slow_corner, too little for a delay cell"
-  }
-}
-
-# ---------------------------------------------------------------------------
-# Delay cells
-# ---------------------------------------------------------------------------
-
-set index 0
-foreach pin $eco_pins {
-  set cell $eco_delay_cell
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  lappend touched_nets [[$iterm getNet] getName]
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  set new_net [$iterm getNet]
-  lappend touched_nets [$new_net getName]
-  foreach driver [$new_net getITerms] {
-    if {[$driver isOutputSignal]} {
-      puts "[[$driver getInst] getName] ($cell) drives [$new_net getName] to $pin"
-    }
-  }
-  incr index
-}
-
-# Only the new cells are legalized
-foreach inst $settled {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement -max_displacement $max_displacement
-foreach inst $settled {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ---------------------------------------------------------------------------
-# Incremental routing
-# ---------------------------------------------------------------------------
-
-foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "rerouted net $name"
-}
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_eco.rpt
-
-# The routed wires hold the router's zero-length patches, which the router
-# cannot read back (checkConnectivity break, then a crash). Every signal
-# wire is therefore removed and routed again along its kept guides.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
-}
-puts "wires removed for routing again: $cleared"
-
-# The router is held to the level's top layer. Given the global router's
-# empty M8, it put 70 wire segments there on the top's first route.
-set_routing_layers -signal [lindex [split $signal_layers -] 0]-$max_layer -clock $clock_layers
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -verbose 1
-
-check_antennas -report_file $reports/eco_antennas.rpt
-global_connect
-report_design_area
-
-write_stage 5_3_eco
-
-# ---------------------------------------------------------------------------
-# Timing after the ECO
-# ---------------------------------------------------------------------------
-
-load_extracted_timing $build/5_3_eco_after.spef
-report_eco_pins after
-
-foreach pin $eco_pins {
-  foreach corner $repair_corners {
+foreach pin [lsort -unique $mended] {
+  foreach corner $eco_corners {
     if {[hold_slack $pin $corner] < $eco_hold_floor} {
       error "hold at $pin ($corner) is below $eco_hold_floor ps after the ECO"
     }
@@ -224,3 +222,4 @@ foreach pin $eco_pins {
     error "setup at $pin ($slow_corner) is below $eco_setup_floor ps after the ECO"
   }
 }
+puts "ECO rounds: $round, delay cells: [llength $mended]"

@@ -2,11 +2,15 @@
 # eco.tcl  Slice hold ECO settings
 # ===========================================================================
 
-# Every endpoint below this hold slack (ps) at a repair corner on the
+# Every endpoint below this hold slack (ps) at any corner below on the
 # routed, extracted slice gets a delay cell. Flat timing reads hold inside
 # the slice a few ps worse than the slice alone.
 set eco_hold_target    8
 set eco_delay_cell     HB4xp67_ASAP7_75t_L
+
+# Hold is judged at every sign-off corner, in rounds until none is left
+set eco_corners        {SS TT FF}
+set eco_rounds         3
 
 # Least hold slack (ps) on those pins after the ECO, and the least setup
 # slack (ps) at the slow corner that a delay cell may leave

@@ -236,4 +236,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins placed: $placed"
 
+source flow/scripts/pin_keepouts.tcl
+pin_end_keepouts [list $pin_layer_band $pin_layer_column]
+
 write_stage 2_1_floorplan

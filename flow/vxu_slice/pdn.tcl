@@ -52,6 +52,9 @@ add_pdn_connect -grid registers -layers {M5 M6}
 
 pdngen
 
+source flow/scripts/macro_vias.tcl
+odd_height_vias
+
 # pdngen pins every strap and rail that meets the edge; the slice's supply
 # pins are rebuilt from the M6 straps alone.
 foreach bterm [[ord::get_db_block] getBTerms] {
