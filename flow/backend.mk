@@ -42,7 +42,7 @@ $(foreach corner,$(SLICE_CORNERS),$(eval $(call slice_view,$(corner))))
 # Top, from placement to its final database
 # ---------------------------------------------------------------------------
 
-TOP_BACKEND := flow/vxu_top/backend.tcl flow/vxu_top/clock_sinks.tcl $(TOP_VIEWS) \
+TOP_BACKEND := flow/vxu_top/backend.tcl flow/vxu_top/clock_sinks.tcl flow/vxu_top/gate_clones.tcl $(TOP_VIEWS) \
                $(SLICE_VIEWS)/vxu_slice_FF.lib
 
 $(eval $(call stage,$(TOP),vxu_top,4_1_cts,flow/scripts/cts.tcl,3_4_place.odb,$(TOP_BACKEND)))

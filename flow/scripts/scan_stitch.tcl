@@ -37,10 +37,48 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set strip [expr {int([um $y] / $scan_strip)}]
   set along [expr {$strip % 2 ? -$x : $x}]
-  lappend ordered [list [dict get $domain_of [$inst getName]] $strip $along $inst]
+  lappend ordered [list [dict get $domain_of [$inst getName]] 0 $strip $along $inst]
 }
-set ordered [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]]
-set flops [lmap item $ordered {lindex $item 3}]
+
+# Where set, a chain takes the flops of one clock-gate branch at a time.
+# A link between two branches sees their skew and the derate below their
+# common point, more than the short scan path covers at the fast corner.
+# Branches follow one another by the strip of their centre.
+if {[info exists scan_by_branch] && $scan_by_branch} {
+  proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+    return [$net getName]
+  }
+  set centres {}
+  foreach item $ordered {
+    set inst [lindex $item 4]
+    lassign [$inst getLocation] x y
+    dict lappend centres [clock_branch $inst] [list $x $y]
+  }
+  set branch_rank {}
+  dict for {branch points} $centres {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set centre_x [expr {$sum_x / [llength $points]}]
+    set band [expr {int([um [expr {$sum_y / [llength $points]}]] / $scan_branch_band)}]
+    dict set branch_rank $branch [expr {$band * 1e6 + ($band % 2 ? -$centre_x : $centre_x) / 1000.0}]
+  }
+  set ordered [lmap item $ordered {
+    lreplace $item 1 1 [dict get $branch_rank [clock_branch [lindex $item 4]]]
+  }]
+  puts "scan order by clock-gate branch: [dict size $branch_rank] branches"
+}
+set ordered [lsort -index 0 [lsort -real -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $ordered]]]]
+set flops [lmap item $ordered {lindex $item 4}]
 set domains [lmap item $ordered {lindex $item 0}]
 
 # ---------------------------------------------------------------------------

@@ -18,8 +18,10 @@ set repair_corners     {SS FF}
 
 set tree_root_buffer   BUFx12f_ASAP7_75t_L
 set tree_buffers       {BUFx12f_ASAP7_75t_L}
-set tree_cluster_size  24
-set tree_cluster_span  30
+# Leaf clusters of 24 sinks within 30 um left five register clock pins at
+# 61.4 ps of slew at TT against 60 ps; smaller clusters leave a margin.
+set tree_cluster_size  20
+set tree_cluster_span  25
 set macro_clock_pins   {wclk rclk}
 set slice_master       vxu_slice
 set branch_buffer      BUFx12f_ASAP7_75t_L
@@ -29,10 +31,17 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set core_clock_delay_stages     2
 set register_clock_delay_stages 14
 
+# Gates cloned for each group of this many registers (gate_clones.tcl)
+set cloned_gates       {u_lbuf.u_stage_icg.u_icg u_lbuf.u_ctrl_icg.u_icg}
+set gate_clone_sinks   48
+
 # Macros by master are clocked ahead of the registers' mean by this much
 # (ps). A local buffer with its wire from the tree took about 100 ps in
-# the slice's tree, against the 20 ps first assumed there.
-set macro_clock_advance {fakeregfile_* 60}
+# the slice's tree, against the 20 ps first assumed there. The load
+# buffer's macros go 100 ps ahead: at 60 ps they led their write-data
+# registers by only 14 to 17 ps at FF, under their 50 ps input hold, and
+# took 203 hold buffers; their writes have over 250 ps of setup at SS.
+set macro_clock_advance {fakeregfile_64x64 100 fakeregfile_* 60}
 set macro_distance_cost 1.0
 set macro_clock_buffer  BUFx4_ASAP7_75t_L
 set macro_buffer_delay  100

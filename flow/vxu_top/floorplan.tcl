@@ -288,8 +288,27 @@ set band_slots [track_slots $pin_layer_band y $column_bands $pin_pitch_band $ban
 place_group [band_order ld_data $band_controls_west] $pin_layer_band west $band_slots
 place_group [band_order st_data $band_controls_east] $pin_layer_band east $band_slots
 
+# Edge pins keep clear of the core grid's M5 strap pairs, which reach the
+# north and south rows
 set spine_span [list [list [expr {$spine_x0 + $slice_gap}] [expr {$spine_x1 - $slice_gap}]]]
-set edge_slots [track_slots $pin_layer_edge x $spine_span $pin_pitch_edge $pin_clearance]
+set strap_pairs {}
+for {set x $m5_offset} {$x < $die_width} {set x [expr {$x + $m5_pitch}]} {
+  lappend strap_pairs [list [expr {$x - $m5_width / 2 - $edge_pin_strap_gap}] \
+    [expr {$x + $m5_width * 1.5 + $m5_spacing + $edge_pin_strap_gap}]]
+}
+set edge_slots {}
+foreach slot [track_slots $pin_layer_edge x $spine_span $pin_pitch_edge $pin_clearance] {
+  set clear 1
+  foreach pair $strap_pairs {
+    if {$slot > [lindex $pair 0] && $slot < [lindex $pair 1]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend edge_slots $slot
+  }
+}
 place_group [ordered_ports $north_pins] $pin_layer_edge north $edge_slots
 place_group [ordered_ports $south_pins] $pin_layer_edge south $edge_slots
 
@@ -300,5 +319,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "bands per slice: [llength $bands], band pin slots: [llength $band_slots], edge pin slots: [llength $edge_slots]"
+
+source flow/scripts/pin_keepouts.tcl
+pin_end_keepouts [list $pin_layer_band $pin_layer_edge]
 
 write_stage 2_1_floorplan

@@ -47,6 +47,7 @@ set pin_pitch_band     3
 set pin_pitch_edge     3
 set pin_length         0.4
 set pin_clearance      0.3
+set edge_pin_strap_gap 0.1
 
 # Band pins stand only in the global router's cells (0.57 um from the die
 # origin) that lie wholly inside a band. A cell that straddles the band
@@ -72,21 +73,35 @@ set macro_m5_width     0.216
 set macro_m5_spacing   0.216
 set macro_m5_pitch     0.864
 set macro_m5_offset    0.1
+set macro_m6_width     0.288
+set macro_m6_pitch     2.4
+set macro_m6_offset    0.5
+
+# M7 pairs every 5.4 um, and over the slices a set of their own
 set m7_width           0.544
-set m7_pitch           10.8
+set m7_pitch           5.4
 set m7_offset          2.0
+set slice_m7_offset    3.35
+set slice_m7_edge_offset 0.9
 
 # M6 strap centres within each band period of the slices
 set m6_width           0.288
 set m6_vdd_offset      4.0
 set m6_vss_offset      8.0
 
-# Bump arrays, one for each rail, with an M8 and an M9 strap centred under
-# every bump line
-set upper_width        1.6
+# M8 and M9 mesh, VDD and VSS alternating 3 um apart. Straps of 1 um or
+# longer need 1 um between them in the deck, and 2 um is the widest strap.
+set mesh_width         2.0
+set mesh_pitch         6.0
+set m8_vdd_centre      3.0
+set m9_vdd_centre      4.0
+
+# Bump arrays at a 50 um pitch with 16 um pads, VDD and VSS offset by
+# 25 um in both directions and centred on the die (bump_sources.py)
 set bump_pitch         50.0
-set vdd_bump_offset    25.0
-set vss_bump_offset    50.0
+set bump_pad           16.0
+set vdd_bump           {16.0 36.0}
+set vss_bump           {41.0 11.0}
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -97,6 +112,12 @@ set unscanned_clocks   {tck}
 set unscanned_flops    {stage[12]_reg$}
 set scan_strip         5.0
 set lockup_latch       DLLx1_ASAP7_75t_L
+
+# Chains walk the clock-gate branches one at a time, in bands of 20 um.
+# Stitched by strip alone, 1,231 of the links that needed hold buffers
+# joined two branches.
+set scan_by_branch     1
+set scan_branch_band   20.0
 
 # ---------------------------------------------------------------------------
 # Placement
