@@ -201,17 +201,20 @@ check-floorplan-routed:
 	$(PYTHON) scripts/check_floorplan.py --routed --level vxu_top --db $(TOP_DB)
 
 # Flat timing and clock arrival of both routed levels, every mode at the
-# slow and fast corners
+# slow and fast corners. It reads the netlist and the parasitics of each
+# corner that sign-off exported for each level, so it follows that run.
 FLAT_MODES   := func shift mbist
 FLAT_CORNERS := SS FF
+FLAT_SLICE   ?= $(BUILD)/signoff/vxu_slice
+FLAT_TOP     ?= $(BUILD)/signoff/vxu_top
 
 check-flat:
 	@mkdir -p $(CHECKS)/flat
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(CHECKS)/flat/$$mode.$$corner.log; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	  SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
-	  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+	  SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/$$corner.spef \
+	  TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef \
 	    timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h '^flat_\|^FLAT' $$log; \
@@ -273,8 +276,9 @@ ci-checks: check-scripts-negative check-floorplan-negative check-flat-negative c
 	$(PYTHON) scripts/gated_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v
 	$(PYTHON) scripts/vt_share.py $(SLICE)/1_synth.v $(TOP)/1_synth.v
 
-# The flat timing check must fail on a top with one slice copy, and on
-# slices whose registers the clock does not reach
+# The flat timing check must fail on a top with one slice copy, on slices
+# whose registers the clock does not reach, and on a boundary net whose
+# slice half has no parasitics
 check-flat-negative: $(SLICE)/1_synth.v $(TOP)/1_synth.v
 	@mkdir -p $(CHECKS)/negative
 	@if FLAT_MODE=func FLAT_CORNER=SS SLICE_NETLIST=$(SLICE)/1_synth.v SLICE_SPEF=$(NEGATIVE)/flat_timing_one_slice.v \
@@ -296,6 +300,19 @@ check-flat-negative: $(SLICE)/1_synth.v $(TOP)/1_synth.v
 	  { echo "flat_timing.tcl failed for another reason, see $(CHECKS)/negative/flat_clock.log"; exit 1; }
 	@grep 'FLAT FAIL' $(CHECKS)/negative/flat_clock.log | sed 's/^/    /'
 	@echo "fails as expected: flat_timing.tcl on $(NEGATIVE)/flat_timing_unclocked_slice.v"
+	@if FLAT_MODE=func FLAT_CORNER=SS \
+	      SLICE_NETLIST=$(NEGATIVE)/flat_timing_half_boundary_slice.v \
+	      SLICE_SPEF=$(NEGATIVE)/flat_timing_half_boundary_slice.spef \
+	      TOP_NETLIST=$(NEGATIVE)/flat_timing_half_boundary_top.v \
+	      TOP_SPEF=$(NEGATIVE)/flat_timing_half_boundary_top.spef \
+	      sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(CHECKS)/negative/flat_boundary.log 2>&1; then \
+	  echo "PASSED ON A BAD INPUT: flat_timing.tcl"; exit 1; \
+	fi
+	@grep -q '^partial boundary net driver: broadcast/QN$$' $(CHECKS)/negative/flat_boundary.log && \
+	  grep -q 'FLAT FAIL: nets across a slice boundary without parasitics on both sides: 1$$' $(CHECKS)/negative/flat_boundary.log || \
+	  { echo "flat_timing.tcl failed for another reason, see $(CHECKS)/negative/flat_boundary.log"; exit 1; }
+	@grep 'FLAT FAIL' $(CHECKS)/negative/flat_boundary.log | sed 's/^/    /'
+	@echo "fails as expected: flat_timing.tcl on $(NEGATIVE)/flat_timing_half_boundary_slice.spef"
 
 # The floorplan check must fail on settings that disagree with the layout
 check-floorplan-negative: $(CI_DB)
