@@ -11,22 +11,118 @@ chongzuo-vxu integration
 
 chongzuo-vxu is delivered as one hard block, vxu_top, which contains four
 placed copies of the hard slice vxu_slice. Each core carries two clusters,
-so a 96-core part carries 192. The die is 182.088 um by 222.930 um in
-ASAP7, with signal routing on M1 to M7 and the supplies on M8 and M9. It has
-one supply domain (VDD and VSS) and no power switches. Ports, operations and
-registers are specified in the interface specification, and the design in
-the specification.
+so a 96-core part carries 192. The die is 182.034 um by 222.930 um in
+ASAP7. Signals are routed on M1 to M7, and M8 and M9 carry the supply mesh
+alone. The block has one supply domain (VDD and VSS) and no power switches.
+Ports, operations and registers are specified in the interface
+specification, and the design in the specification.
 
-The block is not signed off, and RTL freeze is not declared. Both levels are
-placed (placement run P1) and the slice is routed (route run R1), but the
-top is not routed. The outline and pins below are those of placement run P1.
-Timing figures rest on the register-file macros' typical-only timing views
-and are estimates.
+The block is not signed off. Both levels are routed to GDS, the slice in
+route run R3 and the top in route run R4 with its ECO stage (run E2), and
+both have had a whole sign-off run (SO2 for the slice, SO4 for the top).
+The flow has since been changed to clear the misses of those runs, among
+them a new power grid and new bump arrays for the top. The slice has been
+routed again with its changes (run R5) and its sign-off run is to come, and
+the top has not been routed again. Every figure below therefore names the
+run that gave it, and section 11 lists what is open. Figures that rest on the
+register-file macros' typical-only views are estimates.
 
-2. Clocks
+2. Placement and supply bumps
+=============================
+
+Every coordinate below is measured from the lower left corner of the die,
+in the cluster's own orientation. The LEF view blocks every
+layer from M1 to M8 over the whole die and M9 everywhere except on the M9
+straps of the supply mesh, which are its VDD and VSS pins. No chip wiring
+can therefore cross the block, and the supplies connect only through bumps
+onto those straps.
+
+Each rail has its own bump array at 50 um pitch with 16 um pads. Both arrays
+are centred on the die and are offset from each other by 25 um in both
+directions. The chip's bumps must land at the positions below.
+
+====== ========================== ====================== ======
+Rail   Bump centre (um)           Indices                Bumps
+====== ========================== ====================== ======
+VDD    (16 + 50i, 36 + 50j)       i and j from 0 to 3    16
+VSS    (41 + 50i, 11 + 50j)       i from 0 to 2,         15
+                                  j from 0 to 4
+====== ========================== ====================== ======
+
+Each bump feeds the M9 straps of its rail under its pad at points 3.5 um
+apart, and sign-off takes those points as the sources of its IR analysis.
+The M8 and M9 mesh of both rails, straps of 2.0 um with their centres
+3.0 um apart, is described in section 18 of the specification. At full load
+each rail carries about 366 mA, 23 mA a VDD bump and 24 mA a VSS bump on
+average. The die is not a whole number of bump pitches wide or tall, so
+clusters that share one chip-wide pair of arrays must be placed so that each
+sees its bumps at exactly these positions in its own coordinates.
+
+3. Pins
+=======
+
+Load data enters on the west edge and store data leaves on the east edge,
+each on M6 in the bands that the slices of that column leave free. Every
+other pin leaves the spine's north or south edge on M5. The pins follow from
+the top's floorplan script and settings, and the LEF view gives their
+shapes. Their sides and order are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 22 7 55
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Order, south to north or west to east
+   * - West
+     - M6
+     - ld\_
+     - 273
+     - ld_data bits of slices 0 and 2 interleaved (ld_data[0],
+       ld_data[128], ld_data[1], ld_data[129] and so on to ld_data[191]),
+       then ld_valid, ld_ready, ld_dst[0] to [6] and ld_emask[0] to [7],
+       then ld_data bits of slices 1 and 3 interleaved (ld_data[64],
+       ld_data[192] and so on to ld_data[255])
+   * - East
+     - M6
+     - st\_
+     - 271
+     - st_data in the same order as ld_data, with st_valid, st_stid[0] to
+       [5] and st_rob[0] to [7] between the two rows
+   * - North
+     - M5
+     - disp\_, disp_ld\_, cmpl\_
+     - 99
+     - every disp\_ and disp_ld\_ port first, then every cmpl\_ port. Within
+       each group the pins go by bit index and, at one index, by port name,
+       so bit 0 of every port comes first
+   * - South
+     - M5
+     - clocks, resets, TAP, scan, s_axi\_
+     - 161
+     - clk, reg_clk, rst_n, reg_rst_n, tck, trst_n, tms, tdi, tdo,
+       scan_en, test_mode, scan_in[0] to [21], scan_out[0] to [21], then
+       the s_axi\_ ports by bit index and port name
+
+Each slice leaves twelve M6 bands of 3.2 um to the top, one every 9.6 um
+from its south edge, the last cut to 2.1 um by its north edge. The north
+slices start at 115.2 um, so the bands of the die lie at 9.6n to 9.6n +
+3.2 um for n from 0 to 23. The band pins stand on every third M6 track, and
+only inside the global router's 0.57 um cells that lie wholly within a
+band. The edge pins stand on every third M5 track over the spine, between
+x = 73.3 um and 108.7 um, and leave out the tracks of the core grid's M5
+strap pairs. Every pin is 0.4 um long and carries a routing keep-out at
+its inner end.
+
+4. Clocks
 =========
 
-The cluster takes three clocks, listed below.
+4.1 Clock ports
+---------------
+
+The cluster takes the three clocks listed below.
 
 ========= ===================== ==============================================================
 Clock     Frequency             Requirement at the cluster's pins
@@ -37,46 +133,53 @@ reg_clk   468.75 MHz, 2.1333 ns divided from clk by the core's clock logic, risi
 tck       100 MHz at most       asynchronous to both
 ========= ===================== ==============================================================
 
+In scan shift every clock runs at 10 ns from the tester. There is no
+at-speed scan capture.
+
+4.2 Phase of reg_clk
+--------------------
+
 clk and reg_clk are timed together as synchronous clocks with no phase
-offset at the pins, so the core must deliver them with matched insertion
-delay. Any skew between them at the pins must come out of the core's own
-budget. The register port is timed on reg_clk at the boundary. In scan shift
-every clock runs at 10 ns from the tester. The cluster's Liberty views
-include its clock insertion delay, so port timing at the core level is taken
-from those views. They are written from an SDC without driving cells on the
-inputs, so their arcs do not carry the drivers' delay.
+offset at the pins. Every path between them is an ordinary synchronous path
+of one clk period, and inside the cluster the reg_clk tree is balanced
+against clk at the register port's flip-flops. Either parity of the clk
+edges may carry the reg_clk edges, because every signal from the register
+port to the core side is a level or a pulse of one reg_clk cycle that an
+edge detector reduces to one clk cycle. The core must deliver both clocks
+with matched insertion delay, and any skew between them at the pins must
+come out of the core's own budget.
 
-3. Resets
-=========
+4.3 Clock arrival and insertion delay
+-------------------------------------
 
-Each clock has its own active-low reset: rst_n for clk, reg_rst_n for
-reg_clk and trst_n for tck. rst_n and reg_rst_n may change at any time, and
-each is synchronized inside the cluster for both assertion and release.
-Because assertion is synchronized, the clock must run while the reset is
-low. rst_n must be held low for at least four clk cycles and reg_rst_n for
-at least four reg_clk cycles. trst_n acts asynchronously. It should be
-asserted at power-up and released while tms is high, so that the TAP stays
-in Test-Logic-Reset until it is used. trst_n does not clear the TAP's MBIST
-request, which has no reset. A request left from power-up is closed by the
-core side's acknowledge, which is held high while the core is in reset.
+The port budgets of section 5 count from the mean clock arrival at the
+cluster's port registers, so the core's registers that face the cluster
+are to be clocked at that arrival, or the difference comes out of the
+core's share. The insertion delay of each clock pin is given below. The figures come from the minimum and maximum clock tree paths
+of each clock pin in the top's timing views (vxu_top_SS.lib, vxu_top_TT.lib
+and vxu_top_FF.lib) of the release run, which ``make views`` writes to
+build/views/vxu_top. No views have been built from the current flow, so
+every entry is still to come, from the route and whole sign-off run of the
+top rebuilt with its new grid.
 
-No order is required between the resets, and each may be asserted alone
-under traffic. A reset discards the work in flight in its domain. The
-dispatch and load-store logic must therefore be reset with rst_n, and the
-AXI4-Lite master with reg_rst_n, because a transfer taken just before the
-cluster's logic enters reset gets no report or response. At power-up, start
-clk and reg_clk, assert all three resets, and release them in any order. The
-interface specification, section 6, gives the edges at which each port
-closes and opens.
+========= ================= ================= =================
+Clock pin SS, min and max   TT, min and max   FF, min and max
+========= ================= ================= =================
+clk       release run       release run       release run
+reg_clk   release run       release run       release run
+tck       release run       release run       release run
+========= ================= ================= =================
 
-4. Port timing
+On the routed top of run R4, which the rebuild replaces, the clock tree
+put the top's registers at a mean of 465.1 ps after the clk pin at SS.
+
+5. Port timing
 ==============
 
-Every port budget counts from the mean clock arrival at the cluster's port
-registers. Every input is driven by a BUFx4_ASAP7_75t_R in the cluster's
-constraints and every output is loaded with 5 fF, so the core's drivers and
-loads must be no weaker and no heavier. Minimum delays are 0 ps, and hold is
-closed inside the cluster. The budgets are given below. The share inside the
+Every input is driven by a BUFx4_ASAP7_75t_R in the cluster's constraints
+and every output is loaded with 5 fF, so the core's drivers and loads must
+be no weaker and no heavier. Minimum delays are 0 ps, and hold is closed
+inside the cluster. The budgets are given below. The share inside the
 cluster is the period less the external delay and 32 ps of setup
 uncertainty.
 
@@ -91,118 +194,200 @@ ld_ready
 st\_               clk         530 ps    505 ps           registered, east edge
 cmpl\_             clk         480 ps    555 ps           registered
 s_axi\_            reg_clk     1,070 ps  1,031 ps         inputs and outputs
-rst_n              clk         320 ps    715 ps           asynchronous, see section 3
-reg_rst_n          reg_clk     320 ps    1,781 ps         asynchronous, see section 3
+rst_n              clk         320 ps    715 ps           asynchronous, see section 6
+reg_rst_n          reg_clk     320 ps    1,781 ps         asynchronous, see section 6
 scan\_, test_mode  clk         320 ps    9,648 ps         at the 10 ns shift period, static in use
 tms, tdi           tck         5.0 ns    4.97 ns          driven on the falling edge of tck
 tdo                tck         2.5 ns    2.47 ns          changes on the falling edge of tck
 ================== =========== ========= ================ =========================================
 
-Every valid and data output is driven from a register. A ready output
-depends only on registered state and the synchronized reset, never on a
-valid input. The pins of disp\_ and cmpl\_ lie on the north edge over the
-spine (x from 73.3 um to 108.8 um), those of ld\_ on the west edge and of
-st\_ on the east edge in the reserved M6 bands of the slices, and the
-register port, TAP, scan, clocks and resets on the south edge over the
-spine.
+trst_n is asynchronous. The tester drives it like tms and tdi, on the
+falling edge of tck, and its release is timed to one tck period. Every
+valid and data output is driven from a register. A ready output depends
+only on registered state and the synchronized reset, never on a valid
+input.
 
-5. Dispatch rules
-=================
+6. Resets
+=========
 
-The core's dispatch and load-store logic must keep the ordering rules of the
-interface specification, section 4. In short:
+Each clock has its own active-low reset, and each reset can be asserted
+alone under traffic. They are listed below.
 
-* Operations arrive in program order, and a valid is held with its data
-  until the transfer.
-* A register becomes a destination again only after its earlier writers,
-  loads and readers have been reported on ``cmpl_``, ``cmpl_ld_`` or
-  ``st_``.
-* Load data for a register follows the acceptance of its destination on
-  ``disp_ld_``, and each destination takes exactly one ``ld_`` transfer.
-* A load destination accepted in the same cycle as an operation is older
-  than it.
-* ``disp_srcv`` marks every source that an operation reads.
-* A store-data operation is sent only when the load-store unit has room for
-  its data, because ``st_`` has no ready.
+========= ======= ===============================================================
+Reset     Clock   Action at the cluster
+========= ======= ===============================================================
+rst_n     clk     two-stage synchronizer on clk for assertion and release, then
+                  the synchronous reset of the core domain
+reg_rst_n reg_clk the same on reg_clk, for the register port
+trst_n    tck     asynchronous reset of the TAP alone
+========= ======= ===============================================================
 
-Every ROB id comes back exactly once, on ``cmpl_`` or ``st_``, and
-completions come out of program order. ``disp_ld_`` is never stalled by a
-full queue, so a load destination cannot wait behind operations that need
-it.
+Because assertion is synchronized, the clock must run while its reset is
+low, and rst_n and reg_rst_n must be held low for at least four cycles of
+their running clocks. The four cycles are two for the synchronizer, one for
+the top to open the slices' clock gates and one for the slices to reset
+through them. Each port closes at the clock edge at which the logic behind
+it enters reset and opens at the edge at which it leaves, so a transfer is
+either taken by running logic or refused. A transfer taken just before that edge is lost
+like any work in flight, without a report or response. The core's dispatch
+and load-store logic must therefore be reset with rst_n, and the AXI4-Lite
+master with reg_rst_n. The interface specification, section 6, gives the
+edges at which each port closes and opens, and section 8.4 the outcome of a
+reset during a transfer.
 
-6. Scan
-=======
+A reset of one domain leaves the others running. A core reset keeps CTRL
+and holds a register-port access to a core-domain register until it ends.
+A register-port reset leaves the core and an MBIST run unaffected, and a
+test reset changes nothing outside the TAP. trst_n should be asserted at
+power-up and released while tms is high, so that the TAP stays in
+Test-Logic-Reset until it is used. It does not clear the TAP's MBIST
+request, which has no reset. A request left from power-up is closed by the
+core side's acknowledge, which is held high while the core is in reset, so
+neither reset alone starts MBIST.
 
-The cluster has 22 scan chains, shifted at 100 MHz with scan_en high. Hold
-test_mode high for the whole test session, which bypasses the reset
-synchronizers and opens the slices' root clock gates. The chains map to the
-ports as below.
+At power-up, start clk and reg_clk, assert all three resets, and release
+them in any order. In the first cycle after each reset the ports accept a
+transfer.
 
-================= ========================= ==========================
-Ports             Chains                    Length (placement run P1)
-================= ========================= ==========================
+7. Dispatch and load-store side
+===============================
+
+The core's dispatch and load-store logic must keep the ordering rules of
+the interface specification, section 4. Two properties of the ports shape
+the core's side as well. ``disp_ld_`` has its own ready, which a full queue
+never lowers, so a load destination never waits behind operations that need
+its data. ``st_`` has no ready, so a store-data operation is dispatched only
+when the load-store unit has room for its data. Every ROB id comes back
+exactly once, on ``cmpl_`` or ``st_``, unless a core reset removes its
+operation first, and completions come out of program order.
+
+8. Test access
+==============
+
+8.1 Scan
+--------
+
+The cluster has 22 scan chains, shifted at 100 MHz with scan_en high.
+test_mode must be high for the whole test session, which bypasses the reset
+synchronizers, so that rst_n and reg_rst_n act at the next edge, and opens
+the slices' root clock gates. The chains map to the ports as below.
+
+================= ========================= =================================
+Ports             Chains                    Length (routed netlists,
+                                            ``make check-scan``)
+================= ========================= =================================
 scan_in[4k+3:4k]  the four chains of slice  573 flip-flops
                   k (k = 0 to 3)
 scan_in[21:16]    the top's six chains      670 to 671 flip-flops
-================= ========================= ==========================
+================= ========================= =================================
 
-scan_out has the same numbering. A load takes 6.7 us at 100 MHz. One top
-chain passes from clk to reg_clk flip-flops through a lockup latch, so
-clk and reg_clk must both be pulsed in every shift cycle. The scan flip-flop has only an inverted
-output, so a chain inverts its data once for each cell whose QN feeds the
-next, and patterns must be generated from the final netlist. The TAP, the
-reset synchronizers and the TAP handshake synchronizers are not scanned,
-and the 30 macros are tested by MBIST.
+scan_out has the same numbering. A load of the longest chain takes 6.7 us
+at 100 MHz. One top chain passes from clk to reg_clk flip-flops through a
+lockup latch, so clk and reg_clk must both be pulsed in every shift cycle.
+The scan flip-flop has only an inverted output, so a chain inverts its data
+at each cell whose QN feeds the next, and patterns must be generated from
+the final netlist. The top's chains are now stitched one clock-gate branch
+at a time, so the rebuilt top's order and lengths come from its own netlist.
+The TAP, the reset synchronizers and the TAP handshake synchronizers are not
+scanned, and the 30 macros are tested by MBIST. In the RTL scan_out is tied
+to 0.
 
-7. MBIST and TAP
-================
+8.2 MBIST from the register port
+--------------------------------
 
 MBIST tests all 30 macros at speed in 723 clk cycles (bench run mbist). It
-runs only on an idle cluster and leaves every register's
-contents undefined, so it belongs before the core uses the unit, for
-instance at boot. From the register port:
+runs only on an idle cluster and leaves every register's contents
+undefined, so it belongs before the core uses the unit, for instance at
+boot. A run from the register port takes these steps:
 
 #. Stop dispatch and loads, read STATUS and wait until bits 0 to 2 are set.
 #. Write 1 to MBIST_CTRL.
-#. Poll MBIST_STATUS until RUNNING is 0 and DONE is 1. If both read 0, the
-   start met a transfer or a busy cluster and was ignored, and can be
-   written again.
-#. Read MBIST_FAIL for the failing macros.
+#. Read MBIST_STATUS at once after the write response. RUNNING at 1 shows
+   that the run started. RUNNING at 0 shows that the start met a transfer
+   or a busy cluster and was ignored, and MBIST_CTRL can be written again.
+#. Poll MBIST_STATUS until RUNNING is 0, then read DONE and FAIL, and
+   MBIST_FAIL for the failing macros.
+
+The results of a run stay until the next run or a core reset, so DONE alone
+does not tell a new run from an earlier one. While MBIST runs, disp_ready,
+disp_ld_ready and ld_ready are low.
+
+8.3 MBIST and IDCODE from the TAP
+---------------------------------
 
 From the TAP, load instruction 0x8 (MBIST_START), shift 1 into its data
-register and pass Update-DR, then keep tck running for at least eight cycles.
-Load instruction 0x9 (MBIST_STATUS) and read its 62 bits until bit 60
-(running) is 0. Instruction 0x1 reads the IDCODE 0x17C0A001. While MBIST
-runs, disp_ready, disp_ld_ready and ld_ready are low. A reset of either
-side alone never starts a run.
+register and pass Update-DR, then keep tck running for at least eight
+cycles, for instance in Run-Test/Idle. Load instruction 0x9 (MBIST_STATUS),
+wait at least eight tck cycles after its Update-IR, and read its 62 bits
+until bit 60 (running) is 0. An earlier capture can return the status from
+before the start. Instruction 0x1 reads the IDCODE 0x17C0A001. A start from
+the TAP and one from the register port follow the same rules, and the TAP's
+codes and data registers are given in the interface specification,
+section 7.
 
-8. Power and IR drop
+9. Power and IR drop
 ====================
 
-The cluster's static drop, from its bumps to its cells, stays within 2.4%
-of the supply at full-load power, which is 3% at 1.25 times full load. Of
-this the top takes 2.0% and each slice 0.4%. Drops in the package and above
-the bumps belong to the chip.
+The static drop limit is 3% per rail at 1.25 times full-load power, which
+is 2.4% at full-load power. Of this the top takes 2.0% (14.0 mV at the
+typical corner's 0.70 V) and each slice 0.4% (2.8 mV), from the bumps to
+the cells. Drops in the package and above the bumps belong to the chip.
+Idle standard-cell power (queue empty, no loads) must be at most 15% of
+full load, and partial-load standard-cell power (one ALU operation every
+four cycles) at most 40%.
 
-The cluster's M9 straps are fed by two bump arrays of 50 um pitch, one for
-each rail, offset by 25 um in both directions. The grid is built for VDD
-bumps at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um
-from the die's lower left corner, 16 and 12 bumps, so the cluster must be
-placed with its origin at that offset from the chip's arrays. With those
-bumps as sources, the slice's drop is 0.35% (run SO2) and the top's 15.0%
-on VDD and 9.8% on VSS (runs SO3 and SO4), so the top's grid does not yet meet its
-budget (signoff/pending).
+Sign-off counts each macro at its Liberty power plus 2.0 mW, so every
+figure below that includes the macros, and every IR figure, is an estimate.
+The figures so far, with the runs that gave them, are listed below.
 
-Sign-off counts each macro at its Liberty power plus 2.0 mW (an estimate),
-and gives the whole cluster 256.5 mW at full load at TT (run SO4). Idle power
-(queue empty, no loads) must be at most 15% of full load and partial-load
-power (an ALU operation every four cycles) at most 40%, for the standard
-cells. On the routed netlists with their SPEF, after the top's ECO stage,
-the standard cells draw 39.9 mW at full load, idle 5.2% and partial load
-23.9% of it (make check-power).
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
 
-9. Hand-off views
-=================
+   * - Figure
+     - Value
+     - Source
+   * - Cluster power at full load, TT
+     - 256.5 mW
+     - run SO4
+   * - Slice power at full load, TT
+     - 50.86 mW
+     - run SO2
+   * - Standard cells of the cluster at full load
+     - 39.9 mW
+     - ``make check-power`` on the routed netlists of runs R3 and E2 with
+       their SPEF
+   * - Idle and partial-load standard-cell power
+     - 5.2% and 23.9% of full load
+     - same
+   * - Slice IR drop, VDD and VSS
+     - 0.35% and 0.25%, limit 0.4%
+     - run SO2
+   * - Slice IR drop on VDD with the one-cut vias of run R5
+     - 2.66 mV, limit 2.8 mV
+     - estimate on the routed slice of run R3, given in the record of run
+       R5. The sign-off figure is to come
+   * - Top IR drop on the grid of run R4
+     - 15.0% and 9.8%, limit 2.0%
+     - run SO4, fails
+   * - Top IR drop on the new grid, sign-off's powers
+     - 1.29% and 1.13%
+     - run T1, case D, a scratch estimate on the routed top of run E2
+   * - Same, each register file at exactly 2.0 mW
+     - 0.89% and 0.81%
+     - run T1, case E
+   * - Top IR drop of the rebuilt top
+     - still to come
+     - the rebuilt top's whole sign-off run
+
+The built grid differs from case D of run T1 in where the slices' M7 straps
+start and in one more VSS strap for each slice (design review rows G2 and
+G3), which the review's model puts at about 10 mV on the east slices' VSS.
+None of the review's findings broke the top's 14.0 mV share. The figure that
+counts is that of the rebuilt top's sign-off run.
+
+10. Hand-off views
+==================
 
 The views are built by make from a clean checkout, and none is committed.
 ``make views`` collects them for each level in build/views/LEVEL, with
@@ -216,19 +401,75 @@ Netlist        final.v                                      same, with scan chai
 SPEF           final.spef                                   same, one extraction with the platform's
                                                             RC rules
 LEF            LEVEL.lef                                    the routed level's abstract: signal pins
-                                                            as placed, supply pins (slice M6, top
-                                                            M9 straps), every other area blocked
+                                                            as placed, supply pins (slice M6 straps,
+                                                            top M9 straps of the mesh), every other
+                                                            area blocked
 Liberty        LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib     write_timing_model on the routed level
                                                             with its SPEF, each corner in its own
                                                             session, no driving cell on the ports
-SDC            LEVEL.sdc and LEVEL.func.sdc, .shift.sdc,    the repository's constraints; the mode
+SDC            LEVEL.sdc and LEVEL.func.sdc, .shift.sdc,    the repository's constraints. The mode
                .mbist.sdc                                   files source the flow file beside them
 ============== ============================================ ==========================================
 
 The slice's LEF and Liberty views are the ones the top is built with. The
-flow SDC leaves test_mode free, so each Liberty view holds arcs from
-rst_n, reg_rst_n and test_mode to the valid and ready outputs through the
-reset bypass; functional timing at the next level must hold test_mode at
-0. The SDC files name cells inside the level and apply to its own netlist
-only. The register-file macros have typical-only timing views, so the
-macro paths in every Liberty view are estimates.
+flow SDC leaves test_mode free, so each Liberty view holds arcs from rst_n,
+reg_rst_n and test_mode to the valid and ready outputs through the reset
+bypass, and functional timing at the next level must hold test_mode at 0.
+The SDC files name cells inside the level and apply to its own netlist
+only. The register-file macros have typical-only timing views, so the macro
+paths in every Liberty view are estimates.
+
+11. Known limits and open items
+===============================
+
+Every open item stands in signoff/pending with its figure. The items are
+listed below with the change already in the flow, whose effect the next
+route and whole sign-off run of each level will show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Item
+     - Miss
+     - Change in the flow
+   * - Top IR drop
+     - 15.0% on VDD and 9.8% on VSS against 2.0% (run SO4)
+     - M8 and M9 mesh of both rails, M7 pairs every 5.4 um in place of
+       10.8 um, M6 straps over the spine's register files and the bump
+       arrays of section 2, estimated in run T1
+   * - Top hold
+     - -5.2 ps at SS, -0.9 ps at TT and -2.0 ps at FF on the load buffer's
+       stage registers (run SO4)
+     - load buffer's clock gates cloned beside their registers, and the
+       ECO stage repeated at SS, TT and FF until no endpoint is under its
+       target
+   * - Top routing and LVS
+     - 6 shorts between VSS M5 straps and south-edge M5 pins (run SO4)
+     - edge pins leave out the tracks of the M5 strap pairs
+   * - Top clock slew
+     - 61.4 ps against 60 ps at TT on 5 of 4,169 clock pins (run SO4)
+     - smaller leaf clusters in the clock tree
+   * - Top DRC
+     - M4.W.3 and M4.S.2 markers inside the slice copies, 4 M5.S.2 markers
+       at north-edge pins (run SO4, on 88 of 437 windows)
+     - the slice's changes below, and keep-outs at the edge pins' ends
+   * - Slice DRC, and the top's levels check that follows it
+     - 6 M4.S.2 markers at the inner ends of M4 band pins (run SO2, on 36
+       of 88 windows)
+     - 60 nm routing keep-out at every pin's inner end, and one-cut vias
+       with a 72 nm M4 cover on the register files' rails, routed in run R5
+       with no router violations
+   * - Flat timing across the hierarchy
+     - ``make check-flat`` on the views of runs SO2 and SO4: setup -10.8 ps
+       in func at SS, hold -5.2 ps at SS and -2.0 ps at FF, 1,309 boundary
+       drivers without parasitics on both sides, and no clk arrival at the
+       slices' registers in mbist mode. The slices are clocked 27 ps after
+       the top on average at SS (worst pair 108 ps)
+     - to be run on the rebuilt top
+
+Beyond these items, the register-file macros have typical-only timing
+views, so every timing figure that involves them is an estimate, and power
+and IR drop count each macro at its Liberty power plus 2.0 mW. The DRC deck
+has run on part of the die's windows only, as the table gives. Scan capture
+runs at the shift period, and the macros are tested at speed by MBIST alone.

@@ -20,8 +20,10 @@ tag the odd half.
 All ports except the register port and the test access port are sampled on
 the rising edge of ``clk``. A transfer on a valid/ready pair takes place in a
 cycle in which both are high. A valid that has been raised is held, with its
-data, until the transfer takes place. Ready may depend on nothing but state
-inside the cluster.
+data, until the transfer takes place. Every ready output depends only on
+state inside the cluster, never on a valid input. A data or tag output is
+defined only while its valid is high, except where section 6 gives its value
+after a reset.
 
 2. Ports
 ========
@@ -41,7 +43,7 @@ reg_clk        in    1       Register-port clock, 468.75 MHz, divided from clk
 rst_n          in    1       Core reset, active low, asynchronous at the port
 reg_rst_n      in    1       Register-port reset, active low, asynchronous at
                              the port
-tck            in    1       Test clock, 100 MHz, asynchronous to clk
+tck            in    1       Test clock, at most 100 MHz, asynchronous to clk
 trst_n         in    1       Test reset, active low, asynchronous
 tms            in    1       Test mode select, sampled on the rising edge of tck
 tdi            in    1       Test data in, sampled on the rising edge of tck
@@ -57,8 +59,8 @@ scan_out       out   22      Scan chain outputs, numbered as scan_in
 ------------
 
 Operations arrive in program order on ``disp_``. Load destinations arrive on
-``disp_ld_``, which has its own valid and ready and takes no queue entry.
-The fields of an operation are listed below.
+``disp_ld_``, which has its own valid and ready and takes no queue entry, so
+a full queue never stalls it. The fields of an operation are listed below.
 
 ============== ===== ======= ====================================================
 Port           Dir   Width   Description
@@ -85,6 +87,10 @@ disp_ld_ready  out   1       Low only in reset and while MBIST runs
 disp_ld_dst    in    7       Load destination register
 ============== ===== ======= ====================================================
 
+The cluster returns ``disp_rob`` and ``disp_stid`` unchanged and never
+interprets them. A queue entry is free again from the second cycle after its
+operation is picked, once its payload has been read.
+
 2.3 Load data
 -------------
 
@@ -98,9 +104,12 @@ ld_valid       in    1       Load data is offered
 ld_ready       out   1       The load buffer has a free entry and the cluster is
                              out of reset and not running MBIST
 ld_dst         in    7       Destination register
-ld_emask       in    8       Element write mask
+ld_emask       in    8       Element write mask, one bit per 32-bit element
 ld_data        in    256     Data
 ============== ===== ======= ====================================================
+
+Elements whose ``ld_emask`` bit is 0 keep their contents. A load with an
+all-zero mask changes no element and is still reported.
 
 2.4 Store data and completion
 -----------------------------
@@ -127,17 +136,20 @@ cmpl_ld_dst     out   7       That register
 =============== ===== ======= ===================================================
 
 Every dispatched ROB id is reported exactly once, on ``cmpl_`` or on
-``st_``, and operations complete out of program order. A register reported
-on ``cmpl_ld_`` holds the loaded elements from the next cycle. No output of
+``st_``, unless a core reset removes its operation first (section 6.1).
+Operations complete out of program order. A register reported on ``cmpl_``
+or ``cmpl_ld_`` holds the new elements from the next cycle. No output of
 this section has a ready, and every valid is high for one cycle for each
-report.
+report. In one cycle each half reports at most one write, either on its own
+``cmpl_`` channel or on ``cmpl_ld_``, so ``cmpl_ld_valid`` with an even
+``cmpl_ld_dst`` is never high together with ``cmpl_even_valid``, and
+likewise for the odd half.
 
 2.5 Register port
 -----------------
 
 The register port is an AXI4-Lite slave on ``reg_clk`` with 12-bit addresses
-and 32-bit data. ``AWPROT`` and ``ARPROT`` are not present. Responses are
-OKAY (0) for a mapped address and SLVERR (2) for any other.
+and 32-bit data. ``AWPROT`` and ``ARPROT`` are not present.
 
 ============== ===== ======= ====================================================
 Port           Dir   Width   Description
@@ -161,23 +173,42 @@ s_axi_rdata    out   32      Read data
 s_axi_rresp    out   2       Read response
 ============== ===== ======= ====================================================
 
-Byte strobes apply to CTRL and MBIST_CTRL, whose bits lie in byte 0. A write
-to a counter clears it whatever its data and strobes, and the counter then
-counts on from zero. Writes to read-only registers are ignored and answered
-OKAY, and a read of MBIST_CTRL returns zero. When a read and a write of one
-register are in progress together, the order between them is free, and the
-read returns the contents from before or after the write. Registers from offset
-0x010 on are kept in the core domain, and section 6.1 gives their behaviour
-during a core reset.
+The port holds one write and one read at a time. Its handshakes, counted in
+``reg_clk`` cycles, are given below.
+
+================== ===========================================================
+Event              Behaviour
+================== ===========================================================
+Write address      ``s_axi_awready`` is low from the address handshake until
+                   the handshake of the write response
+Write data         ``s_axi_wready`` is low from the data handshake until the
+                   handshake of the write response. Data can come before,
+                   with or after its address
+Write              Takes effect at the edge at which ``s_axi_bvalid`` rises,
+                   one cycle after the later of the address and data
+                   handshakes
+Read address       ``s_axi_arready`` is low from the address handshake until
+                   the handshake of the read response
+Read               The register is sampled at the edge at which
+                   ``s_axi_rvalid`` rises, one cycle after the address
+                   handshake
+================== ===========================================================
+
+During a core reset the response to an access to a core-domain register
+(section 5) is held, which section 6.1 describes. ``s_axi_bresp``,
+``s_axi_rdata`` and ``s_axi_rresp`` are defined only while their valid is
+high.
 
 3. Operations
 =============
 
 Each operation works element by element at its element size within every
 32-bit element, and writes the 32-bit elements whose mask bit is set. The
-other elements of the destination keep their contents. ``a``, ``b`` and ``c``
-are sources 0, 1 and 2. Saturation, comparison, minimum and maximum treat the
-operands as signed when ``disp_signed`` is 1.
+other elements of the destination keep their contents, and an operation with
+an all-zero mask changes no element but is still reported. ``a``, ``b`` and
+``c`` are sources 0, 1 and 2. Saturation, comparison, minimum and maximum
+treat the operands as signed when ``disp_signed`` is 1. ``disp_esize`` 3 is
+reserved for ALU operations, and their result is then undefined.
 
 3.1 ALU (class 0), three cycles
 -------------------------------
@@ -229,11 +260,37 @@ at 32 bits. ``disp_op`` and ``disp_esize`` are ignored. Sources are a, b and c.
 The operation reads source 0 and presents all 256 bits on ``st_data`` with
 its ROB id and store id. It writes no register and uses no result bus.
 
+3.5 Latency
+-----------
+
+An operation whose sources are ready and whose bus slot is free when it is
+accepted can be picked in the next cycle. Counting the cycle of its
+``disp_`` transfer as cycle 0, its report then comes in the cycle given
+below. A later pick, which the picker may choose under contention, delays
+the report by the same number of cycles. Load data accepted on ``ld_`` in
+cycle 0 into an empty load buffer is written and reported on ``cmpl_ld_``
+in cycle 10 at the earliest.
+
+========== ================= ==================
+Class      Report            Earliest cycle
+========== ================= ==================
+ALU        ``cmpl_even_`` or 9
+           ``cmpl_odd_``
+MUL        same              10
+DOT        same              11
+STD        ``st_``           7
+========== ================= ==================
+
+A dependent operation can be picked 4 cycles before its producer's
+write-back cycle at the earliest, so a chain of dependent ALU operations is
+reported every 4 cycles.
+
 4. Ordering rules of dispatch
 =============================
 
 The cluster relies on the rules below. A stream that breaks one has no
-defined result.
+defined result. In rule 1, "after" means in a later cycle than the
+report.
 
 #. A register may become a destination again, on ``disp_`` or on
    ``disp_ld_``, only after every earlier operation that writes it has been
@@ -243,7 +300,8 @@ defined result.
    after its earlier writers and readers are complete.
 #. Load data for a register follows the acceptance of its destination on
    ``disp_ld_``. Data offered in the same cycle as the destination, or
-   before it, breaks this rule.
+   before it, breaks this rule. ``ld_dst`` names a register whose
+   destination has been accepted and has not yet had its ``ld_`` transfer.
 #. A load destination accepted in the same cycle as an operation on
    ``disp_`` is older than that operation. An operation that reads the
    load's register waits for the load data.
@@ -259,32 +317,85 @@ in any order.
 5. Registers
 ============
 
-The register map is given below. Reserved bits read as zero and ignore
-writes. Counters count core-clock cycles and wrap.
+The register map is given below. Addresses are byte offsets, and reserved
+bits read as zero and ignore writes. The counters are 32 bits wide and
+wrap. The reset column names the reset that sets each value.
 
-====== ============= ===== ===================================================
-Offset Name          Type  Contents
-====== ============= ===== ===================================================
-0x000  ID            RO    0x7C0A0100
-0x004  CTRL          RW    Bit 0 CG_FORCE: the slices' root clock gates
-                           and the issue queue's clock gates open.
-                           Bit 1 CNT_EN: idle counters run. Reset 0x2
-0x008  STATUS        RO    Bit 0 queue empty, bit 1 load buffer empty,
-                           bit 2 pipes empty (no picked operation or load
-                           write still to report), bit 3 MBIST running,
-                           bit 4 core in reset
-0x010  CYCLES        RW    Core cycles counted while CNT_EN is set, cleared
-                           by a write
-0x014  IDLE_CYCLES   RW    Cycles with an empty queue, an empty load buffer
-                           and empty pipes, cleared by a write
-0x018  ISSUED        RW    Operations picked, cleared by a write
-0x020  MBIST_CTRL    WO    Bit 0 START: starts MBIST of all 30 macros when the
-                           cluster is idle, else ignored
-0x024  MBIST_STATUS  RO    Bit 0 RUNNING, bit 1 DONE (every macro finished),
-                           bit 2 FAIL (any macro)
-0x028  MBIST_DONE    RO    Bit m: macro m has finished
-0x02C  MBIST_FAIL    RO    Bit m: macro m failed
-====== ============= ===== ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 15 7 17 53
+
+   * - Offset
+     - Name
+     - Type
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - none
+     - 0x7C0A0100
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x2 (reg_rst_n)
+     - Bit 0 CG_FORCE: the slices' root clock gates and the issue queue's
+       clock gates are held open. Bit 1 CNT_EN: the counters run
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x17 (rst_n)
+     - Bit 0 queue empty, bit 1 load buffer empty, bit 2 pipes empty (no
+       picked operation, load write or store data still to report), bit 3
+       MBIST running, bit 4 core in reset. Bits 0 to 3 show the cluster as
+       it was in the previous ``clk`` cycle
+   * - 0x010
+     - CYCLES
+     - RW
+     - 0 (rst_n)
+     - ``clk`` cycles counted while CNT_EN is set
+   * - 0x014
+     - IDLE_CYCLES
+     - RW
+     - 0 (rst_n)
+     - ``clk`` cycles with STATUS bits 0 to 2 set, counted while CNT_EN is
+       set. MBIST cycles count, because the cluster is empty during a run
+   * - 0x018
+     - ISSUED
+     - RW
+     - 0 (rst_n)
+     - Operations picked, STD included, counted while CNT_EN is set
+   * - 0x020
+     - MBIST_CTRL
+     - WO
+     - none
+     - Bit 0 START: a write of 1 requests MBIST of all 30 macros (section
+       7.1). Reads return 0
+   * - 0x024
+     - MBIST_STATUS
+     - RO
+     - 0 (rst_n)
+     - Bit 0 RUNNING, bit 1 DONE (every macro finished), bit 2 FAIL (any
+       macro failed)
+   * - 0x028
+     - MBIST_DONE
+     - RO
+     - 0 (rst_n)
+     - Bit m: macro m has finished
+   * - 0x02C
+     - MBIST_FAIL
+     - RO
+     - 0 (rst_n)
+     - Bit m: macro m has failed
+
+Responses are OKAY (0) for a mapped address and SLVERR (2) for any other,
+and a read of an unmapped address returns 0. Byte strobes apply to CTRL and
+MBIST_CTRL, whose bits lie in byte 0, so a write with ``s_axi_wstrb`` bit 0
+at 0 leaves them unchanged. A write to a counter clears it whatever its data
+and strobes, and the counter then counts on from zero. Writes to read-only
+registers are ignored and answered OKAY. Registers from offset 0x010 on are
+kept in the core domain, and section 6.1 gives their behaviour during a core
+reset.
 
 Macros are numbered as follows: slice k's register-file copies are
 ``6k`` to ``6k+5`` (even half read ports 0 to 2, then odd half read ports 0
@@ -304,9 +415,8 @@ those edges are good. From the cycle after E1 the ready outputs of these
 ports and the valid outputs of ``cmpl_`` and ``st_`` are low, and the core
 logic takes its reset state at E2. The reported tags (``cmpl_even_rob``,
 ``cmpl_odd_rob``, ``cmpl_ld_dst``, ``st_rob`` and ``st_stid``) are 0 from E2
-until the next report.
-Operations and loads accepted before the reset and not yet reported are lost
-without a report.
+until the next report. Operations and loads accepted before the reset and
+not yet reported are lost without a report.
 
 Let R0 be the first rising edge of ``clk`` that samples ``rst_n`` high again.
 The core leaves reset after R1. ``disp_ready``, ``disp_ld_ready`` and
@@ -321,11 +431,12 @@ flight at the reset, whose contents are undefined. CYCLES, IDLE_CYCLES and
 ISSUED are zero, an MBIST run is stopped, and MBIST_STATUS, MBIST_DONE and
 MBIST_FAIL are zero. CTRL keeps its value.
 
-While the core is in reset, STATUS bit 4 reads 1, and once the core logic
-has taken its reset state at E2 the other bits show an empty cluster
-(STATUS 0x17). An access to a register from offset 0x010 on is accepted, and
-its response is held until the core leaves reset. The access then takes
-effect and completes. ID, CTRL and STATUS answer at any time.
+STATUS reads 0x17 from E2 until R2, that is bit 4 set and bits 0 to 2
+showing an empty cluster. An access to a register from offset 0x010 on is
+accepted during the reset, and its response is held until the core leaves
+reset. The access then takes effect and its response rises at the first
+``reg_clk`` edge after R1. ID, CTRL and STATUS answer at any time, and so
+does an unmapped address.
 
 6.2 Register-port reset
 -----------------------
@@ -343,13 +454,15 @@ first ``reg_clk`` cycle out of reset the port accepts an access.
 --------------
 
 ``trst_n`` resets the test access port asynchronously. The TAP is in
-Test-Logic-Reset while ``trst_n`` is low, with IDCODE selected, and it
-follows ``tms`` from the first rising edge of ``tck`` after ``trst_n`` rises.
-A test reset changes nothing outside the TAP. The TAP's MBIST request
-register has no reset, so a request raised before the reset is kept until
-the core side acknowledges it (section 7.3). After power-up that register can
-hold a request. The core side holds its acknowledge high while the core is in
-reset, which closes such a request without starting MBIST.
+Test-Logic-Reset while ``trst_n`` is low, with IDCODE selected and ``tdo``
+at 0, and it follows ``tms`` from the first rising edge of ``tck`` after
+``trst_n`` rises. A test reset changes nothing outside the TAP. The TAP's
+MBIST request register has no reset, so a request raised before the reset is
+kept until the core side acknowledges it (section 7.3). A start that has
+passed Update-DR but has not yet raised its request is dropped, and the
+status copy of MBIST_STATUS is cleared. After power-up the request register
+can hold a request. The core side holds its acknowledge high while the core
+is in reset, which closes such a request without starting MBIST.
 
 6.4 Test mode
 -------------
@@ -357,8 +470,9 @@ reset, which closes such a request without starting MBIST.
 ``scan_en`` and ``test_mode`` are 0 in functional operation. With
 ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and
 ``reg_rst_n`` act at the next edge, and the root clock gate of every slice is
-open. On the netlists, which carry the chains, ``scan_en``
-at 1 shifts every chain by one bit a cycle and opens every clock gate.
+open. ``scan_en`` at 1 opens every clock gate, and on the netlists, which
+carry the chains, it shifts every chain by one bit a cycle. In the RTL
+``scan_out`` is tied to 0.
 
 7. MBIST and test access port
 =============================
@@ -368,20 +482,30 @@ at 1 shifts every chain by one bit a cycle and opens every clock gate.
 
 MBIST tests all 30 macros at the speed of ``clk``. It is started by writing
 1 to MBIST_CTRL bit 0, or by the TAP instruction MBIST_START. The start is
-decided in the ``clk`` cycle in which the request reaches the core side. It
-takes effect only if STATUS bits 0 to 2 are set in that cycle and no
-transfer on ``disp_`` or ``ld_`` completes in it. Otherwise it is ignored and
-has no effect on the ready outputs, as is a start while a run goes on. While a run goes on, MBIST_STATUS bit 0 and STATUS bit
-3 are set and ``disp_ready``, ``disp_ld_ready`` and ``ld_ready`` are low. Each
-macro's bits in MBIST_DONE and MBIST_FAIL are set as it finishes. After the
-run the contents of every register are undefined, and the ready state of the
-registers is unchanged.
+decided in the ``clk`` cycle in which the request reaches the core side. For
+a register-port start this is the ``clk`` cycle that begins at the
+``reg_clk`` edge at which the write's ``s_axi_bvalid`` rises. The start
+takes effect only if, in that cycle, the queue and the load buffer are
+empty, no operation, load write or store data is in flight, and no transfer
+on ``disp_`` or ``ld_`` completes. A transfer on ``disp_ld_`` does not
+prevent it. Otherwise the start is ignored and has no effect on the ready
+outputs, as is a start while a run goes on.
+
+A run takes 723 ``clk`` cycles. While it goes on, MBIST_STATUS bit 0 and
+STATUS bit 3 are set and ``disp_ready``, ``disp_ld_ready`` and ``ld_ready``
+are low. The results of the previous run stay in MBIST_DONE, MBIST_FAIL and
+MBIST_STATUS bits 1 and 2 for up to two ``clk`` cycles after RUNNING rises,
+and are then cleared. During the run a macro's MBIST_FAIL bit is set at its
+first mismatch and its MBIST_DONE bit when it finishes. The results then
+stay until the next run starts or a core reset. After the run the contents
+of every register are undefined, and the ready state of the registers is
+unchanged.
 
 7.2 Instructions
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
-instructions are listed below.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0001. Its instructions are listed below.
 
 ====== ============= ====== ======================================================
 Code   Instruction   DR     Function
@@ -393,16 +517,168 @@ Code   Instruction   DR     Function
 0xF    BYPASS        1      Bypass, also selected by every other code
 ====== ============= ====== ======================================================
 
-``tdo`` carries data only in the Shift-IR and Shift-DR states.
+``tdo`` carries data only in the Shift-IR and Shift-DR states and is 0 in
+every other state.
 
 7.3 Handshake with the core
 ---------------------------
 
 An MBIST start from the TAP crosses to ``clk`` on a request and acknowledge
 handshake, which needs ``tck`` to run for at least eight cycles after the
-Update-DR (for instance in Run-Test/Idle). A new request must wait until
-then. A request that is still up when a core reset ends is acknowledged
-without starting MBIST, so neither reset alone starts a run. MBIST_STATUS
-captures a copy of the status that the core side keeps. While a run goes on
-its bits can come from different cycles, so the result is read once bit 60
-is 0.
+Update-DR (for instance in Run-Test/Idle). A start that follows an open
+handshake raises its request once that handshake has closed. A request that
+is still up when a core reset ends is acknowledged without starting MBIST,
+so neither reset alone starts a run.
+
+MBIST_STATUS shifts out a copy of the core side's status. While MBIST_STATUS
+is the instruction, the TAP repeats the handshake whenever it is closed, and
+each acknowledge loads a copy taken in one ``clk`` cycle. The copy loaded
+before that, by the start's own handshake for instance, shows the cluster
+before the run. The first Capture-DR must therefore come at least eight
+``tck`` cycles after the Update-IR that selects MBIST_STATUS, and the result
+is read once bit 60 is 0.
+
+8. Requests that meet
+=====================
+
+8.1 Register port
+-----------------
+
+The outcomes where two requests meet on the register port are given below.
+Resets are covered in section 8.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - Read and write of one register
+     - The read returns the contents after the write exactly when its
+       ``s_axi_rvalid`` rises at a later ``reg_clk`` edge than the write's
+       ``s_axi_bvalid``. When both rise at one edge, or the read's rises
+       first, it returns the contents before the write. For a counter, the
+       contents after the write are 0 and then the count from there
+   * - Write to MBIST_CTRL and read of MBIST_STATUS
+     - A read whose ``s_axi_rvalid`` rises after the write's
+       ``s_axi_bvalid``, within the length of a run, shows RUNNING at 1 if
+       the start took effect and at 0 if it was ignored
+   * - Two writes, or two reads
+     - Serialized by the handshakes. The second address is accepted only
+       after the first response has been taken
+   * - Write to MBIST_CTRL during a run
+     - Ignored and answered OKAY. The run goes on
+   * - Write to CTRL during a run
+     - Takes effect. CG_FORCE changes nothing while the run holds the clock
+       gates open
+   * - Write to a counter during a run
+     - Clears it as at any other time
+   * - Read during a run
+     - Answered at once. STATUS has bits 0 to 3 set, one ``clk`` cycle
+       behind RUNNING, MBIST_STATUS has RUNNING set, CYCLES and IDLE_CYCLES
+       count while CNT_EN is set, and ISSUED does not change
+
+8.2 MBIST starts
+----------------
+
+The outcomes where MBIST starts meet other requests are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - Register-port and TAP starts in one ``clk`` cycle
+     - One run. Both the write response and the TAP handshake complete
+   * - A start while a run goes on, from either source
+     - Ignored. The write is answered OKAY and the TAP handshake completes
+   * - A start and a transfer on ``disp_`` or ``ld_`` in one cycle
+     - The transfer completes and the start is ignored
+   * - A start and a transfer on ``disp_ld_`` in one cycle
+     - Both take effect. The load data waits until the run has ended
+   * - Register-port start during a core reset
+     - The write is held (section 6.1) and the start is decided in the
+       ``clk`` cycle that begins at the edge at which ``s_axi_bvalid``
+       rises, under the conditions of section 7.1
+   * - TAP start (Update-DR) during a core reset
+     - The start is either dropped or decided after the core leaves reset,
+       under the conditions of section 7.1. Both outcomes are allowed
+   * - TAP request still up when a core reset ends
+     - Acknowledged without starting MBIST
+
+8.3 Registers and result buses
+------------------------------
+
+The outcomes where a load write and an operation meet on one physical
+register or result bus are given below. Cases that break a rule of section 4
+have no defined result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - An operation reads a register whose load is accepted on
+       ``disp_ld_`` and not yet written
+     - The operation waits and reads the loaded elements, with the old
+       contents in elements whose ``ld_emask`` bit is 0
+   * - ``disp_`` and ``disp_ld_`` in one cycle, a source of the operation
+       naming the load's register
+     - The load is older and the operation reads the loaded elements
+       (rule 3)
+   * - ``disp_`` and ``disp_ld_`` in one cycle, the operation's destination
+       naming the load's register
+     - Breaks rule 1
+   * - A new destination for a register whose earlier load, writer or
+       reader is not yet reported
+     - Breaks rule 1
+   * - A load write and an operation result for the same half
+     - Never in one cycle. Each half reports at most one write a cycle
+       (section 2.4)
+   * - A load write and an operation write to different registers
+     - Complete in either order. The order is free
+   * - A source read in the cycle in which its producer writes the
+       register
+     - The operation reads the new elements, as at any later time. The
+       cluster bypasses the result, so the timing of the read is not seen
+       at the ports
+   * - Two loads accepted on ``ld_``
+     - Written in the order of their ``ld_`` transfers
+
+8.4 Resets during transfers
+---------------------------
+
+The outcomes of a reset that meets a transfer are given below, with the
+edges of section 6.1 for a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - ``rst_n`` and a transfer on ``disp_``, ``disp_ld_`` or ``ld_``
+     - A transfer at E0 or E1 is taken and then lost without a report. None
+       completes at the edges from E2 to R1
+   * - ``rst_n`` and a report on ``cmpl_`` or ``st_``
+     - Reports valid at E0 and E1 are good, and none follows until work
+       accepted after the reset completes
+   * - ``rst_n`` and a register-port access
+     - An access to a register from offset 0x010 on is held and completes
+       after R1. Other accesses complete as usual
+   * - ``rst_n`` during an MBIST run
+     - The run stops and its results are cleared. The macro contents are
+       undefined
+   * - ``reg_rst_n`` and a register-port access
+     - Dropped without a response. A write may or may not have taken
+       effect. If it did, the counter clear or MBIST start that it made
+       still acts
+   * - ``reg_rst_n`` during core traffic or an MBIST run
+     - No effect on either
+   * - ``trst_n`` during a TAP scan
+     - The scan is abandoned and IDCODE is selected. An open handshake is
+       kept (section 6.3)
+   * - An access in the first cycle after a reset
+     - Accepted, on every port (sections 6.1 to 6.3)

@@ -891,30 +891,38 @@ corner used for power (0.70 V) these are 16.8 mV, 14.0 mV and 2.8 mV.
 
 The slice has M1 and M2 rails, vertical M5 straps and horizontal M6 straps
 outside the reserved bands, and the M6 straps are its power pins. The M5
-straps reach the macros' supply pins on M4. The top has the same rails in the
-spine, vertical M7 straps that land on the slices' M6 straps and the spine's
-grid, and M8 and M9 straps of 1.6 um, one of each centred under every line of
-its rail's bump array.
+straps reach the macros' supply pins on M4. Over each register file the
+slice's M5 straps stand in pairs 0.864 um apart at 0.216 um, and in the core
+at 2.7 um, because each register file draws about 7 mW through its own M4
+rails. The vias onto those rails have one cut under a 72 nm M4 cover, since
+the rails' 96 nm height is an even multiple of the M4 width that the deck
+forbids for a drawn shape.
 
-Each rail has its own bump array at 50 um pitch, and the VDD and VSS arrays
-are offset by 25 um in both directions. Each rail's bump then feeds 2,500 um2
-of the cluster on average, against 3,960 um2 for a checkerboard of both rails
-on one 50 um grid. The plan analyses the die with VDD bumps at
-(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, that is 16
-VDD and 12 VSS bumps, so VSS is the weaker rail. Each bump feeds the M9
-straps under its pad at several points, which the IR check takes as its
-sources. The 30 macros alone draw 60 mW, about 1.5 W/mm2 over the die or
-86 mA at 0.70 V (7.1 mA for each VSS bump).
+The top has the same rails and M5 and M6 straps in the spine. Vertical M7
+straps of 0.544 um stand in VDD and VSS pairs every 5.4 um over the spine
+and, with the slices' own set, over the slices, where they land on the
+slices' M6 pins. M8 and M9 carry no signals and form a mesh of both rails,
+straps of 2.0 um with their centres 3.0 um apart (6.0 um for each rail),
+which the deck's 1 um spacing between wide straps allows. The register
+files of the spine get M6 straps of 0.288 um in pairs every 2.4 um, joined
+to the M7 straps above.
 
-Over each register file the slice's M5 straps stand in pairs 0.864 um apart
-at 0.216 um, and in the core at 2.7 um, because each register file draws
-about 7 mW through its own M4 rails. The slice's drop is 0.35% on VDD and
-0.25% on VSS (run SO2, an estimate). The top's grid as built fails its
-budget: with the bumps as sources its drop is 15.0% on VDD and 9.8% on VSS
-(run SO3, an estimate), because its 0.544 um M7 straps at 10.8 um and its M8
-and M9 straps under the bump lines alone cannot carry the four slices'
-current. A top grid with wide M7 straps and M8 straps between the bump lines
-is open.
+Each rail has its own bump array at 50 um pitch with 16 um pads, and the
+VDD and VSS arrays are offset by 25 um in both directions. The arrays are
+centred on the die: VDD bumps at (16 + 50i, 36 + 50j) um for i and j from
+0 to 3 (16 bumps), and VSS bumps at (41 + 50i, 11 + 50j) um for i from 0
+to 2 and j from 0 to 4 (15 bumps). No point of the die then lies more than
+37 um beyond the last VDD line or 41 um beyond the last VSS line. Each bump
+feeds the M9 straps of its rail under its pad at points 3.5 um apart, which
+the IR check takes as its sources. At full load each rail carries about
+366 mA, 23 mA a VDD bump and 24 mA a VSS bump on average. The 30 macros
+alone draw 60 mW, about 1.5 W/mm2 over the die.
+
+The slice's drop is 0.35% on VDD and 0.25% on VSS (run SO2, an estimate).
+The estimate of the new top grid on the routed top of run E2 gave 1.29% on
+VDD and 1.13% on VSS with sign-off's powers, and 0.89% and 0.81% with each
+register file at exactly 2.0 mW (run T1). The figures of the rebuilt top
+come from its whole sign-off run.
 
 19. Power
 =========
@@ -1129,7 +1137,93 @@ vxu_top   99.9%          99.5%            28 of 30         18 of 20
 vxu_slice 100%           99.3%            30 of 30         15 of 20
 ========= ============== ================ ================ ================
 
-21.2 Sign-off
+21.2 Mutant survivors
+---------------------
+
+The mutant checks of runs SO2 (slice) and SO4 (top) left nine survivors.
+None of them changes a port where this document or the interface
+specification defines its value, so no bench run can catch them, and they
+stay as survivors. Six change only power, and survivor 105 changes power
+and a value that is undefined. Each of these holds on a clock-gate enable
+or a macro enable where section 12.1 stops the clock or section 16 leaves
+the macro idle, which only the enable itself shows. The bench observes the
+ports alone, as sign-off requires of a bench. The survivors are listed
+below with the reason that each stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 30 52
+
+   * - Level
+     - Mutant
+     - Change
+     - Effect and reason
+   * - vxu_slice
+     - 92
+     - read enable of the slice's MBIST engine held at 1
+     - The register-file copies are read in every cycle of an MBIST run,
+       also in the write-only first element and between elements. No
+       compare uses those reads. Power only
+   * - vxu_slice
+     - 93
+     - enable of the MBIST engine's clock gate held at 1
+     - The engine is clocked outside a run, where its sequencer does not
+       step and its macro controls pass no wrapper, because the MBIST
+       select is low. Power only
+   * - vxu_slice
+     - 95
+     - mask term of the even half's write enable held at 1
+     - A result whose two element-mask bits in this slice are 0 enables the
+       even copies with an all-zero write mask, which changes no bit. Power
+       only
+   * - vxu_slice
+     - 101
+     - SEL term of the read of source c held at 1
+     - Every ALU operation reads its source c on read port 2, whose data
+       only SEL and dot products take. Power only
+   * - vxu_slice
+     - 106
+     - reset of the ALU valid bits lost
+     - A slice that holds a valid bit is clocked at every edge of a core
+       reset, the first by the operation's own cg_en cycles and the others
+       because cg_en resets to 1 (section 10.3). A reset lasts at least
+       four edges, so the bits have shifted out when it ends. The only
+       change is that ALU results in flight at the reset are written during
+       it, to registers that section 10.2 leaves undefined
+   * - vxu_top
+     - 17
+     - force term of the slices' clock enables inverted
+     - cg_en stays high while CG_FORCE, MBIST and test mode are off, and
+       follows the picks while one of them is on. The slices' own MBIST
+       terms keep a run clocked. Power only
+   * - vxu_top
+     - 24
+     - one bit of the pick demand constant in vxu_cgen
+     - The run's table names the dot-product arm, but the inverted bit is
+       the one that sets cycles 5 to 8 for a store-data pick, so cg_en
+       stays high four cycles longer after each store-data operation.
+       Power only
+   * - vxu_top
+     - 96
+     - write response loaded in every reg_clk cycle
+     - s_axi_bresp follows the decode of the stored write address while
+       s_axi_bvalid is low, and cannot change while it is high, because
+       the address is held until the response is taken. The response is
+       undefined while its valid is low
+   * - vxu_top
+     - 105
+     - enable of the even completion register's clock gate held at 1
+     - cmpl_even_rob returns to 0 in the cycle after each report instead
+       of holding its last value. The tag is defined only with
+       cmpl_even_valid and as 0 after a core reset, where both designs
+       agree. Power and a value that is undefined while its valid is low
+
+The project's macro-enable check (section 21.3) counts enables in bench run
+full_load alone, which has no ALU operation, no MBIST run and no partial
+mask on the even half, so it does not see survivors 92, 95 and 101
+either.
+
+21.3 Sign-off
 -------------
 
 Sign-off is the installed ``signoff`` command, configured for each level:
