@@ -11,6 +11,7 @@ set eco_corners [expr {[info exists eco_corners] ? $eco_corners : $repair_corner
 read_corners $eco_corners $macro_libs
 read_db $::env(FLOW_BUILD)/5_2_route.odb
 set_parasitic_estimates
+set_flow_dont_use
 
 set block   [ord::get_db_block]
 set build   $::env(FLOW_BUILD)
@@ -147,15 +148,17 @@ while {1} {
   if {$round == 0} {
     file copy -force $build/5_3_eco_round0.spef $build/5_3_eco_before.spef
   }
+  set slews [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "round $round: slew and capacitance violations: $slews"
   if {$round > 0 || ![llength $clock_delays]} {
     set pins [hold_endpoints]
     puts "round $round: hold endpoints below $eco_hold_target ps: [llength $pins]"
     report_eco_pins "round$round" $pins
-    if {![llength $pins]} {
+    if {![llength $pins] && !$slews} {
       break
     }
     if {$round > $rounds} {
-      error "hold endpoints remain after $rounds rounds of delay cells"
+      error "hold or slew misses remain after $rounds rounds"
     }
     # A delay cell must not cost the path its setup
     foreach pin $pins {
@@ -195,7 +198,14 @@ while {1} {
       }
     }
   } else {
-    set touched [insert_at_pins $pins $eco_delay_cell eco_hold_${round}]
+    # Routed wires can leave a long net a few ps over its slew limit;
+    # the repair sizes or buffers it on the extracted parasitics.
+    set touched {}
+    if {$slews} {
+      report_check_types -max_slew -max_capacitance -violators -digits 1
+      repair_design
+    }
+    lappend touched {*}[insert_at_pins $pins $eco_delay_cell eco_hold_${round}]
     lappend mended {*}$pins
   }
   route_changes $touched $settled $round
