@@ -214,9 +214,12 @@ the top or added a class of DRC error.
        their last VSS strap. The model read 14.35 mV at the end of a VSS
        pin of u_slice1.
      - minor
-     - One more VSS M7 strap 0.9 um from each slice's west edge. The same
-       model then read 11.9 mV at the worst VSS pin.
-     - whole sign-off run of the top (ir)
+     - The slices' set starts on VSS 2.6 um from each slice's west edge,
+       so no VSS pin runs more than 2.6 um past a strap. An extra VSS
+       strap 0.9 um from the edge, the first fix, took the M7 tracks that
+       the ld_ and st_ band pins jog on at the die edges, and the global
+       router then reported 38 overflows, so it was dropped.
+     - global route of the rebuilt top; whole sign-off run of the top (ir)
    * - G3
      - The estimate of the grid (run T1, case D) started the slices' M7
        set on VSS, while the built grid starts it on VDD, which moves the

@@ -320,7 +320,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "bands per slice: [llength $bands], band pin slots: [llength $band_slots], edge pin slots: [llength $edge_slots]"
 
+# The band pins' wires run on along their own M6 tracks, so only the
+# edge pins, which leave their track by a via, get keep-outs. On the band
+# pins they cost the global router a track at every pin (143 overflows).
 source flow/scripts/pin_keepouts.tcl
-pin_end_keepouts [list $pin_layer_band $pin_layer_edge]
+pin_end_keepouts [list $pin_layer_edge]
 
 write_stage 2_1_floorplan

@@ -74,15 +74,13 @@ add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 
 # Over the slices the slices' own M7 set replaces the core grid's. Its
-# offsets count from each slice's west edge, mirrored or not, so one more
-# VSS strap stands near that edge, where the VSS pins would otherwise run
-# 6 um past their last strap.
+# offsets count from each slice's west edge, mirrored or not. It starts on
+# VSS 2.6 um in, so that the VSS pins end close to a strap while the band
+# pins' M7 jogs keep the tracks at the die edges.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
 add_pdn_stripe -grid slices -layer M7 -width $m7_width \
   -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch \
-  -offset $slice_m7_offset -starts_with POWER
-add_pdn_stripe -grid slices -layer M7 -width $m7_width -nets VSS \
-  -offset $slice_m7_edge_offset -pitch $m7_pitch -number_of_straps 1
+  -offset $slice_m7_offset -starts_with GROUND
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 

@@ -81,8 +81,7 @@ set macro_m6_offset    0.5
 set m7_width           0.544
 set m7_pitch           5.4
 set m7_offset          2.0
-set slice_m7_offset    3.35
-set slice_m7_edge_offset 0.9
+set slice_m7_offset    2.6
 
 # M6 strap centres within each band period of the slices
 set m6_width           0.288
