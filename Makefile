@@ -350,8 +350,10 @@ signoff-top: signoff-slice top-final
 # that the macro enable check then reuses
 signoff-checks: slice-final top-final
 	$(MAKE) -k check-xprop-netlist check-gating check-vt check-floorplan-routed check-scan \
-	  check-power check-macro-enables check-flat \
+	  check-power check-macro-enables check-flat check-final-netlist \
 	  SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb
 
 include flow/backend.mk
 include flow/views.mk
+include flow/reports.mk
+include flow/final_tests.mk
