@@ -68,3 +68,23 @@ $(foreach file,$(TOP_HANDOFF),$(eval $(call view,vxu_top,$(file),$(file))))
 $(foreach file,final.v final.spef,$(eval $(call view,vxu_top,$(TOP)/$(file),$(TOP)/final.odb)))
 
 views: $(HANDOFF_FILES)
+
+# ---------------------------------------------------------------------------
+# Floorplan pictures for the documents
+# ---------------------------------------------------------------------------
+# Drawn afresh on every call from SLICE_DB and TOP_DB, the routed databases
+# unless given otherwise.
+
+IMAGES := $(BUILD)/images
+
+.PHONY: images
+images: | $(SLICE_DB) $(TOP_DB)
+	mkdir -p $(IMAGES) doc/images
+	BOXES_DB=$(SLICE_DB) BOXES_CSV=$(IMAGES)/vxu_slice.csv $(OPENROAD) -no_init -threads 2 -exit \
+	  flow/scripts/layout_boxes.tcl > $(IMAGES)/vxu_slice_boxes.log 2>&1 || { tail -20 $(IMAGES)/vxu_slice_boxes.log; exit 1; }
+	BOXES_DB=$(TOP_DB) BOXES_CSV=$(IMAGES)/vxu_top.csv $(OPENROAD) -no_init -threads 2 -exit \
+	  flow/scripts/layout_boxes.tcl > $(IMAGES)/vxu_top_boxes.log 2>&1 || { tail -20 $(IMAGES)/vxu_top_boxes.log; exit 1; }
+	$(KLAYOUT) -zz -rd boxes=$(IMAGES)/vxu_slice.csv -rd image=doc/images/vxu_slice_floorplan.png \
+	  -rd width=620 -r flow/scripts/layout_image.py
+	$(KLAYOUT) -zz -rd boxes=$(IMAGES)/vxu_top.csv -rd slice_boxes=$(IMAGES)/vxu_slice.csv \
+	  -rd image=doc/images/vxu_top_floorplan.png -rd width=780 -r flow/scripts/layout_image.py

@@ -33,6 +33,9 @@ R4    vxu_top   detailed route, GDS      -8.9      -13.0    -6.0      0         
 SO3   vxu_top   whole sign-off run       -10.0     n/a      -6.5      0          10312 3,316
 E2    vxu_top   ECO, final, GDS          +8.7      0        -5.2      0          0     new route
 SO4   vxu_top   whole sign-off run       +8.1      0        -5.2      0          1312  3,335
+T1    vxu_top   grid estimates           n/a       n/a      n/a       n/a        n/a   scratch grids
+R5    vxu_slice detailed route, ECO, GDS +83.0     0        +8.0      0          0     4,314 (56%)
+SO5   vxu_slice whole sign-off run       +83.0     0        +8.0      0          0     2,875
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -55,3 +58,6 @@ SO4   vxu_top   whole sign-off run       +8.1      0        -5.2      0         
    so3_top_signoff
    e2_top_eco
    so4_top_signoff
+   t1_top_grid_estimate
+   r5_slice_route
+   so5_slice_signoff
