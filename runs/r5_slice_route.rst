@@ -68,3 +68,25 @@ Router violations            0            0
 Setup gave up 6.5 ps against R3, on a new route with the pins' tracks
 kept clear and the six delay cells; it keeps 83 ps over the limit. The
 sign-off run on this database is SO5.
+
+4. ECO again
+============
+
+SO5 found 12 pins of one net 4 ps over their slew limit at SS, so the ECO
+stage now repairs slew and capacitance in each round as well. Run again
+from the routed database, it took four rounds: the slew repair found in
+round 1, then two and three delay cells in rounds 2 and 3, each time for
+endpoints that a full route moved a few ps under the 8 ps target::
+
+    round 1: slew and capacitance violations: 12
+    round 2: hold endpoints below 8 ps: 2
+    round 3: hold endpoints below 8 ps: 3
+    round 4: slew and capacitance violations: 0
+    round 4: hold endpoints below 8 ps: 0
+    ECO rounds: 4, delay cells: 11
+
+The final stage then read +107.6 ps of setup and +8.4 ps of hold. The
+timing views of this slice differ from those of the first ECO by about
+1 ps on most arcs, and the LEF is unchanged. The top of run R6 was placed
+and routed against the views of the first ECO. The sign-off run on this
+database is SO6.

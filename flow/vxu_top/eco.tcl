@@ -3,13 +3,14 @@
 # ===========================================================================
 
 # Every endpoint below this hold slack (ps) at any corner below gets a
-# delay cell
-set eco_hold_target    5
+# delay cell. Each round routes every wire again, which moves hold by a
+# few ps, so a small target ends the rounds sooner.
+set eco_hold_target    3
 set eco_delay_cell     HB4xp67_ASAP7_75t_L
 
 # Hold is judged at every sign-off corner, in rounds until none is left
 set eco_corners        {SS TT FF}
-set eco_rounds         3
+set eco_rounds         4
 
 # Least hold slack (ps) on those pins after the ECO, and the least setup
 # slack (ps) at the slow corner that a delay cell may leave
