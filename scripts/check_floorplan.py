@@ -303,8 +303,9 @@ def check_slice(data, settings, report):
     else:
         print("NOTE  cells are not legalized yet, so keep-outs are judged by the rows alone")
 
-    # M6 bands
-    bands = sorted(o["box"] for o in data["obstructions"] if o["layer"] == "M6")
+    # M6 bands; the pins' end keep-outs are the short obstructions
+    bands = sorted(o["box"] for o in data["obstructions"]
+                   if o["layer"] == "M6" and o["box"][2] - o["box"][0] > 0.5 * width)
     expected = []
     y = settings["band_offset"]
     while y < height:
@@ -325,6 +326,13 @@ def check_slice(data, settings, report):
     signal_pins = [p for p in data["pins"] if not p["supply"]]
     off_edge = [p["name"] for p in signal_pins if abs(p["box"][2] - die[2]) > 1e-3]
     report.check(not off_edge, f"every signal pin on the spine-facing edge ({len(off_edge)} elsewhere)")
+    keepouts = [o["box"] for o in data["obstructions"] if o["box"][2] - o["box"][0] < 0.5 * width]
+    bare = [p["name"] for p in signal_pins
+            if not any(o["layer"] == p["layer"] and abs(o["box"][2] - p["box"][0]) <= TOLERANCE
+                       and o["box"][1] >= p["box"][1] - TOLERANCE and o["box"][3] <= p["box"][3] + TOLERANCE
+                       for o in data["obstructions"])]
+    report.check(not bare and len(keepouts) >= len(signal_pins),
+                 f"an end keep-out at every signal pin ({len(bare)} without)")
     m6_in_band = [p["name"] for p in signal_pins if p["layer"] == "M6" and any(overlaps(p["box"], b) for b in bands)]
     report.check(not m6_in_band, f"no M6 pin inside a band ({len(m6_in_band)} found)")
     m4_outside = [p["name"] for p in signal_pins if p["layer"] == "M4" and p["box"][3] > column_bottom]
@@ -435,17 +443,20 @@ def check_top(data, settings, report):
     wrong = [p["name"] for p in rest if side(p) != "south" or not in_spine(p)]
     report.check(rest and not wrong, f"{len(rest)} register, test, scan, clock and reset pins on the south edge at the spine ({len(wrong)} not)")
 
-    # Bump straps on M8 and M9
-    for layer, axis in (("M9", 0), ("M8", 1)):
-        for net, offset in (("VDD", settings["vdd_bump_offset"]), ("VSS", settings["vss_bump_offset"])):
+    # Mesh straps under every bump of each rail, on M9 along x and M8 along y
+    pitch = settings["bump_pitch"]
+    reach = settings["bump_pad"] / 2
+    for net, key in (("VDD", "vdd_bump"), ("VSS", "vss_bump")):
+        first = [float(value) for value in settings[key]]
+        for layer, axis in (("M9", 0), ("M8", 1)):
             centres = sorted({round((w["box"][axis] + w["box"][axis + 2]) / 2, 3)
                               for w in data["supply_wires"] if w["layer"] == layer and w["net"] == net})
             limit = die[2] if axis == 0 else die[3]
-            wanted = [offset + i * settings["bump_pitch"] for i in range(int(limit // settings["bump_pitch"]) + 1)
-                      if offset + i * settings["bump_pitch"] < limit - settings["upper_width"]]
-            missing = [c for c in wanted if not any(abs(c - x) <= TOLERANCE for x in centres)]
-            report.check(wanted and not missing, f"{net} {layer} straps under every bump line ({len(missing)} missing)")
-
+            lines = [first[axis] + i * pitch for i in range(int(limit // pitch) + 1)
+                     if first[axis] + i * pitch < limit]
+            bare = [line for line in lines if not any(abs(line - x) <= reach for x in centres)]
+            report.check(lines and not bare,
+                         f"{net} {layer} straps under the pads of every bump line ({len(bare)} of {len(lines)} without)")
 
 def main():
     parser = argparse.ArgumentParser()

@@ -32,14 +32,27 @@ proc load_extracted_timing {spef} {
   }
 }
 
+# Worst slack at a pin; a pin that two clocks capture has a path of each
+proc pin_slack {pin delay corner} {
+  set worst ""
+  foreach path [find_timing_paths -to [get_pins $pin] -path_delay $delay -scenes $corner] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $delay path to $pin at $corner"
+  }
+  return $worst
+}
+
 proc hold_slack {pin corner} {
-  set path [find_timing_paths -to [get_pins $pin] -path_delay min -scenes $corner]
-  return [sta::time_sta_ui [$path slack]]
+  return [pin_slack $pin min $corner]
 }
 
 proc setup_slack {pin corner} {
-  set path [find_timing_paths -to [get_pins $pin] -path_delay max -scenes $corner]
-  return [sta::time_sta_ui [$path slack]]
+  return [pin_slack $pin max $corner]
 }
 
 proc report_eco_pins {label pins} {
