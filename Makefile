@@ -189,8 +189,14 @@ check-power:
 	$(PYTHON) scripts/power_ratio.py --slice-db $(SLICE_DB) --top-db $(TOP_DB) \
 	  --slice-spef $(SLICE_SPEF) --top-spef $(TOP_SPEF)
 
+# Macro enables in four bench runs, and the clock gates in the idle run
 check-macro-enables:
-	$(PYTHON) scripts/macro_enables.py --netlists $(SLICE_DB) $(TOP_DB) --build $(CHECKS)/macro_enables
+	status=0; \
+	$(PYTHON) scripts/macro_enables.py --netlists $(SLICE_DB) $(TOP_DB) --build $(CHECKS)/macro_enables \
+	  --bench-build $(abspath $(CHECKS))/gate_bench || status=1; \
+	$(PYTHON) scripts/idle_clocks.py --netlists $(SLICE_DB) $(TOP_DB) --build $(CHECKS)/idle_clocks \
+	  --bench-build $(abspath $(CHECKS))/gate_bench || status=1; \
+	exit $$status
 
 check-scan:
 	$(PYTHON) scripts/scan_shift.py $(SLICE_DB) --report $(dir $(SLICE_DB))reports/scan_chains.txt \
@@ -230,6 +236,11 @@ NEGATIVE_RUNS := \
   "scripts/gated_share.py $(NEGATIVE)/gated_share_ungated.v" \
   "scripts/vt_share.py $(NEGATIVE)/vt_share_slvt.v" \
   "scripts/macro_enables.py --vcd $(NEGATIVE)/macro_enables_idle_read.vcd" \
+  "scripts/macro_enables.py --vcd $(NEGATIVE)/macro_enables_no_mask.vcd" \
+  "scripts/macro_enables.py --vcd $(NEGATIVE)/macro_enables_mbist_read.vcd" \
+  "scripts/macro_enables.py --vcd $(NEGATIVE)/macro_enables_mbist_no_mask.vcd" \
+  "scripts/idle_clocks.py --vcd $(NEGATIVE)/idle_clocks_root_gate.vcd --window 10 130" \
+  "scripts/idle_clocks.py --vcd $(NEGATIVE)/idle_clocks_engine_gate.vcd --window 10 130" \
   "scripts/power_ratio.py --slice-only --slice-db $(NEGATIVE)/power_ratio_not_a_database.odb --build $(CHECKS)/negative/power" \
   "scripts/scan_shift.py --build $(CHECKS)/negative/scan $(NEGATIVE)/scan_shift_open_se.v"
 
