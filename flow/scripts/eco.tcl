@@ -47,6 +47,10 @@ proc pin_slack {pin delay corner} {
   return $worst
 }
 
+proc lmin {values} {
+  return [tcl::mathfunc::min {*}$values]
+}
+
 proc hold_slack {pin corner} {
   return [pin_slack $pin min $corner]
 }
@@ -173,12 +177,34 @@ while {1} {
     if {$round > $rounds} {
       error "hold or slew misses remain after $rounds rounds"
     }
-    # A delay cell must not cost the path its setup
+    # A delay cell must not cost the path its setup. Each pin takes the
+    # first cell of the list whose cost (ps) its setup slack can carry; a
+    # pin that no cell fits keeps its hold slack if that is not negative.
+    set cells {}
+    set kept {}
     foreach pin $pins {
       set slack [setup_slack $pin $slow_corner]
-      if {$slack - 30 < $eco_setup_floor} {
-        error "$pin has $slack ps of setup at $slow_corner, too little for a delay cell"
+      set chosen ""
+      foreach {cell cost} $eco_delay_cells {
+        if {$slack - $cost >= $eco_setup_floor} {
+          set chosen $cell
+          break
+        }
       }
+      if {$chosen ne ""} {
+        dict set cells $pin $chosen
+        continue
+      }
+      set hold [lmin [lmap corner $eco_corners {hold_slack $pin $corner}]]
+      if {$hold < $eco_hold_floor} {
+        error "$pin has $slack ps of setup at $slow_corner and $hold ps of hold, too little for any delay cell"
+      }
+      puts [format "kept without a delay cell: %s (setup %.1f ps, hold %.1f ps)" $pin $slack $hold]
+      lappend kept $pin
+    }
+    set pins [dict keys $cells]
+    if {![llength $pins] && !$slews} {
+      break
     }
   }
 
@@ -218,7 +244,11 @@ while {1} {
       report_check_types -max_slew -max_capacitance -violators -digits 1
       repair_design
     }
-    lappend touched {*}[insert_at_pins $pins $eco_delay_cell eco_hold_${round}]
+    set index 0
+    foreach pin $pins {
+      lappend touched {*}[insert_at_pins [list $pin] [dict get $cells $pin] eco_hold_${round}_$index]
+      incr index
+    }
     lappend mended {*}$pins
   }
   route_changes $touched $settled $round

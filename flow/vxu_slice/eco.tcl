@@ -6,7 +6,9 @@
 # routed, extracted slice gets a delay cell. Flat timing reads hold inside
 # the slice a few ps worse than the slice alone.
 set eco_hold_target    8
-set eco_delay_cell     HB4xp67_ASAP7_75t_L
+
+# Delay cells in order of preference, each with the setup (ps) it may cost
+set eco_delay_cells    {HB4xp67_ASAP7_75t_L 30 BUFx2_ASAP7_75t_L 20}
 
 # Hold is judged at every sign-off corner, in rounds until none is left
 set eco_corners        {SS TT FF}

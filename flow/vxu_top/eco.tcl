@@ -6,7 +6,9 @@
 # delay cell. Each round routes every wire again, which moves hold by a
 # few ps, so a small target ends the rounds sooner.
 set eco_hold_target    3
-set eco_delay_cell     HB4xp67_ASAP7_75t_L
+
+# Delay cells in order of preference, each with the setup (ps) it may cost
+set eco_delay_cells    {HB4xp67_ASAP7_75t_L 30 BUFx2_ASAP7_75t_L 20}
 
 # Hold is judged at every sign-off corner, in rounds until none is left
 set eco_corners        {SS TT FF}
