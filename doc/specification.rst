@@ -1218,10 +1218,13 @@ below with the reason that each stays.
        cmpl_even_valid and as 0 after a core reset, where both designs
        agree. Power and a value that is undefined while its valid is low
 
-The project's macro-enable check (section 21.3) counts enables in bench run
-full_load alone, which has no ALU operation, no MBIST run and no partial
-mask on the even half, so it does not see survivors 92, 95 and 101
-either.
+The project's own checks hold the real design to the rules that these
+survivors break. check-macro-enables counts the macro enables in the
+full-load, partial-load, mixed and MBIST runs and the clock-gate enables in
+the idle run (section 21.3). Run on the RTL with each mutation switched on,
+it flags survivors 17, 92, 93, 95, 101 and 105, and passes on the routed
+netlists. Survivor 24 keeps cg_en high after a store-data pick in a loaded
+run, which no check judges, and 96 and 106 change no enable.
 
 21.3 Sign-off
 -------------
@@ -1242,19 +1245,20 @@ built and fails when it is missing:
 * A four-state simulation (Icarus) in which no control output is unknown
   after reset (check-xprop).
 * The idle and partial-load power ratios (check-power), the clock-gating
-  share (check-gating), the SLVT share (check-vt) and the macro enables
-  (check-macro-enables).
+  share (check-gating) and the SLVT share (check-vt).
+* The macro enables in the full-load, partial-load, mixed and MBIST runs,
+  and every clock gate shut in the idle run (check-macro-enables).
 * Flat timing across the hierarchy in sta, from both final netlists with
   each slice copy's parasitics read under its instance, in every mode at
   the slow and fast corners (check-flat).
+* MBIST of all 30 macros through the register port and the TAP, a fault
+  in one macro of each kind, and each reset alone in mid-traffic, on the
+  routed netlists of both levels together and on RTL
+  (check-final-netlist).
 
 ``make signoff`` builds every level to GDS, runs the command on each and then
-these checks on the routed views. The slice has had whole sign-off runs
-(run SO1): 25 checks pass, and slack (one scan-input hold path) and IR drop
-fail. The top has had none. The early sign-off has passed in all three modes
-on both levels (lock, placement, constrained, exceptions and sdc). Still to
-run are the routing of the top, IR drop with sources at the real bumps,
-power on the routed netlists and flat timing across the hierarchy.
+these checks on the routed views. The runs and their results are listed in
+the table of runs; the slice passed in run SO6.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on both
 levels at every landing, beside the slice's flow through global placement

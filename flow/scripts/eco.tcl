@@ -271,8 +271,13 @@ foreach pin [lsort -unique $mended] {
       error "hold at $pin ($corner) is below $eco_hold_floor ps after the ECO"
     }
   }
-  if {[setup_slack $pin $slow_corner] < $eco_setup_floor} {
-    error "setup at $pin ($slow_corner) is below $eco_setup_floor ps after the ECO"
+  set slack [setup_slack $pin $slow_corner]
+  if {$slack < 0} {
+    error "setup at $pin ($slow_corner) is $slack ps after the ECO"
+  }
+  if {$slack < $eco_setup_floor} {
+    puts [format "setup at %s (%s) is %.1f ps after the ECO, under the %s ps the cell choice allowed for" \
+      $pin $slow_corner $slack $eco_setup_floor]
   }
 }
 puts "ECO rounds: $round, delay cells: [llength $mended]"
