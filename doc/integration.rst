@@ -17,15 +17,13 @@ alone. The block has one supply domain (VDD and VSS) and no power switches.
 Ports, operations and registers are specified in the interface
 specification, and the design in the specification.
 
-The block is not signed off. Both levels are routed to GDS, the slice in
-route run R3 and the top in route run R4 with its ECO stage (run E2), and
-both have had a whole sign-off run (SO2 for the slice, SO4 for the top).
-The flow has since been changed to clear the misses of those runs, among
-them a new power grid and new bump arrays for the top. The slice has been
-routed again with its changes (run R5) and its sign-off run is to come, and
-the top has not been routed again. Every figure below therefore names the
-run that gave it, and section 11 lists what is open. Figures that rest on the
-register-file macros' typical-only views are estimates.
+The slice is signed off (run SO6). The top, rebuilt with a new power grid
+and new bump arrays (run R6), passes every check of its whole sign-off run
+(runs SO7 and SO8), while flat timing across the hierarchy still misses
+hold by 1.6 ps at SS on one path, so the cluster is not signed off.
+Every figure below names the run that gave it, and section 11 lists what
+is open. Figures that rest on the register-file macros' typical-only views
+are estimates.
 
 2. Placement and supply bumps
 =============================
@@ -155,23 +153,23 @@ come out of the core's own budget.
 The port budgets of section 5 count from the mean clock arrival at the
 cluster's port registers, so the core's registers that face the cluster
 are to be clocked at that arrival, or the difference comes out of the
-core's share. The insertion delay of each clock pin is given below. The figures come from the minimum and maximum clock tree paths
-of each clock pin in the top's timing views (vxu_top_SS.lib, vxu_top_TT.lib
-and vxu_top_FF.lib) of the release run, which ``make views`` writes to
-build/views/vxu_top. No views have been built from the current flow, so
-every entry is still to come, from the route and whole sign-off run of the
-top rebuilt with its new grid.
+core's share. The clk arrival at the registers of the routed top (run R6)
+is given below, as flat timing measured it on the outputs of runs SO6 and
+SO7, with every register of each level counted.
 
-========= ================= ================= =================
-Clock pin SS, min and max   TT, min and max   FF, min and max
-========= ================= ================= =================
-clk       release run       release run       release run
-reg_clk   release run       release run       release run
-tck       release run       release run       release run
-========= ================= ================= =================
+======================= ============================ ============================
+Registers               SS: min, max, mean (ps)      FF: min, max, mean (ps)
+======================= ============================ ============================
+Top (3,962)             367.0, 526.7, 476.3          205.9, 299.9, 270.7
+Each slice (2,298)      469.4 to 568.9, mean 556.5   253.9 to 320.7, mean 308.6
+======================= ============================ ============================
 
-On the routed top of run R4, which the rebuild replaces, the clock tree
-put the top's registers at a mean of 465.1 ps after the clk pin at SS.
+The top's timing views (vxu_top_SS.lib, vxu_top_TT.lib and vxu_top_FF.lib
+in build/views/vxu_top, one session a corner) carry each clock pin's
+minimum and maximum clock tree paths as write_timing_model gives them. For
+clk at SS they read 333.7 ps and 239.6 ps, the minimum above the maximum,
+so the figures above, not those of the views, are the arrivals to plan
+with. reg_clk reads 383.0 and 416.0 ps at SS, and tck 116.1 and 135.5 ps.
 
 5. Port timing
 ==============
@@ -348,25 +346,21 @@ The figures so far, with the runs that gave them, are listed below.
      - Value
      - Source
    * - Cluster power at full load, TT
-     - 256.5 mW
-     - run SO4
+     - 256.4 mW
+     - run SO7
    * - Slice power at full load, TT
      - 50.86 mW
-     - run SO2
+     - run SO6
    * - Standard cells of the cluster at full load
-     - 39.9 mW
-     - ``make check-power`` on the routed netlists of runs R3 and E2 with
+     - 39.8 mW
+     - ``make check-power`` on the routed netlists of runs R5 and R6 with
        their SPEF
    * - Idle and partial-load standard-cell power
-     - 5.2% and 23.9% of full load
+     - 4.9% and 23.6% of full load
      - same
    * - Slice IR drop, VDD and VSS
-     - 0.35% and 0.25%, limit 0.4%
-     - run SO2
-   * - Slice IR drop on VDD with the one-cut vias of run R5
-     - 2.66 mV, limit 2.8 mV
-     - estimate on the routed slice of run R3, given in the record of run
-       R5. The sign-off figure is to come
+     - 0.38% and 0.27%, limit 0.4%
+     - run SO6
    * - Top IR drop on the grid of run R4
      - 15.0% and 9.8%, limit 2.0%
      - run SO4, fails
@@ -376,15 +370,15 @@ The figures so far, with the runs that gave them, are listed below.
    * - Same, each register file at exactly 2.0 mW
      - 0.89% and 0.81%
      - run T1, case E
-   * - Top IR drop of the rebuilt top
-     - still to come
-     - the rebuilt top's whole sign-off run
+   * - Top IR drop of the rebuilt top, VDD and VSS
+     - 1.38% (9.7 mV at u_slice3) and 1.27% (8.9 mV at u_slice1), limit
+       2.0%
+     - run SO7
 
 The built grid differs from case D of run T1 in where the slices' M7 straps
-start and in one more VSS strap for each slice (design review rows G2 and
-G3), which the review's model puts at about 10 mV on the east slices' VSS.
-None of the review's findings broke the top's 14.0 mV share. The figure that
-counts is that of the rebuilt top's sign-off run.
+start (design review rows G2 and G3). The sign-off run measures one node
+for each slice and macro; the review's model of the slices' pins put the
+worst pin end at about 12 mV, inside the top's 14.0 mV share.
 
 10. Hand-off views
 ==================
@@ -422,9 +416,8 @@ paths in every Liberty view are estimates.
 11. Known limits and open items
 ===============================
 
-Every open item stands in signoff/pending with its figure. The items are
-listed below with the change already in the flow, whose effect the next
-route and whole sign-off run of each level will show.
+Every open item stands in signoff/pending with its figure. The one item
+left is given below.
 
 .. list-table::
    :header-rows: 1
@@ -432,41 +425,18 @@ route and whole sign-off run of each level will show.
 
    * - Item
      - Miss
-     - Change in the flow
-   * - Top IR drop
-     - 15.0% on VDD and 9.8% on VSS against 2.0% (run SO4)
-     - M8 and M9 mesh of both rails, M7 pairs every 5.4 um in place of
-       10.8 um, M6 straps over the spine's register files and the bump
-       arrays of section 2, estimated in run T1
-   * - Top hold
-     - -5.2 ps at SS, -0.9 ps at TT and -2.0 ps at FF on the load buffer's
-       stage registers (run SO4)
-     - load buffer's clock gates cloned beside their registers, and the
-       ECO stage repeated at SS, TT and FF until no endpoint is under its
-       target
-   * - Top routing and LVS
-     - 6 shorts between VSS M5 straps and south-edge M5 pins (run SO4)
-     - edge pins leave out the tracks of the M5 strap pairs
-   * - Top clock slew
-     - 61.4 ps against 60 ps at TT on 5 of 4,169 clock pins (run SO4)
-     - smaller leaf clusters in the clock tree
-   * - Top DRC
-     - M4.W.3 and M4.S.2 markers inside the slice copies, 4 M5.S.2 markers
-       at north-edge pins (run SO4, on 88 of 437 windows)
-     - the slice's changes below, and keep-outs at the edge pins' ends
-   * - Slice DRC, and the top's levels check that follows it
-     - 6 M4.S.2 markers at the inner ends of M4 band pins (run SO2, on 36
-       of 88 windows)
-     - 60 nm routing keep-out at every pin's inner end, and one-cut vias
-       with a 72 nm M4 cover on the register files' rails, routed in run R5
-       with no router violations
+     - Cause and planned fix
    * - Flat timing across the hierarchy
-     - ``make check-flat`` on the views of runs SO2 and SO4: setup -10.8 ps
-       in func at SS, hold -5.2 ps at SS and -2.0 ps at FF, 1,309 boundary
-       drivers without parasitics on both sides, and no clk arrival at the
-       slices' registers in mbist mode. The slices are clocked 27 ps after
-       the top on average at SS (worst pair 108 ps)
-     - to be run on the rebuilt top
+     - ``make check-flat`` on runs SO6 and SO7: hold -1.6 ps at SS in func
+       and shift on one path, from the scan_in[3] port into the first flop
+       of a u_slice0 chain; met at FF (+2.4 ps); setup met everywhere
+       (+0.8 ps at SS); every boundary net annotated on both halves
+     - the slices are clocked 80 ps after the top's registers on average
+       at SS. Fewer delay stages on the slices' clock branch, or a delay
+       cell on the scan inputs into the slices, judged by flat timing
+
+The top keeps almost no setup margin at SS (+0.8 ps in run SO7), which an
+integrator's own budget must not take from.
 
 Beyond these items, the register-file macros have typical-only timing
 views, so every timing figure that involves them is an estimate, and power

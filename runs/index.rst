@@ -36,6 +36,10 @@ SO4   vxu_top   whole sign-off run       +8.1      0        -5.2      0         
 T1    vxu_top   grid estimates           n/a       n/a      n/a       n/a        n/a   scratch grids
 R5    vxu_slice detailed route, ECO, GDS +83.0     0        +8.0      0          0     4,314 (56%)
 SO5   vxu_slice whole sign-off run       +83.0     0        +8.0      0          0     2,875
+SO6   vxu_slice whole sign-off run       +107.6    0        +8.4      0          0     2,876
+H1    vxu_top   hold buffers by class    n/a       n/a      n/a       n/a        n/a   scratch of R4
+R6    vxu_top   ECO, final, GDS          +2.3      0        +3.1      0          0     87% of core
+SO7   vxu_top   whole sign-off run       +0.8      0        +2.4      0          0     3,189
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -61,3 +65,7 @@ SO5   vxu_slice whole sign-off run       +83.0     0        +8.0      0         
    t1_top_grid_estimate
    r5_slice_route
    so5_slice_signoff
+   so6_slice_signoff
+   h1_top_hold_classes
+   r6_top_route
+   so7_top_signoff

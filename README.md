@@ -12,62 +12,74 @@ register-file macros and an IEEE 1149.1 test access port. The slice
 (`vxu_slice`) is hardened once and placed four times (`u_slice0` to
 `u_slice3`) around the top's spine (`vxu_top`).
 
-![Routed top with its four slices, metal layers (route run R4, ECO run E2)](doc/images/vxu_top_layout.png)
+![Routed top by unit: slices, register-file macros and standard cells (route run R6)](doc/images/vxu_top_floorplan.png)
 
-The routed cluster, 182.0 um by 222.9 um: four copies of the slice in two
-columns, mirrored so that their pin edges face the spine, which holds the
-issue queue, the load buffer and payload memories, the store path and the
-register port. The ld_ and st_ buses cross the slices in their M6 bands
-(route run R4 with ECO run E2, picture made by `flow/scripts/layout_image.py`).
+The routed cluster, 182.0 um by 222.9 um, with its standard cells shaded by
+unit and the routing left out. The four copies of the slice stand in two
+columns, and `u_slice2` and `u_slice3` are mirrored so that their pin edges
+face the spine. The spine holds the issue queue, the load buffer with its
+four 64x64 register-file macros, the payload with its two 32x46 macros, the
+store path and the register port. Synthesis keeps hierarchical names on the
+flops only, so every other cell takes the unit of the named cells it
+connects to. The picture is drawn by `make images` from the final database
+of route run R6, with the slices' contents from the slice of run R5 that
+run SO6 signed off.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and both
-have had a whole sign-off run in every mode and corner.
+The slice is **signed off**: its whole run SO6 gives SIGNOFF PASS in every
+mode and corner. The cluster as a whole is **not signed off** yet, and
+this is not a release. The top's whole run SO7 passes slack, IR drop,
+routing, LVS, clocks, power, equivalence and gate simulation in every mode
+and corner; it leaves open what `signoff/pending` lists with its figure:
 
-* The slice (run SO2) passes 26 checks, slack, IR drop, routing, LVS,
-  equivalence, gate simulation and power among them, and fails drc on six
-  M4 line-end markers at its band pins; the top's run finds M4 width
-  markers at the slice's register-file vias too.
-* The top, after its ECO stage (run E2), passes 22 checks in run SO4,
-  setup in every mode and corner, equivalence, gate simulation, crossings
-  and power among them. It stays open on hold (-5.2 ps at SS), six shorts
-  between VSS straps and south-edge pins (routing and LVS), clock slew at
-  TT (61.4 ps against 60 ps), DRC (the slice's markers in its copies and
-  four at north-edge pins), and IR drop: with the
-  real bumps as sources the drop is 15.0% on VDD and 9.8% on VSS against
-  2.0%, so the top's power grid must be redesigned.
-* Every miss, with its figure and planned fix, stands in `signoff/pending`.
+* Flat timing across the hierarchy (`make check-flat`): hold misses by
+  1.6 ps at SS on one path, from the scan_in[3] port into the first flop
+  of a u_slice0 chain, because the slices are now clocked 80 ps after the
+  top's registers; setup and FF hold are met, and every boundary net is
+  annotated on both halves.
+
+The figures below come from the runs named beside them (`runs/index.rst`).
+The top of run R6 was placed and routed against the slice's views of its
+first ECO (run R5), which differ from those of the signed-off slice by
+about 1 ps on most arcs; its ECO, its final stage and its sign-off read the
+signed-off slice. The ECO stage of R6 stopped on its own setup floor after
+its last round, and its final stage and GDS were run by hand on the
+complete database; the check has since been changed (runs/r6_top_route).
+A `make signoff` from a clean checkout of this commit was not run.
 
 RTL freeze is declared at commit `18d318d`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
-test, written in the commit. The figures below come from the runs named
-beside them (`runs/index.rst`), built from commit `16df6d4` of the flow.
+test, written in the commit.
+
+The table below gives each target with its measured figure and the run
+that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +89.5 ps at SS, hold +6.3 ps at FF | SO2 |
-| Top's power at full load | estimate | 256.5 mW at TT for the cluster | SO4 |
-| Core clock, top, every mode and corner | 937.5 MHz, WNS >= 0 | setup +8.1 ps at SS; hold -5.2 ps at SS, -2.0 ps at FF (open) | SO4 |
-| Flat timing across the hierarchy | WNS >= 0 | func SS setup -10.8 ps, hold -5.2 ps (open); slices clocked 27 ps after the top on average | `make check-flat` |
+| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +107.6 ps at SS, hold +8.4 ps at FF | SO6 |
+| Core clock, top, every mode and corner | 937.5 MHz, WNS >= 0 | setup +0.8 ps at SS, hold +2.4 ps at FF | SO7 |
+| Flat timing across the hierarchy | WNS >= 0, every boundary net annotated | setup +0.8 ps at SS; hold -1.6 ps at SS on one path (open), +2.4 ps at FF; 0 boundary nets without parasitics; slices clocked 80 ps after the top on average at SS | `make check-flat` on SO6 and SO7 |
+| Static IR drop, slice | 0.4% at full load | VDD 0.38%, VSS 0.27% (estimate) | SO6 |
+| Static IR drop, top, bumps as sources | 2.0% at full load | VDD 1.38%, VSS 1.27% (estimate) | SO7 |
+| Same, each macro at exactly 2.0 mW | 2.0% | VDD 0.89%, VSS 0.81% on the estimated grid (estimate) | T1 |
+| Cluster power at full load | estimate | 256.4 mW at TT (estimate) | SO7 |
 | Sustained issue rate | ops_per_kcycle >= 1000 | 1000, buses busy 31 of 32 bus-cycles | bench, test=full_load |
-| SLVT cells | <= 32% | slice 0.3%, top 10.3% | R3, R4, `make check-vt` |
-| Flops behind clock gates | >= 90% | slice 100%, top 97.6% | R3, R4, `make check-gating` |
-| Macro enables | only with an access | 0 enables without an access, routed netlists | `make check-macro-enables` |
-| Idle standard-cell power | <= 15% of full load | 5.2% (39.9 mW full load, routed netlists with SPEF) | `make check-power` |
-| Partial-load standard-cell power | <= 40% of full load | 23.9% | `make check-power` |
-| Static IR drop, slice | 0.4% at full load | VDD 0.35%, VSS 0.25% (estimate: macros at 2.0 mW) | SO2 |
-| Static IR drop, top | 2.0% at full load | VDD 15.0%, VSS 9.8% (estimate) | SO3 |
-| Slice outline | 3:2 at 54% | 71.3 x 107.7 um, 53.9% at floorplan, 56.4% routed | P1, R3 |
-| Channels between slices | <= 10 um | 7.47 um | R4 |
-| M6 left to the top in the slice | one third | 34.7% in 12 bands | P1 |
-| Routing layers | slice M1-M6, top M1-M7, supplies M8-M9 | slice M2-M6; top M2-M7, supplies to M9 | SO2, SO4 |
-| Slice size | about 21,000 cells | 19,333 cells at DOT_PRODUCTS 4 | SO2 |
-| Top's own size | about 15,000 cells | 17,554 cells | SO3 |
-| Scan chains | none over about 1,100 flops | slice 4 x 573, top 6 x 670 to 671, all 22 shift on the routed netlists | `make check-scan` |
-| MBIST | all 30 macros at speed | all pass, 723 cycles | bench, test=mbist |
-| Coverage | 90% of lines and branches | top 99.9% / 99.5%, slice 100% / 99.3% | CI |
-| Mutants | 26 of 30, 14 of 20 | top 28 / 18, slice 30 / 15 | CI |
+| Idle standard-cell power | <= 15% of full load | 4.9% of 39.8 mW | `make check-power` on R5 and R6 |
+| Partial-load standard-cell power | <= 40% of full load | 23.6% | `make check-power` on R5 and R6 |
+| SLVT cells | <= 32% | slice 0.3%, top 11.2% | `make check-vt` on R5 and R6 |
+| Flops behind clock gates | >= 90% | slice 100%, top 97.6% | `make check-gating` on R5 and R6 |
+| Macro enables, clock gates | only with an access, shut when idle | 0 enables without an access in 4 runs, 0 of 247 gates active when idle | `make check-macro-enables` on R5 and R6 |
+| Scan chains | none over about 1,100 flops | slice 4 x 573, top 6 x 670 to 671, all 22 shift on the routed netlists | `make check-scan` on R5 and R6 |
+| Four-state reset | no unknown control output | 0 of 21 | `make check-xprop-netlist` |
+| MBIST and resets on the routed netlists | all 30 macros at speed, each fault reported alone | 27 of 27 runs as required: all 30 macros pass through both ports, each forced fault reported for its own macro alone, trst_n in mid-traffic; 5 bad runs fail | `make check-final-netlist` on R5 and R6 |
+| Slice outline | 3:2 at 54%, at most 7,760 um2 | 71.3 x 107.7 um (7,685 um2), 56.4% routed | SO6 |
+| Top outline | at most 41,000 um2 | 182.0 x 222.9 um (40,581 um2) | SO7 |
+| Channels between slices | <= 10 um | 7.47 um | R6 |
+| Routing layers | slice M1-M6, top M1-M7, supplies M8-M9 | slice M2-M6; top M2-M7, supplies to M9 | SO6, SO7 |
+| Slice size | about 21,000 cells | 19,333 cells at DOT_PRODUCTS 4 | SO6 |
+| Coverage | 90% of lines and branches | top 99.9% / 99.5%, slice 100% / 99.3% | SO6, SO7 |
+| Mutants | 85% of all, 70% of control | slice 100% / 75% | SO6 |
 
 Figures that involve the register-file macros rest on their typical-only
 timing views and are estimates, and so are power and IR drop, which count
@@ -101,6 +113,8 @@ command), `openroad`, `sta`, `yosys` (with `read_slang`), `verilator`, `iverilog
 | `make slice`, `make top` | a level from RTL to GDS |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's checks on the routed views; every part runs, and the target fails if any part failed |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make check-power`, `check-scan`, `check-gating`, `check-vt`, `check-macro-enables`, `check-xprop-netlist`, `check-floorplan-routed`, `check-flat` | the project's own checks one by one, on the routed views |
+| `make check-power`, `check-scan`, `check-gating`, `check-vt`, `check-macro-enables`, `check-xprop-netlist`, `check-floorplan-routed`, `check-flat`, `check-final-netlist` | the project's own checks one by one, on the routed views |
+| `make reports` | timing of both levels and the flat hierarchy in every mode at SS, TT and FF, IR drop with a map of the top, and the three workloads' power, in `build/reports/` |
+| `make images` | the layout pictures of `doc/images/` from the final databases |
 
 `.ci/run` calls `make ci`.
