@@ -217,7 +217,7 @@ the top or added a class of DRC error.
      - The slices' set starts on VSS 2.6 um from each slice's west edge,
        so no VSS pin runs more than 2.6 um past a strap. An extra VSS
        strap 0.9 um from the edge, the first fix, took the M7 tracks that
-       the ld_ and st_ band pins jog on at the die edges, and the global
+       the ld\_ and st\_ band pins jog on at the die edges, and the global
        router then reported 38 overflows, so it was dropped.
      - global route of the rebuilt top; whole sign-off run of the top (ir)
    * - G3

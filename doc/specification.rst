@@ -981,8 +981,7 @@ schedule. It enables no macro in a cycle without an access.
 ===========
 
 Every target of the cluster is listed below with its figure, the check that
-judges it and the result so far. A result names the run or check that gave
-it, and "not run" marks a target that nothing has measured yet.
+judges it and the latest result, with the run or check that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -991,102 +990,106 @@ it, and "not run" marks a target that nothing has measured yet.
    * - Target
      - Figure
      - Checked by
-     - Result so far
+     - Result
    * - Core clock
      - 937.5 MHz (1.0667 ns) in func and mbist
      - signoff timing
-     - placement run P1: WNS 0 on both levels. Route run R1: slice setup
-       +91 ps at SS (estimates)
+     - slice setup +107.6 ps at SS (run SO6); top +0.8 ps at SS (run SO7);
+       flat timing +0.8 ps
    * - Register clock
      - 468.75 MHz (2.1333 ns), divided, synchronous
      - signoff timing
-     - placement run P1: WNS 0 at the top (estimate)
+     - met at every corner on both levels (runs SO6, SO7)
    * - Test clock and scan shift
      - 100 MHz, every clock at 10 ns in shift
      - signoff timing
-     - shift constraints passed the early sign-off on both levels. Shift
-       timing not run
+     - met in shift at every corner on both levels (runs SO6, SO7)
    * - Clock uncertainty
      - setup 32 ps, hold 8 ps, every mode
      - signoff sdc
-     - early sign-off sdc check passed in every mode on both levels
+     - passed on both levels (runs SO6, SO7)
    * - Corners
      - SS (0.63 V, 100 C), TT, FF with extracted parasitics and 5% OCV
      - signoff corners, slack
-     - route run R1: slice hold -13.9 ps at SS and -6.3 ps at FF on one
-       scan-input path, to be fixed by ECO. Top not routed
+     - hold +8.4 ps on the slice (run SO6) and +2.4 ps on the top (run SO7),
+       worst at FF. Flat timing misses hold by 1.6 ps at SS on one scan input
+       into u_slice0 (open)
    * - Placed timing
      - slow-corner slack within 5% of the period (53 ps) before routing
      - flow
-     - placement run P1: slice +173 ps, top +10.7 ps (estimates)
+     - top +29.7 ps after placement in run R6
    * - Port delays
-     - disp\_ 430 ps, ld\_ 580 ps, st\_ 530 ps, cmpl\_ 480 ps, s_axi\_
-       1,070 ps, TAP half a tck period
+     - disp\_ 430 ps, ld\_ 580 ps, st\_ 530 ps, cmpl\_ 480 ps, s_axi\_ 1,070
+       ps, TAP half a tck period
      - signoff sdc, slack
-     - met in placement run P1 (estimate)
+     - met on the routed top (run SO7), estimates where a path touches a
+       macro
    * - Port drivers and loads
      - BUFx4_ASAP7_75t_R, 5 fF
      - signoff sdc
-     - early sign-off sdc check passed
+     - passed (run SO7)
    * - Cells
      - slice about 21,000, top about 15,000 of its own
      - signoff size
-     - synthesis: slice 19,339, top 17,630
+     - synthesis: slice 19,333, top 17,554
    * - SLVT cells
      - at most 32% of the cells of each level
      - own script
-     - slice 0%, top 11.6% on the netlists of placement run P1
+     - slice 0.3%, top 11.2% on the routed netlists of runs R5 and R6
    * - Slice outline
      - 3:2, 54% starting utilization, signal pins on the spine-facing edge
      - CI floorplan check
-     - passed on the placed slice (placement run P1), 53.9% at floorplan
+     - 71.334 um by 107.730 um, 53.9% at floorplan, 56.4% routed (run SO6)
    * - Routing layers
-     - slice M1 to M6 with a third of M6 reserved, top M1 to M7, supplies
-       on M8 and M9
+     - slice M1 to M6 with a third of M6 reserved, top M1 to M7, supplies on
+       M8 and M9
      - signoff routing, CI floorplan check
-     - floorplan check passed on both placed levels (placement run P1).
-       Route run R1: 0 detailed-route and 0 antenna violations
+     - passed on both routed levels (runs SO6, SO7)
    * - Channels
      - at most 10 um between slices
      - CI floorplan check
-     - 7.47 um, passed (placement run P1)
+     - 7.47 um (run R6)
    * - Static IR drop
      - 2.4% at full load (3% at 1.25 times), top 2.0%, slice 0.4%
      - signoff ir
-     - not run
+     - slice 0.38% VDD, 0.27% VSS (run SO6); top 1.38% VDD, 1.27% VSS with
+       the bumps as sources (run SO7); estimates
    * - Idle power
      - standard cells at most 15% of full load
      - own script
-     - 1.0% on the netlists of placement run P1 (estimate)
+     - 4.9% of 39.8 mW on the routed netlists of runs R5 and R6
    * - Partial-load power
      - standard cells at most 40% of full load
      - own script
-     - 17.0% on the netlists of placement run P1 (estimate)
+     - 23.6% on the same netlists
    * - Clock gating
      - at least 90% of the flip-flops of each level behind a gate
      - own script
-     - slice 100%, top 97.7%
+     - slice 100%, top 97.6% (runs R5, R6)
    * - Memory enables
-     - enabled only in cycles with an access, in the sustained run
+     - enabled only in cycles with an access
      - own script
-     - no idle enable in bench run full_load
+     - no enable without an access in the full-load, partial-load, mixed and
+       MBIST runs, and no clock gate active when idle, on the routed netlists
    * - Throughput
      - ops_per_kcycle at least 1,000, 32 INT8 MACs per cycle at plan
      - signoff goals
      - bench run full_load: 1,000, with DOT_PRODUCTS at 4
    * - Scan
      - 22 chains, none over about 1,100 flip-flops
-     - own scan shift simulation, CI
-     - 22 chains of at most 671, shift passes on the netlists of placement
-       run P1
+     - own scan shift simulation
+     - 22 chains of at most 671, shift passes on the routed netlists of runs
+       R5 and R6
    * - MBIST and TAP
      - all 30 macros tested, shown on the final netlists
-     - signoff gatesim
-     - bench runs mbist and reset_tap pass on RTL. Gate simulation not run
+     - signoff gatesim, own final-netlist test
+     - all 30 macros pass through the register port and the TAP on the routed
+       netlists, and a fault in one macro of each kind is reported for that
+       macro alone (check-final-netlist)
    * - Reset
      - no control output unknown after reset
      - own four-state simulation
-     - 0 of 21 control outputs unknown (Icarus, RTL)
+     - 0 of 21 control outputs unknown on the routed netlists
 
 21. Verification and sign-off
 =============================

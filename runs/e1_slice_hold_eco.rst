@@ -2,9 +2,9 @@
 .. e1_slice_hold_eco.rst  Hold ECO on the routed slice
 .. ===========================================================================
 
-=================================
+====================================
 E1: scan-input hold ECO on the slice
-=================================
+====================================
 
 1. Cause
 ========

@@ -2,9 +2,9 @@
 .. e2_top_eco.rst  Clock-gate and hold ECO on the routed top
 .. ===========================================================================
 
-=====================================
+======================================
 E2: clock-gate and hold ECO on the top
-=====================================
+======================================
 
 1. Cause
 ========

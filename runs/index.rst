@@ -40,6 +40,7 @@ SO6   vxu_slice whole sign-off run       +107.6    0        +8.4      0         
 H1    vxu_top   hold buffers by class    n/a       n/a      n/a       n/a        n/a   scratch of R4
 R6    vxu_top   ECO, final, GDS          +2.3      0        +3.1      0          0     87% of core
 SO7   vxu_top   whole sign-off run       +0.8      0        +2.4      0          0     3,189
+SO8   vxu_top   whole sign-off run       +0.8      0        +2.4      0          0     3,189
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -69,3 +70,4 @@ SO7   vxu_top   whole sign-off run       +0.8      0        +2.4      0         
    h1_top_hold_classes
    r6_top_route
    so7_top_signoff
+   so8_top_signoff

@@ -27,11 +27,11 @@ run SO6 signed off.
 
 ## Status
 
-The slice is **signed off**: its whole run SO6 gives SIGNOFF PASS in every
-mode and corner. The cluster as a whole is **not signed off** yet, and
-this is not a release. The top's whole run SO7 passes slack, IR drop,
-routing, LVS, clocks, power, equivalence and gate simulation in every mode
-and corner; it leaves open what `signoff/pending` lists with its figure:
+Both levels pass the sign-off command: the slice's whole run SO6 and the
+top's whole run SO8 give SIGNOFF PASS in every mode and corner, the top's
+with the bumps as the IR check's sources. The cluster as a whole is **not
+signed off** yet, and this is not a release, because one of the project's
+own checks fails, as `signoff/pending` lists with its figure:
 
 * Flat timing across the hierarchy (`make check-flat`): hold misses by
   1.6 ps at SS on one path, from the scan_in[3] port into the first flop
@@ -46,7 +46,10 @@ about 1 ps on most arcs; its ECO, its final stage and its sign-off read the
 signed-off slice. The ECO stage of R6 stopped on its own setup floor after
 its last round, and its final stage and GDS were run by hand on the
 complete database; the check has since been changed (runs/r6_top_route).
-A `make signoff` from a clean checkout of this commit was not run.
+The slice of runs R5 and SO6 was built from the flow of commit `00bd3d3`
+and the top of runs R6, SO7 and SO8 from commit `018db4e`; later commits
+changed only the ECO stage's last check, documents and records. A
+`make signoff` from a clean checkout of this commit was not run.
 
 RTL freeze is declared at commit `18d318d`, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a failing
@@ -58,12 +61,12 @@ that measured it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +107.6 ps at SS, hold +8.4 ps at FF | SO6 |
-| Core clock, top, every mode and corner | 937.5 MHz, WNS >= 0 | setup +0.8 ps at SS, hold +2.4 ps at FF | SO7 |
+| Core clock, top, every mode and corner | 937.5 MHz, WNS >= 0 | setup +0.8 ps at SS, hold +2.4 ps at FF | SO8 |
 | Flat timing across the hierarchy | WNS >= 0, every boundary net annotated | setup +0.8 ps at SS; hold -1.6 ps at SS on one path (open), +2.4 ps at FF; 0 boundary nets without parasitics; slices clocked 80 ps after the top on average at SS | `make check-flat` on SO6 and SO7 |
 | Static IR drop, slice | 0.4% at full load | VDD 0.38%, VSS 0.27% (estimate) | SO6 |
-| Static IR drop, top, bumps as sources | 2.0% at full load | VDD 1.38%, VSS 1.27% (estimate) | SO7 |
+| Static IR drop, top, bumps as sources | 2.0% at full load | VDD 1.38%, VSS 1.27% (estimate) | SO8 |
 | Same, each macro at exactly 2.0 mW | 2.0% | VDD 0.89%, VSS 0.81% on the estimated grid (estimate) | T1 |
-| Cluster power at full load | estimate | 256.4 mW at TT (estimate) | SO7 |
+| Cluster power at full load | estimate | 256.4 mW at TT (estimate) | SO8 |
 | Sustained issue rate | ops_per_kcycle >= 1000 | 1000, buses busy 31 of 32 bus-cycles | bench, test=full_load |
 | Idle standard-cell power | <= 15% of full load | 4.9% of 39.8 mW | `make check-power` on R5 and R6 |
 | Partial-load standard-cell power | <= 40% of full load | 23.6% | `make check-power` on R5 and R6 |
@@ -74,16 +77,24 @@ that measured it.
 | Four-state reset | no unknown control output | 0 of 21 | `make check-xprop-netlist` |
 | MBIST and resets on the routed netlists | all 30 macros at speed, each fault reported alone | 27 of 27 runs as required: all 30 macros pass through both ports, each forced fault reported for its own macro alone, trst_n in mid-traffic; 5 bad runs fail | `make check-final-netlist` on R5 and R6 |
 | Slice outline | 3:2 at 54%, at most 7,760 um2 | 71.3 x 107.7 um (7,685 um2), 56.4% routed | SO6 |
-| Top outline | at most 41,000 um2 | 182.0 x 222.9 um (40,581 um2) | SO7 |
+| Top outline | at most 41,000 um2 | 182.0 x 222.9 um (40,581 um2) | SO8 |
 | Channels between slices | <= 10 um | 7.47 um | R6 |
-| Routing layers | slice M1-M6, top M1-M7, supplies M8-M9 | slice M2-M6; top M2-M7, supplies to M9 | SO6, SO7 |
+| Routing layers | slice M1-M6, top M1-M7, supplies M8-M9 | slice M2-M6; top M2-M7, supplies to M9 | SO6, SO8 |
 | Slice size | about 21,000 cells | 19,333 cells at DOT_PRODUCTS 4 | SO6 |
-| Coverage | 90% of lines and branches | top 99.9% / 99.5%, slice 100% / 99.3% | SO6, SO7 |
-| Mutants | 85% of all, 70% of control | slice 100% / 75% | SO6 |
+| Coverage | 90% of lines and branches | top 99.9% / 99.5%, slice 100% / 99.3% | SO6, SO8 |
+| Mutants | 85% of all, 70% of control | slice 100% / 75%, top 93% / 90% | SO6, SO8 |
 
 Figures that involve the register-file macros rest on their typical-only
 timing views and are estimates, and so are power and IR drop, which count
 each macro at its Liberty power plus 2.0 mW.
+
+## Release
+
+No release has been made, and no commit is tagged v1.0. The cluster is not
+signed off while flat timing misses hold, and the release run, one
+`make signoff` from a clean checkout, has not been run. The best routed
+databases are those of runs R5 (slice) and R6 (top), built from this
+commit's flow with the exceptions that the Status section gives.
 
 ## Layout of the repository
 
