@@ -120,10 +120,11 @@ has not run yet.
      - serious
      - Each rail has its own 50 um array, offset by 25 um, each bump feeds
        M9 at several points, and the drop is split 2.0% top and 0.4% slice.
-     - The slice's drop is 0.35% on VDD and 0.25% on VSS (run SO2, after
-       run R3 strengthened its grid over the register files). At the top,
-       with the bumps as sources, run SO3 measured 14.99% on VDD and 9.80%
-       on VSS: the top grid fails and is open (signoff/pending)
+     - The slice's drop is 0.38% on VDD and 0.27% on VSS (run SO6). At the
+       top, with the bumps as sources, runs SO3 and SO4 measured 15.0% on
+       VDD and 9.8% on VSS on the first grid; with the M8/M9 mesh and the
+       bump arrays centred on the die (section 2 below) run SO8 measured
+       1.38% and 1.27%
    * - R11
      - The top's own flip-flops (over 4,000) did not fit four chains of
        about 1,100.
