@@ -53,3 +53,11 @@ the specification lists (92, 93, 95 among them).
 
 ``signoff run signoff/vxu_slice.toml --only drc --seed N`` for N = 2 and 3,
 each into its own folder.
+
+Both draws passed, each on 36 of the 88 windows::
+
+    PASS  drc          3 of 3 items passed      (seed 2)
+    PASS  drc          3 of 3 items passed      (seed 3)
+
+Three draws of 36 windows each found no marker outside the stock classes.
+The draws may overlap, so they do not cover the whole die.
