@@ -340,22 +340,32 @@ check-floorplan-negative: $(CI_DB)
 # Every level from RTL to GDS, the sign-off command on each, then the
 # project's own checks on the routed views.
 
-.PHONY: signoff signoff-slice signoff-top signoff-checks
+.PHONY: signoff signoff-slice signoff-top signoff-top-run signoff-checks
 
 # Every part runs even when an earlier one fails, and the target fails
-# when any of them did
-signoff: slice-final top-final
+# when any of them did. The slice's run, on 4 cores, goes beside the top's
+# flow on NUM_CORES, which needs only the slice's views. SIGNOFF_FLAGS
+# passes --record or --release to both runs.
+SLICE_SIGNOFF_JOBS := 4
+
+signoff:
 	@status=0; \
-	signoff run signoff/vxu_slice.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/vxu_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) -j2 -k signoff-slice top-final SIGNOFF_JOBS=$(SLICE_SIGNOFF_JOBS) || status=1; \
+	$(MAKE) signoff-top-run || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
+SIGNOFF_JOBS  ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
+
 signoff-slice: slice-final
-	signoff run signoff/vxu_slice.toml -j $(NUM_CORES)
+	signoff run signoff/vxu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice top-final
-	signoff run signoff/vxu_top.toml -j $(NUM_CORES)
+	$(MAKE) signoff-top-run
+
+signoff-top-run: top-final
+	signoff run signoff/vxu_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # Every check runs, failed or not; the power check builds the bench image
 # that the macro enable check then reuses

@@ -27,7 +27,7 @@ SLICE_CORNERS := SS TT FF
 
 define slice_view
 $(SLICE_VIEWS)/stamps/$(1).hash: FORCE | $(SLICE)/final.odb
-	@$$(call stamp,$$@,flow/vxu_slice/abstract.tcl $(COMMON_TCL) flow/vxu_slice/settings.tcl constraints/vxu_slice.sdc $(SLICE)/final.odb $(SLICE)/final.spef,$(1))
+	@$$(call stamp,$$@,flow/vxu_slice/abstract.tcl flow/scripts/view_checks.tcl $(COMMON_TCL) flow/vxu_slice/settings.tcl constraints/vxu_slice.sdc $(SLICE)/final.odb $(SLICE)/final.spef,$(1))
 
 $(SLICE_VIEWS)/vxu_slice_$(1).lib: $(SLICE_VIEWS)/stamps/$(1).hash
 	mkdir -p $(SLICE)/logs

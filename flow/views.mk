@@ -13,7 +13,7 @@ VIEW_MODES   := func shift mbist
 # Top views from the routed top, one corner a session
 # ---------------------------------------------------------------------------
 
-TOP_ABSTRACT_INPUTS := flow/vxu_top/abstract.tcl $(COMMON_TCL) flow/vxu_top/settings.tcl \
+TOP_ABSTRACT_INPUTS := flow/vxu_top/abstract.tcl flow/scripts/view_checks.tcl $(COMMON_TCL) flow/vxu_top/settings.tcl \
                        constraints/vxu_top.sdc $(TOP)/final.odb $(TOP)/final.spef
 
 define top_view

@@ -4,6 +4,7 @@
 
 source flow/scripts/platform.tcl
 source flow/vxu_slice/settings.tcl
+source flow/scripts/view_checks.tcl
 
 # One corner a session, so that each view keeps its own clock to output
 set corner $::env(ABSTRACT_CORNER)
@@ -31,6 +32,7 @@ report_clock_min_period
 report_clock_skew -digits 1
 
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $views/${design_name}_$corner.lib
+derate_view_checks $views/${design_name}_$corner.lib
 
 if {$corner ne "SS"} {
   exit

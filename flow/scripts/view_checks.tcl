@@ -1,0 +1,193 @@
+# ===========================================================================
+# view_checks.tcl  Derated setup and hold checks for a block's timing view
+# ===========================================================================
+# write_timing_model times a block's input checks without the timing
+# derates of its SDC. The slice's hold check on scan_in[3] came out 18 ps
+# below the derated figure at SS, and the top's run met hold by 21 ps on a
+# path that flat timing missed by 1.6 ps. Each setup and hold check of the
+# written view is timed twice here, with the derates and without, and the
+# difference of the two worst slacks is added to the model's value. The
+# difference holds for checks bounded by a clock period and by a maximum
+# delay alike. Clock-to-output arcs are left alone, since the top derates
+# them as cell delays.
+
+# Checks of a view: a list of {pin related type edge value} in file order
+proc view_checks_read {lib} {
+  set in [open $lib]
+  set lines [split [read $in] "\n"]
+  close $in
+  set checks {}
+  set pin ""
+  set related ""
+  set type ""
+  set edge ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+      set edge ""
+    } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> name]} {
+      set related $name
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> rf template]} {
+      if {$template ne "scalar"} {
+        error "view check of $pin has a table ($template), which is not handled"
+      }
+      set edge $rf
+    } elseif {$type in {setup_rising hold_rising} && $edge ne ""
+              && [regexp {values\("([^"]+)"\)} $line -> value]} {
+      lappend checks [list $pin $related $type $edge $value]
+      set edge ""
+    }
+  }
+  return [list $lines $checks]
+}
+
+# The clock defined on a port
+proc view_checks_clock {port_name} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $port_name} {
+        return $clock
+      }
+    }
+  }
+  error "no clock is defined on $port_name"
+}
+
+# Worst slack of one input edge against one clock, in ps. The input is
+# launched at the clock's edge with no external delay and no uncertainty.
+proc view_checks_slack {pin clock type edge} {
+  set min_max [expr {$type eq "hold_rising" ? "min" : "max"}]
+  set ends [find_timing_paths -${edge}_from [get_ports $pin] -to $clock \
+              -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "no $min_max path from $pin ($edge) to [get_name $clock]"
+  }
+  set worst ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Worst slack of every check, keyed by pin, related pin, type and edge
+proc view_checks_slacks {checks single multiple related_of} {
+  set slack_of [dict create]
+  foreach pin $single {
+    set related [lindex [dict get $related_of $pin] 0]
+    set_input_delay 0 -clock [view_checks_clock $related] [get_ports $pin]
+  }
+  foreach check $checks {
+    lassign $check pin related type edge
+    if {$pin in $single} {
+      dict set slack_of $pin,$related,$type,$edge \
+        [view_checks_slack $pin [view_checks_clock $related] $type $edge]
+    }
+  }
+  foreach pin $multiple {
+    foreach related [dict get $related_of $pin] {
+      set clock [view_checks_clock $related]
+      set_input_delay 0 -clock $clock [get_ports $pin]
+      foreach type {setup_rising hold_rising} {
+        foreach edge {rise fall} {
+          dict set slack_of $pin,$related,$type,$edge [view_checks_slack $pin $clock $type $edge]
+        }
+      }
+    }
+  }
+  return $slack_of
+}
+
+# Time every check of the view twice and write the view over
+proc derate_view_checks {lib} {
+  lassign [view_checks_read $lib] lines checks
+  if {![llength $checks]} {
+    error "no setup or hold check found in $lib"
+  }
+
+  # Each input pin is launched by the clock of its checks; a pin checked
+  # against two clocks is timed once for each with only that clock's delay.
+  # The derates are taken off for the second pass, and the session is not
+  # used for timing afterwards.
+  set related_of [dict create]
+  foreach check $checks {
+    lassign $check pin related
+    dict lappend related_of $pin $related
+  }
+  foreach clock [all_clocks] {
+    set_clock_uncertainty 0 $clock
+  }
+  set single {}
+  set multiple {}
+  dict for {pin relateds} $related_of {
+    set relateds [lsort -unique $relateds]
+    dict set related_of $pin $relateds
+    if {[llength $relateds] == 1} {
+      lappend single $pin
+    } else {
+      lappend multiple $pin
+    }
+  }
+
+  set derated [view_checks_slacks $checks $single $multiple $related_of]
+  unset_timing_derate
+  set nominal [view_checks_slacks $checks $single $multiple $related_of]
+
+  # Write the timed values over the model's, in file order
+  set pin ""
+  set related ""
+  set type ""
+  set edge ""
+  set out {}
+  set worst_change 0.0
+  set worst_check ""
+  set agree 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+      set edge ""
+    } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> name]} {
+      set related $name
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf]} {
+      set edge $rf
+    } elseif {$type in {setup_rising hold_rising} && $edge ne ""
+              && [regexp {^(.*values\(")([^"]+)("\).*)$} $line -> head value tail]} {
+      set key $pin,$related,$type,$edge
+      set change [expr {[dict get $nominal $key] - [dict get $derated $key]}]
+      set timed [expr {$value + $change}]
+      # The model's value against the nominal pass, for checks bounded by
+      # the clock period
+      set period [get_property [view_checks_clock $related] period]
+      set own [expr {$type eq "hold_rising" ? -[dict get $nominal $key] : $period - [dict get $nominal $key]}]
+      if {abs($own - $value) < 0.5} {
+        incr agree
+      }
+      if {abs($change) > abs($worst_change)} {
+        set worst_change $change
+        set worst_check "$type $pin $edge [format %.1f $value] -> [format %.1f $timed]"
+      }
+      set line [format "%s%.5f%s" $head $timed $tail]
+      set edge ""
+    }
+    lappend out $line
+  }
+  set file [open $lib w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts [format "view checks derated: %d in %s, largest change %+.1f ps (%s)" \
+          [llength $checks] [file tail $lib] $worst_change $worst_check]
+  puts [format "view checks whose model value equals the nominal pass within 0.5 ps: %d of %d" \
+          $agree [llength $checks]]
+}
