@@ -78,7 +78,7 @@ proc view_checks_slack {pin clock type edge} {
 }
 
 # Worst slack of every check, keyed by pin, related pin, type and edge
-proc view_checks_slacks {checks single multiple related_of} {
+proc view_checks_slacks {checks single related_of} {
   set slack_of [dict create]
   foreach pin $single {
     set related [lindex [dict get $related_of $pin] 0]
@@ -91,17 +91,6 @@ proc view_checks_slacks {checks single multiple related_of} {
         [view_checks_slack $pin [view_checks_clock $related] $type $edge]
     }
   }
-  foreach pin $multiple {
-    foreach related [dict get $related_of $pin] {
-      set clock [view_checks_clock $related]
-      set_input_delay 0 -clock $clock [get_ports $pin]
-      foreach type {setup_rising hold_rising} {
-        foreach edge {rise fall} {
-          dict set slack_of $pin,$related,$type,$edge [view_checks_slack $pin $clock $type $edge]
-        }
-      }
-    }
-  }
   return $slack_of
 }
 
@@ -112,10 +101,13 @@ proc derate_view_checks {lib} {
     error "no setup or hold check found in $lib"
   }
 
-  # Each input pin is launched by the clock of its checks; a pin checked
-  # against two clocks is timed once for each with only that clock's delay.
-  # The derates are taken off for the second pass, and the session is not
-  # used for timing afterwards.
+  # Each input pin is launched by the clock of its checks. A pin checked
+  # against two clocks keeps the model's values: OpenSTA cannot replace
+  # its SDC delay, which has a reference pin, by one of the other clock.
+  # At the top these are rst_n, scan_en and test_mode, whose checks are
+  # bounded by maximum delays that ignore clock latency. The derates are
+  # taken off for the second pass, and the session is not used for timing
+  # afterwards.
   set related_of [dict create]
   foreach check $checks {
     lassign $check pin related
@@ -136,9 +128,12 @@ proc derate_view_checks {lib} {
     }
   }
 
-  set derated [view_checks_slacks $checks $single $multiple $related_of]
+  foreach pin $multiple {
+    puts "view check kept at the model's value: $pin, checked against [join [dict get $related_of $pin] { and }]"
+  }
+  set derated [view_checks_slacks $checks $single $related_of]
   unset_timing_derate
-  set nominal [view_checks_slacks $checks $single $multiple $related_of]
+  set nominal [view_checks_slacks $checks $single $related_of]
 
   # Write the timed values over the model's, in file order
   set pin ""
@@ -165,6 +160,11 @@ proc derate_view_checks {lib} {
     } elseif {$type in {setup_rising hold_rising} && $edge ne ""
               && [regexp {^(.*values\(")([^"]+)("\).*)$} $line -> head value tail]} {
       set key $pin,$related,$type,$edge
+      if {$pin in $multiple} {
+        lappend out $line
+        set edge ""
+        continue
+      }
       set change [expr {[dict get $nominal $key] - [dict get $derated $key]}]
       set timed [expr {$value + $change}]
       # The model's value against the nominal pass, for checks bounded by
