@@ -9,13 +9,13 @@ Design review
 1. Findings
 ===========
 
-The plan was reviewed against the requirements before design work by
-reviewers who had no part in it, and each finding came with a failing case.
-Findings R1 to R11 come from that review and cases 1 to 5 from a second
-review of the revised plan. Every row is resolved in the specification, and
-cases 1 to 5 are fixed in the RTL and the constraints. The last column names
-the bench run or check that covers each row, and marks as planned whatever
-has not run yet.
+Before design work the plan was reviewed independently against the
+requirements, and each finding came with a failing case. Findings R1 to R11
+come from that review, and cases 1 to 5 from a second review of the revised
+plan. Every row is resolved in the specification, and cases 1 to 5 are fixed
+in the RTL and the constraints. The last column names the bench run or check
+that covers each row. Coverage that has not yet run is marked as planned.
+The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +28,9 @@ has not run yet.
      - Covered by
    * - R1
      - A load to p12 with only some elements enabled is written in cycle 8.
-       A reader in its RR cycle 8 took the whole operand from the bus and a
-       reader in cycle 10 took the register file, so they saw two values of
-       p12.
+       A reader in its RR cycle 8 took the whole operand from the bus, and a
+       reader in cycle 10 took the register file. The two readers saw two
+       values of p12.
      - serious
      - Every write carries one mask bit per 32-bit element, and both bypass
        windows merge element by element with the register-file read.
@@ -50,13 +50,13 @@ has not run yet.
        data was written. Its late acceptance cleared the ready bit again and
        every consumer waited forever.
      - serious
-     - Load destinations have their own channel (disp_ld\_) that a full
-       queue does not stall, and load data must follow the acceptance of
-       its destination.
+     - Load destinations have a separate channel (disp_ld\_), which a full
+       queue does not stall. Load data must follow the acceptance of its
+       destination.
      - bench run queue_full, and the bench's assertion of the order
    * - R4
-     - A store-data operation has no bus slot, so its ROB id never appeared
-       on cmpl\_.
+     - A store-data operation has no bus slot, and its ROB id never
+       appeared on cmpl\_.
      - moderate
      - The st\_ transfer carries the ROB id and is the operation's
        completion.
@@ -78,28 +78,28 @@ has not run yet.
      - Every clock and every port delay exists in every mode. The flow's SDC
        leaves scan_en, test_mode and mbist_sel free, and no sign-off mode
        holds a gate enable at 1 (see case 2).
-     - early sign-off in func, shift and mbist on both levels; whole
+     - early sign-off in func, shift and mbist on both levels. Whole
        sign-off run SO2 of the routed slice, whose slack passes in all
-       three modes at SS, TT and FF (shift hold +6.3 ps at FF), and the
-       top's run SO4
+       three modes at SS, TT and FF (shift hold +6.3 ps at FF), and run
+       SO4 of the top
    * - R7
      - A TAP MBIST request left up with tck stopped was taken as new after a
        later rst_n, starting MBIST under traffic. A trst_n just after a
        request let the clk side sample half-cleared data.
      - serious
-     - A request still up after rst_n is acknowledged without acting,
-       trst_n keeps an open request and its data, and MBIST starts only in
-       an idle cluster with every ready low while it runs.
+     - A request still up after rst_n is acknowledged without acting on it.
+       trst_n keeps an open request and its data. MBIST starts only in an
+       idle cluster, and all ready outputs are low while it runs.
      - bench run reset_tap
    * - R8
      - Reset assertion synchronized through two stages left AWREADY and
        disp_ready high for two cycles after the reset input fell, and the
        transfers taken then were lost.
      - serious
-     - Superseded by case 5. Ports are gated by the synchronized reset, so
-       each transfer is taken by running logic or refused. One taken just
-       before the logic enters reset is lost like any work in flight, and
-       the sender is reset with the same domain.
+     - Superseded by case 5. Ports are gated by the synchronized reset,
+       and each transfer is either taken by running logic or refused. A
+       transfer taken just before the logic enters reset is lost like any
+       work in flight, and the sender is reset with the same domain.
      - bench runs reset_core and reset_reg, at random phases with an
        access in the first cycle after each reset
    * - R9
@@ -107,33 +107,35 @@ has not run yet.
        edge, and a second column behind the first sent about 630 nets
        across it on M6, 72% of the slice's share.
      - serious
-     - Even copies stand in a column on the outer edge and odd copies in a
-       mirrored column on the spine-facing edge, pins facing the datapath.
+     - The even copies stand in a column on the outer edge and the odd
+       copies in a mirrored column on the spine-facing edge. The pins of
+       both columns face the datapath.
      - floorplan check on the placed and routed slice, macro places and
-       orientation. Route run R3 of the slice: M6 use over the even column
-       0.0%, over the odd column 22.1%, no overflow, and routing passes in
-       run SO2
+       orientation. Route run R3 of the slice uses 0.0% of M6 over the
+       even column and 22.1% over the odd column, with no overflow.
+       Routing passes in run SO2
    * - R10
      - With VDD and VSS on one checkerboard, each bump fed 3,960 um2, and
        the macros alone scaled the top's drop to about 2.0%, or 4.0% with
        one feed point per bump.
      - serious
-     - Each rail has its own 50 um array, offset by 25 um, each bump feeds
-       M9 at several points, and the drop is split 2.0% top and 0.4% slice.
-     - The slice's drop is 0.38% on VDD and 0.27% on VSS (run SO6). At the
-       top, with the bumps as sources, runs SO3 and SO4 measured 15.0% on
-       VDD and 9.8% on VSS on the first grid; with the M8/M9 mesh and the
-       bump arrays centred on the die (section 2 below) run SO8 measured
-       1.38% and 1.27%
+     - Each rail has a separate 50 um bump array, offset by 25 um from the
+       other. Each bump feeds M9 at several points. The drop is split into
+       2.0% for the top and 0.4% for the slice.
+     - The drop of the slice is 0.38% on VDD and 0.27% on VSS (run SO6).
+       At the top, with the bumps as sources, runs SO3 and SO4 measured
+       15.0% on VDD and 9.8% on VSS on the first grid. With the M8 and M9
+       mesh and the bump arrays centred on the die (section 2), run SO8
+       measured 1.38% and 1.27%
    * - R11
      - The top's own flip-flops (over 4,000) did not fit four chains of
        about 1,100.
      - moderate
-     - The top gets as many chains as its first synthesis needs (six), and
-       load masks are kept per element (15 bits an entry).
+     - The top gets as many chains as its first synthesis needs (six). Load
+       masks are kept per element (15 bits an entry).
      - scan shift check through all 22 chains on the final netlists of
-       both levels (make check-scan on the routed views), and the
-       floorplan check's chain count and length (six top chains of 670 to
+       both levels (make check-scan on the routed views), and the chain
+       count and length in the floorplan check (six top chains of 670 to
        671)
    * - 1
      - A load's register was dispatched again while the load still waited
@@ -144,8 +146,8 @@ has not run yet.
      - bench run mixed, load register reuse right after each cmpl_ld\_
        report
    * - 2
-     - Shift-mode sign-off held scan_en at 1, so OpenSTA passed no edge
-       through the clock gates and every gated flip-flop went untimed.
+     - Shift-mode sign-off held scan_en at 1. OpenSTA then passed no edge
+       through the clock gates, and every gated flip-flop went untimed.
      - serious
      - The shift SDC puts no case analysis on scan_en, nor on test_mode,
        which reaches the slices' root gate enable.
@@ -158,7 +160,7 @@ has not run yet.
        write.
      - serious
      - Dispatch rule 1 requires earlier writers and readers to complete
-       before a register becomes a destination again, so a masked write
+       before a register becomes a destination again. A masked write then
        merges into settled contents.
      - bench run mixed, masked rewrites checked against the model
    * - 4
@@ -170,7 +172,7 @@ has not run yet.
      - bench run mixed, same-cycle load destinations and operations
    * - 5
      - An asynchronously asserted reset gated ready outputs mid-cycle while
-       the logic behind them still ran, so the two sides disagreed on a
+       the logic behind them still ran, and the two sides disagreed on a
        transfer.
      - serious
      - Reset assertion and release are both synchronized through two
@@ -183,13 +185,13 @@ has not run yet.
 2. Top power grid
 =================
 
-The top's power grid was redesigned after run SO4 (15.0% on VDD, 9.8% on
-VSS against 2.0%). Before it was built, the new grid was reviewed against
-the requirements and the floorplan by a reviewer with no part in it, who
-ran its pdn script on the placed top, a resistive model of M6 to M9 with
-sign-off's resistances and powers, and the kit's deck on the supply
-shapes. The table below gives the findings. None broke the 14 mV share of
-the top or added a class of DRC error.
+The power grid of the top was redesigned after run SO4 (15.0% on VDD and
+9.8% on VSS against 2.0%). Before it was built, the new grid was reviewed
+independently against the requirements and the floorplan. The review ran the
+pdn script on the placed top, a resistive model of M6 to M9 with the
+resistances and powers of sign-off, and the PDK DRC deck on the supply
+shapes. None of the findings broke the 14 mV share of the top or added a
+class of DRC error. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +208,9 @@ the top or added a class of DRC error.
        straps (143 V6 arrays of 28 cuts a rail), not the two sets the
        scripts described.
      - minor
-     - The comments now state what is built. One set gives 8 uA a V6 cut
-       at full load, so no second set was added.
-     - pdn script of the top; whole sign-off run of the top (ir)
+     - The script comments now describe the grid as built. One set gives
+       8 uA per V6 cut at full load, and no second set was added.
+     - pdn script of the top and whole sign-off run of the top (ir)
    * - G2
      - The slices' M7 offsets count from each slice's west edge, mirrored
        or not, so on the mirrored slices the VSS pins ran 6.05 um past
@@ -218,17 +220,18 @@ the top or added a class of DRC error.
      - The slices' set starts on VSS 2.6 um from each slice's west edge,
        so no VSS pin runs more than 2.6 um past a strap. An extra VSS
        strap 0.9 um from the edge, the first fix, took the M7 tracks that
-       the ld\_ and st\_ band pins jog on at the die edges, and the global
-       router then reported 38 overflows, so it was dropped.
-     - global route of the rebuilt top; whole sign-off run of the top (ir)
+       the ld\_ and st\_ band pins jog on at the die edges. The global
+       router then reported 38 overflows, and the extra strap was dropped.
+     - global route of the rebuilt top and whole sign-off run of the top
+       (ir)
    * - G3
      - The estimate of the grid (run T1, case D) started the slices' M7
        set on VSS, while the built grid starts it on VDD, which moves the
        east slices' VSS drop from about 5.7 mV to about 10.2 mV in
        sign-off's terms.
      - minor
-     - The run record says so; the figure that counts is that of the
-       whole sign-off run of the rebuilt top.
+     - The run record states this. The figure that counts is the one from
+       the whole sign-off run of the rebuilt top.
      - whole sign-off run of the top (ir)
    * - G4
      - Each spine register file gets one VDD M7 strap. On the first
@@ -240,7 +243,7 @@ the top or added a class of DRC error.
        at each macro edge, would restore the margin.
      - whole sign-off run of the top (ir)
    * - G5
-     - The specification's power-grid section still described the old
+     - The power-grid section of the specification still described the old
        straps under the bump lines and the old bump positions.
      - minor
      - Section 18 of the specification gives the new grid and bumps.

@@ -400,13 +400,36 @@ LEF            LEVEL.lef                                    the routed level's a
                                                             area blocked
 Liberty        LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib     write_timing_model on the routed level
                                                             with its SPEF, each corner in its own
-                                                            session, no driving cell on the ports
+                                                            session, no driving cell on the ports,
+                                                            setup and hold checks timed again with
+                                                            the level's derates (section 10.1)
 SDC            LEVEL.sdc and LEVEL.func.sdc, .shift.sdc,    the repository's constraints. The mode
                .mbist.sdc                                   files source the flow file beside them
 ============== ============================================ ==========================================
 
-The slice's LEF and Liberty views are the ones the top is built with. The
-flow SDC leaves test_mode free, so each Liberty view holds arcs from rst_n,
+The slice's LEF and Liberty views are the ones the top is built with.
+
+10.1 Derated checks
+-------------------
+
+write_timing_model times a level's input checks without the 5% early and
+late derates of its SDC, and the next level derates only its own cells and
+the views' clock-to-output arcs. A hold check inside a view therefore came
+out short by 5% of the level's clock insertion and data delay. On the
+slice's scan_in[3] at SS it was 18 ps short, which let the top meet hold
+by 21 ps on a path that flat timing missed by 1.6 ps. Each setup and hold check is
+timed again with the derates and without, and the difference of the two
+worst slacks is added to the model's value. At SS this raised the slice's
+hold checks by a median of 19.7 ps and its setup checks by 19.4 ps. A pin
+checked against two clocks keeps the model's values, since OpenSTA cannot
+replace its SDC delay, which has a reference pin; these are the top's
+rst_n, scan_en and test_mode, whose checks are bounded by maximum delays
+that ignore clock latency.
+
+10.2 Test controls in the views
+-------------------------------
+
+The flow SDC leaves test_mode free, so each Liberty view holds arcs from rst_n,
 reg_rst_n and test_mode to the valid and ready outputs through the reset
 bypass, and functional timing at the next level must hold test_mode at 0.
 The SDC files name cells inside the level and apply to its own netlist

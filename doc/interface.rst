@@ -9,19 +9,19 @@ chongzuo-vxu interface specification
 1. Overview
 ===========
 
-chongzuo-vxu executes 256-bit integer SIMD operations for one core. Every
+chongzuo-vxu executes 256-bit integer SIMD operations for one core. Each
 register is 256 bits wide and holds eight 32-bit elements. Element ``i``
 occupies bits ``32*i+31`` to ``32*i``. A 32-bit element holds four 8-bit or
 two 16-bit sub-elements, little-endian within the element. The cluster owns
 128 physical registers, ``p0`` to ``p127``, named by a 7-bit tag. Registers
-with an even tag form the even half of the register file, those with an odd
-tag the odd half.
+with an even tag form the even half of the register file, and registers with
+an odd tag form the odd half.
 
 All ports except the register port and the test access port are sampled on
-the rising edge of ``clk``. A transfer on a valid/ready pair takes place in a
-cycle in which both are high. A valid that has been raised is held, with its
-data, until the transfer takes place. Every ready output depends only on
-state inside the cluster, never on a valid input. A data or tag output is
+the rising edge of ``clk``. A transfer on a valid/ready pair takes place in
+a cycle in which both are high. A valid that has been raised is held, with
+its data, until the transfer takes place. Each ready output depends only on
+state inside the cluster and not on any valid input. A data or tag output is
 defined only while its valid is high, except where section 6 gives its value
 after a reset.
 
@@ -59,8 +59,9 @@ scan_out       out   22      Scan chain outputs, numbered as scan_in
 ------------
 
 Operations arrive in program order on ``disp_``. Load destinations arrive on
-``disp_ld_``, which has its own valid and ready and takes no queue entry, so
-a full queue never stalls it. The fields of an operation are listed below.
+``disp_ld_``, which has a separate valid and ready and takes no queue entry.
+A full queue therefore does not stall it. The dispatch ports are listed
+below.
 
 ============== ===== ======= ====================================================
 Port           Dir   Width   Description
@@ -87,15 +88,16 @@ disp_ld_ready  out   1       Low only in reset and while MBIST runs
 disp_ld_dst    in    7       Load destination register
 ============== ===== ======= ====================================================
 
-The cluster returns ``disp_rob`` and ``disp_stid`` unchanged and never
-interprets them. A queue entry is free again from the second cycle after its
+The cluster returns ``disp_rob`` and ``disp_stid`` unchanged and does not
+interpret them. A queue entry is free again from the second cycle after its
 operation is picked, once its payload has been read.
 
 2.3 Load data
 -------------
 
 Load data for a register arrives on ``ld_`` after its destination has been
-accepted on ``disp_ld_``. The load buffer holds 64 entries.
+accepted on ``disp_ld_``. The load buffer holds 64 entries. The load data
+ports are listed below.
 
 ============== ===== ======= ====================================================
 Port           Dir   Width   Description
@@ -115,10 +117,10 @@ all-zero mask changes no element and is still reported.
 -----------------------------
 
 Store data has no ready, because dispatch sends a store-data operation only
-when the load-store unit has room for its data. Completion reports every
-operation other than STD in its write-back cycle, on the channel of the half
-that its destination belongs to. The load-write channel reports every load
-write in its write-back cycle.
+when the load-store unit has room for its data. Each operation other than
+STD is reported in its write-back cycle, on the channel of the half that
+holds its destination. The load-write channel reports each load write in its
+write-back cycle. The store-data and completion ports are listed below.
 
 =============== ===== ======= ===================================================
 Port            Dir   Width   Description
@@ -138,18 +140,19 @@ cmpl_ld_dst     out   7       That register
 Every dispatched ROB id is reported exactly once, on ``cmpl_`` or on
 ``st_``, unless a core reset removes its operation first (section 6.1).
 Operations complete out of program order. A register reported on ``cmpl_``
-or ``cmpl_ld_`` holds the new elements from the next cycle. No output of
-this section has a ready, and every valid is high for one cycle for each
-report. In one cycle each half reports at most one write, either on its own
-``cmpl_`` channel or on ``cmpl_ld_``, so ``cmpl_ld_valid`` with an even
-``cmpl_ld_dst`` is never high together with ``cmpl_even_valid``, and
-likewise for the odd half.
+or ``cmpl_ld_`` holds the new elements from the next cycle. None of these
+outputs has a ready, and each valid is high for one cycle per report. In one
+cycle each half reports at most one write, either on its ``cmpl_`` channel
+or on ``cmpl_ld_``. ``cmpl_ld_valid`` with an even ``cmpl_ld_dst`` is
+therefore never high together with ``cmpl_even_valid``, and the same holds
+for the odd half.
 
 2.5 Register port
 -----------------
 
 The register port is an AXI4-Lite slave on ``reg_clk`` with 12-bit addresses
-and 32-bit data. ``AWPROT`` and ``ARPROT`` are not present.
+and 32-bit data. ``AWPROT`` and ``ARPROT`` are not present. The port signals
+are listed below.
 
 ============== ===== ======= ====================================================
 Port           Dir   Width   Description
@@ -195,17 +198,17 @@ Read               The register is sampled at the edge at which
 ================== ===========================================================
 
 During a core reset the response to an access to a core-domain register
-(section 5) is held, which section 6.1 describes. ``s_axi_bresp``,
+(section 5) is held, as described in section 6.1. ``s_axi_bresp``,
 ``s_axi_rdata`` and ``s_axi_rresp`` are defined only while their valid is
 high.
 
 3. Operations
 =============
 
-Each operation works element by element at its element size within every
-32-bit element, and writes the 32-bit elements whose mask bit is set. The
-other elements of the destination keep their contents, and an operation with
-an all-zero mask changes no element but is still reported. ``a``, ``b`` and
+Each operation works element by element at its element size within each
+32-bit element, and it writes the 32-bit elements whose mask bit is set. The
+other elements of the destination keep their contents. An operation with an
+all-zero mask changes no element but is still reported. ``a``, ``b`` and
 ``c`` are sources 0, 1 and 2. Saturation, comparison, minimum and maximum
 treat the operands as signed when ``disp_signed`` is 1. ``disp_esize`` 3 is
 reserved for ALU operations, and their result is then undefined.
@@ -251,8 +254,9 @@ double-width product, and bits 3 to 1 are ignored. Sources are a and b.
 
 Each 32-bit result element is ``c + a0*b0 + a1*b1 + a2*b2 + a3*b3``, where
 ``a0`` to ``a3`` and ``b0`` to ``b3`` are the four 8-bit sub-elements of the
-same element of a and b, signed when ``disp_signed`` is 1, and the sum wraps
-at 32 bits. ``disp_op`` and ``disp_esize`` are ignored. Sources are a, b and c.
+same element of a and b. The sub-elements are signed when ``disp_signed`` is
+1, and the sum wraps at 32 bits. ``disp_op`` and ``disp_esize`` are ignored.
+Sources are a, b and c.
 
 3.4 Store data (class 3)
 ------------------------
@@ -264,12 +268,8 @@ its ROB id and store id. It writes no register and uses no result bus.
 -----------
 
 An operation whose sources are ready and whose bus slot is free when it is
-accepted can be picked in the next cycle. Counting the cycle of its
-``disp_`` transfer as cycle 0, its report then comes in the cycle given
-below. A later pick, which the picker may choose under contention, delays
-the report by the same number of cycles. Load data accepted on ``ld_`` in
-cycle 0 into an empty load buffer is written and reported on ``cmpl_ld_``
-in cycle 10 at the earliest.
+accepted can be picked in the next cycle. With the cycle of its ``disp_``
+transfer counted as cycle 0, its report then comes in the cycle given below.
 
 ========== ================= ==================
 Class      Report            Earliest cycle
@@ -281,16 +281,19 @@ DOT        same              11
 STD        ``st_``           7
 ========== ================= ==================
 
-A dependent operation can be picked 4 cycles before its producer's
-write-back cycle at the earliest, so a chain of dependent ALU operations is
-reported every 4 cycles.
+A later pick, which the picker can choose under contention, delays the
+report by the same number of cycles. Load data accepted on ``ld_`` in
+cycle 0 into an empty load buffer is written and reported on ``cmpl_ld_`` in
+cycle 10 at the earliest. A dependent operation can be picked at the
+earliest 4 cycles before the write-back cycle of its producer. A chain of
+dependent ALU operations is therefore reported every 4 cycles.
 
 4. Ordering rules of dispatch
 =============================
 
-The cluster relies on the rules below. A stream that breaks one has no
-defined result. In rule 1, "after" means in a later cycle than the
-report.
+The cluster relies on the dispatch rules below, and a stream that breaks one
+of them has no defined result. In rule 1, "after" means in a later cycle
+than the report.
 
 #. A register may become a destination again, on ``disp_`` or on
    ``disp_ld_``, only after every earlier operation that writes it has been
@@ -307,19 +310,19 @@ report.
    load's register waits for the load data.
 #. ``disp_srcv`` is set for every source that the operation reads.
 
-Under these rules every source reads the value that the latest earlier
-writer of its register left, in the order of acceptance, where a load is
-placed at the acceptance of its destination on ``disp_ld_``. Each accepted
-load destination takes exactly one ``ld_`` transfer. Loads are written in the
+Under these rules each source reads the value that the latest earlier writer
+of its register left, in the order of acceptance. A load is ordered at the
+acceptance of its destination on ``disp_ld_``. Each accepted load
+destination takes exactly one ``ld_`` transfer. Loads are written in the
 order of their ``ld_`` transfers, and an operation and a load write complete
-in any order.
+in either order.
 
 5. Registers
 ============
 
-The register map is given below. Addresses are byte offsets, and reserved
-bits read as zero and ignore writes. The counters are 32 bits wide and
-wrap. The reset column names the reset that sets each value.
+Addresses are byte offsets. Reserved bits read as zero and ignore writes.
+The counters are 32 bits wide and wrap. The register map is given below, in
+which the reset column names the reset that sets each value.
 
 .. list-table::
    :header-rows: 1
@@ -388,18 +391,25 @@ wrap. The reset column names the reset that sets each value.
      - 0 (rst_n)
      - Bit m: macro m has failed
 
-Responses are OKAY (0) for a mapped address and SLVERR (2) for any other,
-and a read of an unmapped address returns 0. Byte strobes apply to CTRL and
-MBIST_CTRL, whose bits lie in byte 0, so a write with ``s_axi_wstrb`` bit 0
-at 0 leaves them unchanged. A write to a counter clears it whatever its data
-and strobes, and the counter then counts on from zero. Writes to read-only
-registers are ignored and answered OKAY. Registers from offset 0x010 on are
-kept in the core domain, and section 6.1 gives their behaviour during a core
-reset.
+Responses are OKAY (0) for a mapped address and SLVERR (2) for any other
+address. A read of an unmapped address returns 0. Byte strobes apply to CTRL
+and MBIST_CTRL, whose bits lie in byte 0. A write with ``s_axi_wstrb`` bit 0
+at 0 therefore leaves them unchanged. A write to a counter clears it
+regardless of its data and strobes, and the counter then counts on from
+zero. Writes to read-only registers are ignored and answered OKAY. Registers
+from offset 0x010 on are kept in the core domain. Their behaviour during a
+core reset is given in section 6.1.
 
-Macros are numbered as follows: slice k's register-file copies are
-``6k`` to ``6k+5`` (even half read ports 0 to 2, then odd half read ports 0
-to 2), the payload macros 24 and 25, and load-buffer macro k is ``26+k``.
+The macros are numbered as listed below.
+
+============================================================= ============
+Macros                                                        Numbers
+============================================================= ============
+Register-file copies of slice k, even half, read ports 0 to 2 6k to 6k+2
+Register-file copies of slice k, odd half, read ports 0 to 2  6k+3 to 6k+5
+Payload macros                                                24 and 25
+Load-buffer macro k                                           26+k
+============================================================= ============
 
 6. Resets
 =========
@@ -410,68 +420,68 @@ to 2), the payload macros 24 and 25, and load-buffer macro k is ``26+k``.
 ``rst_n`` is synchronized to ``clk`` through two stages for both assertion
 and release. Let E0 be the first rising edge of ``clk`` that samples
 ``rst_n`` low. Transfers on ``disp_``, ``disp_ld_`` and ``ld_`` can still
-complete at E0 and E1, and reports on ``cmpl_`` and ``st_`` that are valid at
+complete at E0 and E1. Reports on ``cmpl_`` and ``st_`` that are valid at
 those edges are good. From the cycle after E1 the ready outputs of these
-ports and the valid outputs of ``cmpl_`` and ``st_`` are low, and the core
-logic takes its reset state at E2. The reported tags (``cmpl_even_rob``,
+ports and the valid outputs of ``cmpl_`` and ``st_`` are low. The core logic
+takes its reset state at E2. The reported tags (``cmpl_even_rob``,
 ``cmpl_odd_rob``, ``cmpl_ld_dst``, ``st_rob`` and ``st_stid``) are 0 from E2
 until the next report. Operations and loads accepted before the reset and
 not yet reported are lost without a report.
 
-Let R0 be the first rising edge of ``clk`` that samples ``rst_n`` high again.
-The core leaves reset after R1. ``disp_ready``, ``disp_ld_ready`` and
+Let R0 be the first rising edge of ``clk`` that samples ``rst_n`` high
+again. The core leaves reset after R1. ``disp_ready``, ``disp_ld_ready`` and
 ``ld_ready`` are high in the cycle after R1, and a transfer can complete at
 R2. In silicon each of these edges can come one cycle later, because the
 first synchronizer stage can resolve late. ``rst_n`` must be held low for at
 least four rising edges of a running ``clk``.
 
-After a core reset the queue and the load buffer are empty and every
-register is ready. A register keeps its contents, except one with a write in
+After a core reset the queue and the load buffer are empty and all registers
+are ready. A register keeps its contents, except a register with a write in
 flight at the reset, whose contents are undefined. CYCLES, IDLE_CYCLES and
 ISSUED are zero, an MBIST run is stopped, and MBIST_STATUS, MBIST_DONE and
 MBIST_FAIL are zero. CTRL keeps its value.
 
-STATUS reads 0x17 from E2 until R2, that is bit 4 set and bits 0 to 2
-showing an empty cluster. An access to a register from offset 0x010 on is
-accepted during the reset, and its response is held until the core leaves
-reset. The access then takes effect and its response rises at the first
-``reg_clk`` edge after R1. ID, CTRL and STATUS answer at any time, and so
-does an unmapped address.
+STATUS reads 0x17 from E2 until R2, with bit 4 set and bits 0 to 2 showing
+an empty cluster. An access to a register from offset 0x010 on is accepted
+during the reset, and its response is held until the core leaves reset. The
+access then takes effect, and its response rises at the first ``reg_clk``
+edge after R1. ID, CTRL and STATUS answer at any time, and so does an
+unmapped address.
 
 6.2 Register-port reset
 -----------------------
 
 ``reg_rst_n`` is synchronized to ``reg_clk`` in the same way, with the edges
 counted on ``reg_clk``. From the cycle after the second edge that samples it
-low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``
-and ``s_axi_rvalid`` are low, and an access in progress is dropped without a
-response. A write accepted before that may or may not have taken effect.
-After the reset CTRL is 0x2. The core ports, the counters and an MBIST run go
-on unaffected, and the counters keep counting because CNT_EN is set. In the
-first ``reg_clk`` cycle out of reset the port accepts an access.
+low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low. An access in progress is
+dropped without a response. A write accepted before that may or may not have
+taken effect. After the reset CTRL is 0x2. The core ports, the counters and
+an MBIST run are not affected. The counters keep counting because CNT_EN is
+set. In the first ``reg_clk`` cycle out of reset the port accepts an access.
 
 6.3 Test reset
 --------------
 
-``trst_n`` resets the test access port asynchronously. The TAP is in
-Test-Logic-Reset while ``trst_n`` is low, with IDCODE selected and ``tdo``
-at 0, and it follows ``tms`` from the first rising edge of ``tck`` after
-``trst_n`` rises. A test reset changes nothing outside the TAP. The TAP's
-MBIST request register has no reset, so a request raised before the reset is
-kept until the core side acknowledges it (section 7.3). A start that has
-passed Update-DR but has not yet raised its request is dropped, and the
-status copy of MBIST_STATUS is cleared. After power-up the request register
-can hold a request. The core side holds its acknowledge high while the core
-is in reset, which closes such a request without starting MBIST.
+``trst_n`` resets the test access port asynchronously. While ``trst_n`` is
+low, the TAP is in Test-Logic-Reset with IDCODE selected and ``tdo`` at 0.
+It follows ``tms`` from the first rising edge of ``tck`` after ``trst_n``
+rises. A test reset changes nothing outside the TAP. The MBIST request
+register of the TAP has no reset. A request raised before the reset is
+therefore kept until the core side acknowledges it (section 7.3). A start
+that has passed Update-DR but has not yet raised its request is dropped, and
+the status copy of MBIST_STATUS is cleared. After power-up the request
+register can hold a request. The core side holds its acknowledge high while
+the core is in reset, which closes such a request without starting MBIST.
 
 6.4 Test mode
 -------------
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation. With
-``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and
-``reg_rst_n`` act at the next edge, and the root clock gate of every slice is
-open. ``scan_en`` at 1 opens every clock gate, and on the netlists, which
-carry the chains, it shifts every chain by one bit a cycle. In the RTL
+``test_mode`` at 1 the reset synchronizers are bypassed, and ``rst_n`` and
+``reg_rst_n`` act at the next edge. The root clock gate of each slice is
+then open. ``scan_en`` at 1 opens all clock gates. On the netlists, which
+contain the chains, it shifts each chain by one bit per cycle. In the RTL
 ``scan_out`` is tied to 0.
 
 7. MBIST and test access port
@@ -485,21 +495,25 @@ MBIST tests all 30 macros at the speed of ``clk``. It is started by writing
 decided in the ``clk`` cycle in which the request reaches the core side. For
 a register-port start this is the ``clk`` cycle that begins at the
 ``reg_clk`` edge at which the write's ``s_axi_bvalid`` rises. The start
-takes effect only if, in that cycle, the queue and the load buffer are
-empty, no operation, load write or store data is in flight, and no transfer
-on ``disp_`` or ``ld_`` completes. A transfer on ``disp_ld_`` does not
-prevent it. Otherwise the start is ignored and has no effect on the ready
-outputs, as is a start while a run goes on.
+takes effect only if all of the following hold in that cycle:
 
-A run takes 723 ``clk`` cycles. While it goes on, MBIST_STATUS bit 0 and
-STATUS bit 3 are set and ``disp_ready``, ``disp_ld_ready`` and ``ld_ready``
-are low. The results of the previous run stay in MBIST_DONE, MBIST_FAIL and
-MBIST_STATUS bits 1 and 2 for up to two ``clk`` cycles after RUNNING rises,
-and are then cleared. During the run a macro's MBIST_FAIL bit is set at its
-first mismatch and its MBIST_DONE bit when it finishes. The results then
-stay until the next run starts or a core reset. After the run the contents
-of every register are undefined, and the ready state of the registers is
-unchanged.
+* The queue and the load buffer are empty.
+* No operation, load write or store data is in flight.
+* No transfer on ``disp_`` or ``ld_`` completes.
+
+A transfer on ``disp_ld_`` does not prevent the start. If any of these
+conditions is not met, the start is ignored and has no effect on the ready
+outputs. A start while a run is in progress is ignored in the same way.
+
+A run takes 723 ``clk`` cycles. While it is in progress, MBIST_STATUS bit 0
+and STATUS bit 3 are set, and ``disp_ready``, ``disp_ld_ready`` and
+``ld_ready`` are low. The results of the previous run stay in MBIST_DONE,
+MBIST_FAIL and MBIST_STATUS bits 1 and 2 for up to two ``clk`` cycles after
+RUNNING rises, and are then cleared. During the run the MBIST_FAIL bit of a
+macro is set at its first mismatch, and its MBIST_DONE bit is set when it
+finishes. The results then stay until the next run starts or a core reset.
+After the run the contents of all registers are undefined. The ready state
+of the registers is unchanged.
 
 7.2 Instructions
 ----------------
@@ -518,25 +532,25 @@ Code   Instruction   DR     Function
 ====== ============= ====== ======================================================
 
 ``tdo`` carries data only in the Shift-IR and Shift-DR states and is 0 in
-every other state.
+all other states.
 
 7.3 Handshake with the core
 ---------------------------
 
-An MBIST start from the TAP crosses to ``clk`` on a request and acknowledge
-handshake, which needs ``tck`` to run for at least eight cycles after the
-Update-DR (for instance in Run-Test/Idle). A start that follows an open
-handshake raises its request once that handshake has closed. A request that
-is still up when a core reset ends is acknowledged without starting MBIST,
-so neither reset alone starts a run.
+An MBIST start from the TAP crosses to ``clk`` through a request and
+acknowledge handshake. The handshake needs ``tck`` to run for at least eight
+cycles after the Update-DR (for example in Run-Test/Idle). A start that
+follows an open handshake raises its request once that handshake has closed.
+A request that is still up when a core reset ends is acknowledged without
+starting MBIST. Neither reset alone can therefore start a run.
 
-MBIST_STATUS shifts out a copy of the core side's status. While MBIST_STATUS
-is the instruction, the TAP repeats the handshake whenever it is closed, and
-each acknowledge loads a copy taken in one ``clk`` cycle. The copy loaded
-before that, by the start's own handshake for instance, shows the cluster
-before the run. The first Capture-DR must therefore come at least eight
-``tck`` cycles after the Update-IR that selects MBIST_STATUS, and the result
-is read once bit 60 is 0.
+MBIST_STATUS shifts out a copy of the status of the core side. While
+MBIST_STATUS is the current instruction, the TAP repeats the handshake
+whenever it is closed, and each acknowledge loads a copy taken in one
+``clk`` cycle. A copy loaded before that, for example by the handshake of
+the start itself, shows the cluster before the run. The first Capture-DR
+must therefore come at least eight ``tck`` cycles after the Update-IR that
+selects MBIST_STATUS. The result is read once bit 60 is 0.
 
 8. Requests that meet
 =====================
@@ -544,8 +558,8 @@ is read once bit 60 is 0.
 8.1 Register port
 -----------------
 
-The outcomes where two requests meet on the register port are given below.
-Resets are covered in section 8.4.
+Resets are covered in section 8.4. The outcomes where two requests meet on
+the register port are given below.
 
 .. list-table::
    :header-rows: 1
@@ -610,9 +624,9 @@ The outcomes where MBIST starts meet other requests are given below.
 8.3 Registers and result buses
 ------------------------------
 
-The outcomes where a load write and an operation meet on one physical
-register or result bus are given below. Cases that break a rule of section 4
-have no defined result.
+Cases that break a rule of section 4 have no defined result. The outcomes
+where a load write and an operation meet on one physical register or result
+bus are given below.
 
 .. list-table::
    :header-rows: 1

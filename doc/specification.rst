@@ -13,33 +13,33 @@ chongzuo-vxu is the 256-bit integer SIMD execution cluster of a CPU vector
 unit, built in ASAP7 for 937.5 MHz at the slow corner (SS, 0.63 V, 100 C).
 Decoded operations enter a 24-entry issue queue at the top. The queue picks
 one ready operation per cycle, oldest first, and broadcasts it to four
-identical slices, each of which holds two 32-bit lanes with a 3-cycle ALU, a
-4-cycle multiplier and a 5-cycle INT8 dot-product pipe, and its 64-bit share
-of the 128 physical registers. Results return on two buses per lane, one for
-each half of the register file, and a shift-register occupancy mask per bus
-keeps two results off one bus. Load data waits in a 64-entry load buffer and
-is written through free bus slots, and store data is read out through the
-top. The slice is hardened once and placed four times around a spine that
-holds the top's logic and macros, an AXI4-Lite register port at half the core
-clock, MBIST control and an IEEE 1149.1 test access port. The cluster has
-about 95,000 cell instances after synthesis, 30 of them register-file macros.
-Its ports, operations, ordering rules and registers are given in the
-interface specification.
+identical slices. Each slice holds two 32-bit lanes and a 64-bit share of
+the 128 physical registers. Each lane has a 3-cycle ALU, a 4-cycle
+multiplier and a 5-cycle INT8 dot-product pipe. Results return on two buses
+per lane, one for each half of the register file. A shift-register occupancy
+mask for each bus keeps two results off one bus. Load data waits in a
+64-entry load buffer and is written through free bus slots. Store data is
+read out through the top. The slice is hardened once and placed four times
+around a central spine. The spine contains the top-level logic and macros,
+an AXI4-Lite register port at half the core clock, MBIST control and an IEEE
+1149.1 test access port. The cluster has about 95,000 cell instances after
+synthesis, 30 of them register-file macros. The ports, operations, ordering
+rules and registers are given in the interface specification.
 
 RTL freeze is declared at commit 18d318d, the last commit that changed the
-RTL. Later RTL changes need a reason from a report, a review or a failing
-test, written in the commit. Both levels are routed to GDS (runs R3, R4 and
-E2) and have had whole sign-off runs (SO2 for the slice, SO3 and SO4 for the
-top); the runs' records give their results, and what is still open stands
-in signoff/pending. A figure without a named run is the plan's. Figures that
-rest on the register-file macros' typical-only timing views are marked as
-estimates.
+RTL. A later RTL change needs a reason from a report, a review or a failing
+test, written in the commit. Both levels have been routed to GDS (runs R3,
+R4 and E2) and have had whole sign-off runs (SO2 for the slice, SO3 and SO4
+for the top). Their results are given in the run records, and the items
+still open are listed in signoff/pending. A figure without a named run is a
+planned value. Figures that rest on the typical-only timing views of the
+register-file macros are marked as estimates.
 
 2. Units
 ========
 
-The design has two levels. The level and instance names below are used by
-the sign-off configurations, the limits and the SDC files.
+The design has two levels. Their level and instance names, listed below, are
+used by the sign-off configurations, the limits and the SDC files.
 
 ========== ========== ==================== ==================== ==========================================
 Level      Module     Instances            Macros               Signal layers
@@ -52,8 +52,8 @@ vxu_top    vxu_top    1                    2 fakeregfile_32x46, M1 to M7, suppli
 Both levels are synthesized through ORFS at the slow corner. The slice maps
 to LVT and RVT cells only, because a slice synthesis with SLVT allowed
 reached 34.6% SLVT cells, over the 32% limit. The top maps to LVT, RVT and
-SLVT. The results of the current RTL are given below, with the top's own
-cells only.
+SLVT. The synthesis results of the current RTL are given below. The figures
+of the top count the top-level cells only, without the slices.
 
 ========== ======== ======== =============== =========== =========== ======
 Level      Cells    Plan     Standard cells  Flip-flops  Clock gates SLVT
@@ -123,9 +123,9 @@ wrappers (vxu_rf64x64, vxu_rf32x46, vxu_icg and vxu_sync).
 3. Pipeline
 ===========
 
-The pipeline is counted from the select cycle (0). The table gives the work
-of every cycle for the operations, a load write claimed in cycle 0 and a
-store-data operation.
+Pipeline cycles are counted from the select cycle (cycle 0). The work done
+in each cycle is given below for the operations, for a load write claimed in
+cycle 0 and for a store-data operation.
 
 ===== ========= ======== ================================================= ===============================================
 Cycle Stage     Place    Operations                                        Load write (L) and store data (S)
@@ -149,21 +149,21 @@ Cycle Stage     Place    Operations                                        Load 
 10    WB        slice    dot-product result written, cmpl\_ reported
 ===== ========= ======== ================================================= ===============================================
 
-The bus slot of an operation is its write-back (WB) cycle: 8 for ALU, 9 for
-multiply and 10 for dot product. A dot-product result is therefore written
-in the eleventh cycle counting the select, the longest span that the
-occupancy mask must encode. The broadcast from the top's centre
-to the slices has exactly one register stage, the iss\_ register of PD, which
-is placed at the pins of its slice.
+The bus slot of an operation is its write-back (WB) cycle, which is cycle 8
+for ALU, 9 for multiply and 10 for dot product. A dot-product result is
+written in the eleventh cycle, counting the select cycle. This is the
+longest span that the occupancy mask must encode. The broadcast from the
+centre of the top to the slices has exactly one register stage. This is the
+iss\_ register loaded in PD, which is placed at the pins of its slice.
 
-A cycle at SS leaves about 940 ps to logic, which is the 1,066.7 ps period
-less 32 ps of setup uncertainty, 65 ps of clock-to-output and 28 ps of setup
-of a DFFHQNx1_ASAP7_75t_R. At about 31 ps a gate this is about 30 gate levels, so
-every wide multiplexer, adder or comparison is kept to one stage. The macro
-figures below come from the typical-only timing view of the register-file
-macro (218 ps from clock to read data, 50 ps of setup), which sign-off
-derates by 10%, so they are estimates. The planned depth of the critical
-stages is given below.
+At SS a cycle leaves about 940 ps for logic. This is the 1,066.7 ps period
+less 32 ps of setup uncertainty and the 65 ps clock-to-output and 28 ps
+setup time of a DFFHQNx1_ASAP7_75t_R. At about 31 ps per gate this allows
+about 30 gate levels. Each wide multiplexer, adder or comparison is
+therefore kept to one stage. The macro figures below are taken from the
+typical-only timing view of the register-file macro (218 ps from clock to
+read data, 50 ps setup), derated by 10% as in sign-off. They are estimates.
+The planned depth of the critical stages is given below.
 
 ======= ======================================================================== =============
 Stage   Critical path                                                            Plan (ps)
@@ -182,38 +182,44 @@ RR      register-file read (240), element merge and operand mux (8 levels),     
 4.1 Selection
 -------------
 
-An entry is eligible in a cycle when it is valid, every source that its
-``disp_srcv`` marks is ready, the bus slot of its class is free on its
-destination's bus, and, for a dot product, the pipe is not blocked by an
-earlier dot product (section 4.4). A store-data operation has no bus slot.
-The picker grants the oldest eligible entry, as kept by an age matrix that
-the dispatch writes, and registers the grant at the end of IS. The entry is
-freed once its payload has been read in PA, and a free entry raises
-``disp_ready``.
+An entry is eligible in a cycle when all of the following hold:
+
+* It is valid.
+* Every source that its ``disp_srcv`` marks is ready.
+* The bus slot of its class is free on the bus of its destination.
+* For a dot product, the pipe is not blocked by an earlier dot product
+  (section 4.4).
+
+A store-data operation has no bus slot. The picker grants the oldest
+eligible entry and registers the grant at the end of IS. The age order is
+kept in an age matrix, which is written at dispatch. The entry is freed once
+its payload has been read in PA. A free entry raises ``disp_ready``.
 
 4.2 Occupancy masks
 -------------------
 
-All eight lanes work in lockstep, so one mask per bus covers the cluster.
-Bit k of a mask is set when the bus carries a result k cycles after the
-current cycle. Both masks shift down by one bit every cycle. A select sets
-the bit of its slot (8, 9 or 10) on the bus that its destination's lowest
-bit names, in the same cycle, and a load claim sets bit 8. Slot 10 is the
-highest, so each mask has 11 bits.
+Because all eight lanes work in lockstep, one mask per bus covers the
+cluster. Bit k of a mask is set when the bus carries a result k cycles after
+the current cycle. Both masks shift down by one bit every cycle. A select
+sets the bit of its slot (8, 9 or 10) in the same cycle, on the bus named by
+the lowest bit of its destination. A load claim sets bit 8. Slot 10 is the
+highest, which gives each mask 11 bits.
 
-Note that a multiply picked one cycle after a dot product lands in the same
-cycle as it, so the two must use different buses, and a dot product picked
-one cycle after a multiply leaves one cycle with no operation result.
+Note that a multiply picked one cycle after a dot product writes back in the
+same cycle as the dot product, and the two must therefore use different
+buses. A dot product picked one cycle after a multiply leaves one cycle with
+no operation result.
 
 4.3 Wakeup
 ----------
 
-Each bus has a tag pipeline beside its mask that carries the destination of
-every selected operation and claimed load. A dependent may be picked slot
-minus 4 cycles after its producer, so that its RR cycle meets the producer's
-WB cycle. The tag is broadcast to the queue entries one cycle earlier, and
-the ready bits that it sets are registered for the picker. The distances
-that follow are listed below, in cycles after the producer's select.
+Each bus has a tag pipeline beside its mask, which carries the destination
+of each selected operation and claimed load. A dependent can be picked slot
+minus 4 cycles after its producer, so that its RR cycle coincides with the
+WB cycle of the producer. The tag is broadcast to the queue entries one
+cycle earlier, and the ready bits that it sets are registered for the
+picker. The resulting distances are listed below, in cycles after the select
+of the producer.
 
 ============== ==== ============================ ===========================
 Producer       Slot Earliest pick of a dependent Wakeup broadcast (cycle)
@@ -227,23 +233,25 @@ Dot product    10   6                            5
 4.4 Sizing parameter DOT_PRODUCTS
 ---------------------------------
 
-DOT_PRODUCTS, a local parameter of the package vxu_pkg, is the number of
+The local parameter DOT_PRODUCTS of the package vxu_pkg is the number of
 INT8 products that a lane computes per cycle. Values from 2 to 4 are
 accepted, giving 16 to 32 MACs per cycle. With fewer than 4 products, a dot
-product occupies its pipe for ceil(4/DOT_PRODUCTS) cycles and the picker
+product occupies its pipe for ceil(4/DOT_PRODUCTS) cycles, and the picker
 blocks the next dot product for that interval. The latency stays 5 cycles.
 
-DOT_PRODUCTS is 4, which gives 32 MACs per cycle over eight lanes. Of the
-accepted values it brings the slice nearest 21,000 cells. Setting 3 saves
-about 250 cells and setting 2 about 1,900, so the slice stays about 8% under
-the plan's estimate with full function, and no logic is added to reach it.
+DOT_PRODUCTS is set to 4, which gives 32 MACs per cycle over eight lanes. Of
+the accepted values, 4 brings the slice nearest its estimate of 21,000
+cells. A value of 3 saves about 250 cells and a value of 2 about 1,900. At
+that value the slice stays about 8% under the estimate with full function,
+and no logic is added to reach it.
 
 5. Bypass
 =========
 
-The RR stage takes each source from one of three places, chosen by the
-distance between the dependent's select and its producer's select. The slice
-compares source tags with the destination tags on the buses itself.
+In RR each source is taken from one of three places, chosen by the distance
+between the select of the dependent and the select of its producer. The
+source tags are compared with the destination tags on the buses in the slice
+itself. The three places are listed below.
 
 ================== ============================ ================================================
 Pick distance      Dependent's RR cycle         Source of the new elements
@@ -255,18 +263,19 @@ slot - 2 or more   producer's WB + 2 or later   the register file
 ================== ============================ ================================================
 
 The late window exists because a dependent picked at slot minus 3 has its BC
-cycle in the producer's WB cycle. Its macro read is clocked by the same edge
-that clocks the producer's write, and the macro returns the contents before
-the write for a read of an address being written. The project's macro models
-behave the same way.
+cycle in the WB cycle of the producer. Its macro read is clocked by the same
+edge that clocks the producer's write. For a read of an address that is
+being written, the macro returns the contents before the write. The macro
+models used in simulation behave the same way.
 
-Every write carries a mask with one bit per 32-bit element, and in both
+Each write carries a mask with one bit per 32-bit element, and in both
 windows the bypass merges element by element. Elements whose mask bit is set
-come from the bus, and the others from the register-file read, which in both
-windows still holds the contents before the write. Dispatch rule 1 of the
-interface specification (section 4) allows at most one write to a register
-in flight, so the two windows never match the same source. A store-data
-operation reads its source through read port 0 with the same bypass.
+are taken from the bus. The others are taken from the register-file read,
+which in both windows still holds the contents before the write. Dispatch
+rule 1 of the interface specification (section 4) allows at most one write
+to a register in flight, and the two windows therefore cannot match the same
+source. A store-data operation reads its source through read port 0 with the
+same bypass.
 
 6. Loads
 ========
@@ -275,92 +284,96 @@ operation reads its source through read port 0 with the same bypass.
 ---------------
 
 The load buffer is a 64-entry FIFO. Each ``ld_`` transfer writes 256 bits of
-data, one 64-bit share into each of four fakeregfile_64x64 (macro k holds
-bits 64k+63 to 64k, the share of slice k), and a destination and element
-mask (15 bits) into flip-flops beside the macros. ``ld_ready`` is high while
-an entry is free, the core is out of reset and MBIST is not running.
+data as four 64-bit shares, one into each of four fakeregfile_64x64. Macro k
+holds bits 64k+63 to 64k, which is the share of slice k. The destination and
+element mask (15 bits) are written into flip-flops beside the macros.
+``ld_ready`` is high while an entry is free, the core is out of reset and
+MBIST is not running.
 
 6.2 Claim
 ---------
 
-The load writer claims slot 8 for the head entry on the bus named by its
-destination's lowest bit. The claim is formed from registered state only and
-is resolved ahead of the picker in the same cycle, so the picker sees it as
-one more term in the eligibility of slot-8 operations and its select path
-does not grow. To avoid starving ALU operations, the load writer does not
-claim in a cycle that follows one in which its claim blocked the oldest
+The load writer claims slot 8 for the head entry, on the bus named by the
+lowest bit of its destination. The claim is formed from registered state
+only and is resolved ahead of the picker in the same cycle. The picker sees
+it as one more term in the eligibility of slot-8 operations, and the select
+path does not grow. To avoid starving ALU operations, the load writer does
+not claim in a cycle that follows one in which its claim blocked the oldest
 operation that was otherwise eligible.
 
 6.3 Write and report
 --------------------
 
-The load-buffer macros are read 5 cycles after the claim. The top registers
-each 64-bit share into the ldw\_ register of its slice in cycle 6, the slice
-registers it in cycle 7, and in cycle 8 the data is on the result bus and is
-written into the register at the end of the cycle. ``cmpl_ld_valid`` and
-``cmpl_ld_dst`` report the write in that same cycle 8, the load's WB cycle.
-A load write wakes dependents like an ALU result (section 4.3) and is
-bypassed in the same windows.
+The load-buffer macros are read 5 cycles after the claim. In cycle 6 the top
+registers each 64-bit share into the ldw\_ register of its slice, and in
+cycle 7 the slice registers it again. In cycle 8 the data is on the result
+bus and is written into the register at the end of the cycle.
+``cmpl_ld_valid`` and ``cmpl_ld_dst`` report the write in the same cycle 8,
+which is the WB cycle of the load. A load write wakes dependents like an ALU
+result (section 4.3) and is bypassed in the same windows.
 
-A load destination may become a destination again only after that report,
-as dispatch rule 1 of the interface specification states. A load still in
-the buffer would otherwise write its register after the new owner's value.
+A load destination may become a destination again only after that report, as
+stated by dispatch rule 1 of the interface specification. Otherwise a load
+still in the buffer would write its register after the value of the new
+writer.
 
 6.4 Bus occupancy
 -----------------
 
-The load buffer gives one 256-bit entry per cycle, so a load can fill only
-one bus in a cycle. Each change from multiply to dot product in the picked
-stream leaves one cycle with no operation result, in which a single load
-fills one of the two buses. No schedule with one pick per cycle removes that
-cycle. The full-load workload therefore uses runs of eight dot products and
-eight multiplies, which keeps both buses busy in 31 of every 32 bus-cycles
-(96.9%), and the bench prints the figure.
+Because the load buffer delivers one 256-bit entry per cycle, a load can
+fill only one bus in a cycle. Each change from multiply to dot product in
+the picked stream leaves one cycle with no operation result, in which a
+single load fills one of the two buses. No schedule with one pick per cycle
+removes that cycle. The full-load workload therefore uses runs of eight dot
+products and eight multiplies, which keep both buses busy in 31 of every 32
+bus-cycles (96.9%). The testbench prints this figure.
 
 7. Store data and completion
 ============================
 
 A store-data operation is picked like any other operation once its source is
 ready. Each slice registers its 64 bits of the source at the end of RR and
-drives them on ``std_data`` in cycle 5. The top registers the 256 bits at the
-end of cycle 5 and presents them on ``st_`` in cycle 6, with the store id and
-ROB id from its own pipeline. The ``st_`` transfer is the operation's
-completion.
+drives them on ``std_data`` in cycle 5. The top registers the 256 bits at
+the end of cycle 5 and presents them on ``st_`` in cycle 6, with the store
+id and ROB id carried in the top-level pipeline. The ``st_`` transfer
+completes the operation.
 
-Every other operation is reported on ``cmpl_even_`` or ``cmpl_odd_``, the
-channel of its destination's half, in its WB cycle. The completion outputs
-are registered. Every dispatched ROB id is reported exactly once, on
-``cmpl_`` or on ``st_``, and completions come out of program order.
+All other operations are reported in their WB cycle on ``cmpl_even_`` or
+``cmpl_odd_``, the channel of the half that holds the destination. The
+completion outputs are registered. Each dispatched ROB id is reported
+exactly once, on ``cmpl_`` or on ``st_``. Completions come out of program
+order.
 
 8. Scoreboard
 =============
 
 The queue keeps one ready bit for each of the 128 registers. A core reset
-sets every bit. A transfer on ``disp_`` clears the bit of its destination
-(store data has none), and a transfer on ``disp_ld_`` clears the bit of the
-load destination. Wakeups from the tag pipelines set bits. MBIST does not
-change the scoreboard.
+sets all bits. A transfer on ``disp_`` clears the bit of its destination
+(store data has none). A transfer on ``disp_ld_`` clears the bit of the load
+destination. Wakeups from the tag pipelines set bits. MBIST does not change
+the scoreboard.
 
-Sources are looked up at dispatch, and the same-cycle cases are resolved as
-follows:
+Sources are looked up at dispatch. Events in the dispatch cycle are resolved
+as follows:
 
-* A wakeup broadcast in the dispatch cycle counts as ready, so the operation
-  can be picked in the next cycle, which is the earliest cycle of
+* A wakeup broadcast in the dispatch cycle counts as ready. The operation
+  can then be picked in the next cycle, which is the earliest cycle of
   section 4.3.
 * A load destination accepted in the same cycle counts as not ready,
   because the load is older than the operation (dispatch rule 3).
 * The clear of the operation's own destination takes effect at the end of
-  the cycle and does not affect the lookup of its own sources.
+  the cycle and does not affect the lookup of its sources.
 
-A clear and a wakeup of one register never meet in one cycle. Under rule 1
-a register is dispatched again only after its writer's completion report,
-and the wakeup comes 5 cycles before that report (at slot minus 5).
+A clear and a wakeup of one register cannot occur in the same cycle. Under
+rule 1 a register is dispatched again only after the completion report of
+its writer, and the wakeup comes 5 cycles before that report (at slot
+minus 5).
 
 9. Clocks
 =========
 
-Every clock is a top-level input, and the slice has clk alone. The clocks
-are listed below.
+All clocks are inputs of the top level, and the slice receives clk only. The
+clocks are listed below.
 
 ========= ===================== =================================================== =============================
 Clock     Frequency             Relation                                            Domain
@@ -372,8 +385,8 @@ reg_clk   468.75 MHz, 2.1333 ns divided from clk outside the cluster, rising edg
 tck       100 MHz, 10 ns        asynchronous                                        test access port
 ========= ===================== =================================================== =============================
 
-clk and reg_clk are timed together as related clocks, so the paths between
-them are ordinary synchronous paths, checked in every mode. The crossings
+clk and reg_clk are timed together as related clocks. The paths between them
+are ordinary synchronous paths and are checked in every mode. The crossings
 between domains are listed below.
 
 =================== ========================================== ====================================================
@@ -390,14 +403,15 @@ clk to tck          TAP acknowledge, MBIST status copy         two-stage synchro
 rst_n, reg_rst_n    resets                                     two-stage reset synchronizer on their own clock
 =================== ========================================== ====================================================
 
-clk enters on the south edge at the spine, runs up the spine to the die
-centre (111.5 um) and then to the clk pin of each slice, which lies at the
-middle of its pin edge. Each of those four branches is about 77 um long
-(19.7 um across to the pin edge and 57.6 um along it), so the slices are
-clocked symmetrically. The top's own tree is balanced against the slices'
-insertion delay, taken from their timing views. reg_clk and tck enter on the
-south edge beside the register port and the TAP, and the reg_clk tree is
-balanced against clk at the register port's flip-flops.
+clk enters on the south edge at the spine and runs up the spine to the die
+centre (111.5 um). From there a branch runs to the clk pin of each slice,
+which lies at the middle of its pin edge. Each of the four branches is about
+77 um long (19.7 um across to the pin edge and 57.6 um along it), and the
+slices are clocked symmetrically. The clock tree of the top is balanced
+against the insertion delay of the slices, taken from their timing views.
+reg_clk and tck enter on the south edge beside the register port and the
+TAP. The reg_clk tree is balanced against clk at the flip-flops of the
+register port.
 
 10. Resets
 ==========
@@ -405,31 +419,33 @@ balanced against clk at the register port's flip-flops.
 10.1 Synchronizers
 ------------------
 
-Each domain has its own reset: rst_n for clk, reg_rst_n for reg_clk and
-trst_n for tck. rst_n and reg_rst_n are asynchronous at the port. Each passes
-a two-stage synchronizer on its own clock that synchronizes both assertion
-and release (vxu_rst_sync, plain flip-flops outside the scan chains, bypassed
-in test mode so that the reset follows the port). The synchronized reset is
-the synchronous reset of its whole domain, and it also gates every ready and
-valid output of the domain's ports. A port therefore closes at the clock edge
-at which the logic behind it enters reset and opens at the edge at which it
-leaves, and a transfer is either taken by running logic or refused. The
-slices receive the synchronized core reset on their rst_n port. trst_n is the
+Each clock domain has a separate reset: rst_n for clk, reg_rst_n for reg_clk
+and trst_n for tck. rst_n and reg_rst_n are asynchronous at the port. Each
+passes through a two-stage synchronizer (vxu_rst_sync) on its clock, which
+synchronizes both assertion and release. The synchronizer is built from
+plain flip-flops outside the scan chains and is bypassed in test mode, so
+that the reset follows the port. The synchronized reset is the synchronous
+reset of its whole domain. It also gates the ready and valid outputs of the
+ports of that domain. A port therefore closes at the clock edge at which the
+logic behind it enters reset and opens at the edge at which that logic
+leaves reset. A transfer is either taken by running logic or refused. The
+slices receive the synchronized core reset on their rst_n port. trst_n is an
 asynchronous reset of the TAP alone.
 
 Assertion is synchronized because an asynchronous assertion that gates ready
-and valid outputs reaches logic that is still running. In the cycle in which
-it arrives, the sender can see ready fall while the queue, not yet in reset,
-records the transfer, or the reverse. The cycle-exact behaviour at the ports
-is given in the interface specification, section 6. Because assertion needs
-clock edges, rst_n and reg_rst_n must be held low for at least four cycles of
-their running clocks: two for the synchronizer, one for the top to set cg_en,
-and one for the slices to reset through their opened gates.
+and valid outputs would reach logic that is still running. In the cycle in
+which it arrives, the sender can see ready fall while the queue, not yet in
+reset, records the transfer, or the reverse. The cycle-exact behaviour at
+the ports is given in the interface specification, section 6. Because
+assertion needs clock edges, rst_n and reg_rst_n must be held low for at
+least four cycles of their running clocks: two for the synchronizer, one for
+the top to set cg_en, and one for the slices to reset through their opened
+gates.
 
 10.2 Reset of one domain
 ------------------------
 
-Each reset can be asserted alone, in any traffic. Its effect on every port
+Each reset can be asserted alone, under any traffic. Its effect on each port
 and unit is given below.
 
 .. list-table::
@@ -495,37 +511,40 @@ and unit is given below.
      - unaffected
      - an open request and its data are kept until acknowledged
 
-The register port holds an access to a core-domain register by holding its
-response. It reads the core's synchronized reset directly, which is a
-synchronous path between related clocks, so the hold begins at the first
-reg_clk edge at which the core is in reset and no such access completes while
-the core logic is in reset. When the core leaves reset, the access takes
-effect and its response follows. Note that an MBIST start written during a
-core reset therefore takes effect after it, when the cluster is idle.
+During a core reset the register port holds an access to a core-domain
+register by holding its response. The port reads the synchronized core reset
+directly, over a synchronous path between related clocks. The hold begins at
+the first reg_clk edge at which the core is in reset, and no such access
+completes while the core logic is in reset. When the core leaves reset, the
+access takes effect and its response follows. Note that an MBIST start
+written during a core reset takes effect after the reset, when the cluster
+is idle.
 
 10.3 First cycle after each reset
 ---------------------------------
 
 After rst_n, ``disp_ready``, ``disp_ld_ready`` and ``ld_ready`` are high in
-the first cycle in which the core is out of reset, and an operation, a load
-destination or load data can be accepted in it. The root clock-gate enable
-of every slice resets to 1 and is held on for as many cycles after the reset
-as the reset path to the slice has stages, and every pipe clock gate in
+the first cycle in which the core is out of reset. An operation, a load
+destination or load data can be accepted in that cycle. The root clock-gate
+enable of each slice resets to 1. After the reset it is held on for as many
+cycles as the reset path to the slice has stages. Each pipe clock gate in
 front of a register with a reset is open during reset. A slice that was idle
-at reset therefore leaves no stale valid bit in its pipes, and an operation
+at reset therefore leaves no stale valid bit in its pipes. An operation
 picked in the first cycle cannot meet a result left over from before the
-reset. After reg_rst_n, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are high in the first reg_clk cycle out of reset and the
-access completes normally. After trst_n, the TAP follows tms from the first
-rising edge of tck.
+reset.
+
+After reg_rst_n, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+are high in the first reg_clk cycle out of reset, and the access completes
+normally. After trst_n, the TAP follows tms from the first rising edge of
+tck.
 
 11. Timing modes
 ================
 
-Three timing modes exist at both levels. Setup uncertainty is 32 ps and hold
-uncertainty 8 ps in every mode. Every clock exists in every mode, and every
-port, the scan and test ports included, has its delays in every mode. The
-case analysis of each mode is given below.
+Both levels are timed in three modes. In each mode the setup uncertainty is
+32 ps and the hold uncertainty 8 ps. All clocks are defined in all modes,
+and all ports, the scan and test ports included, have delays in all modes.
+The case analysis of each mode is given below.
 
 ====== ============== ====================================== ======================================================
 Mode   SDC name       Clocks                                 Case analysis
@@ -537,28 +556,28 @@ mbist  mbist          clk 1.0667 ns, reg_clk 2.1333 ns,      scan_en 0, test_mod
                       tck 10 ns                              wrapper 1
 ====== ============== ====================================== ======================================================
 
-No mode holds a clock-gate enable or test enable at 1 by case analysis,
-because OpenSTA passes no clock edge through an ICG whose enable or test
-enable is constant 1, and the registers behind it then go untimed and
-unrepaired. scan_en drives the test enable of every clock gate, and test_mode
-reaches the enable of each slice's root gate (section 12), so the shift mode
-leaves both without case analysis. It then times the scan paths and the
-functional paths at 10 ns, a superset of shift, and every gated scan
-flip-flop is clocked and timed. The flow's own SDC leaves scan_en, test_mode
-and mbist_sel free in the same way. Timing is closed at the SS, TT and FF
-corners with extracted parasitics, 5% OCV and the uncertainties above, and
-placed slow-corner timing must be within 5% of the period (53 ps) before
-routing.
+No mode holds a clock-gate enable or test enable at 1 by case analysis.
+OpenSTA passes no clock edge through an ICG whose enable or test enable is
+constant 1, and the registers behind it then go untimed and unrepaired.
+scan_en drives the test enable of each clock gate, and test_mode reaches the
+enable of the root gate of each slice (section 12). For this reason the
+shift mode leaves both without case analysis. It times the scan paths and
+the functional paths at 10 ns, a superset of shift, and each gated scan
+flip-flop is clocked and timed. The SDC used in the flow leaves scan_en,
+test_mode and mbist_sel free in the same way. Timing is closed at the SS, TT
+and FF corners with extracted parasitics, 5% OCV and the uncertainties
+above. Before routing, the placed slow-corner timing must be within 5% of
+the period (53 ps).
 
-The slice's port budgets follow from the single register stage across the
-boundary. The top loads each broadcast copy (iss\_, ldw\_, cg_en) into a
-register at the slice's pins and captures std_data beside them. With LVT
-flip-flops at SS, 57 ps of clock-to-output, 37 ps for a BUFx4_ASAP7_75t_R
-into 5 fF, 1 ps of wire and 30 ps of spread about the mean clock arrival
-add to 125 ps, budgeted as 160 ps. rst_n and the mbist\_ ports travel about
-120 um from the spine's centre and get 320 ps. The scan and test ports come
-from the top's south pins, whose own budget is 320 ps, and get 533 ps. The
-budgets are given below.
+The port budgets of the slice follow from the single register stage across
+the boundary. The top loads each broadcast copy (iss\_, ldw\_, cg_en) into a
+register at the pins of the slice and captures std_data beside them. With
+LVT flip-flops at SS, the path adds up to 125 ps (57 ps clock-to-output,
+37 ps for a BUFx4_ASAP7_75t_R into 5 fF, 1 ps of wire and 30 ps of spread
+about the mean clock arrival), and it is budgeted as 160 ps. rst_n and the
+mbist\_ ports travel about 120 um from the centre of the spine and are given
+320 ps. The scan and test ports come from the south pins of the top, which
+have a budget of 320 ps, and are given 533 ps. The budgets are given below.
 
 ========================================= ======== =====
 Slice ports                               Budget   Clock
@@ -568,9 +587,9 @@ rst_n, mbist\_                            320 ps   clk
 scan\_, test_mode                         533 ps   clk
 ========================================= ======== =====
 
-The timing measured so far is given below. Every figure rests on the
-register-file macros' typical-only timing views and is an estimate. The
-placed runs use ideal clocks with the uncertainties above and 5% OCV.
+The placed runs use ideal clocks with the uncertainties above and 5% OCV.
+Each figure rests on the typical-only timing views of the register-file
+macros and is an estimate. The timing measured so far is given below.
 
 ================== ========= ====== =========== ========== ========================================
 Run                Level     Corner Setup slack Hold slack Notes
@@ -582,12 +601,12 @@ route run R1       vxu_slice SS     +91 ps      -13.9 ps   mean clock arrival 27
 route run R1       vxu_slice FF                 -6.3 ps    mean clock arrival 152 ps
 ================== ========= ====== =========== ========== ========================================
 
-The top's worst path in placement run P1 ran from ld_valid into the MBIST
-start decision, nine cells after the 580 ps input budget. The RTL now
-registers the stored part of the idle condition, so only the transfers of
+In placement run P1 the worst path of the top ran from ld_valid into the
+MBIST start decision, nine cells after the 580 ps input budget. The RTL now
+registers the stored part of the idle condition, and only the transfers of
 the current cycle remain on that path. The hold violations of route run R1
-are on one path, which ends at the scan input of ``s4_sum[11]`` in
-``g_lane[0].u_dot``, and are to be fixed by ECO.
+lie on one path, which ends at the scan input of ``s4_sum[11]`` in
+``g_lane[0].u_dot``. They are to be fixed by ECO.
 
 12. Clock gating
 ================
@@ -596,23 +615,22 @@ are on one path, which ends at the scan input of ``s4_sum[11]`` in
 --------------
 
 Clock gates are ICGx1_ASAP7_75t_R cells behind the vxu_icg wrapper. The
-latch inside the cell holds the enable while the clock is high, so a glitch
-on the enable cannot reach the gated clock, as described in Power
-Optimization with RTL Clock Gating, section 3.3. The test enable (SE) of
-every gate is driven by scan_en, following Low Power Design for Testability,
-section 6.1. Shift opens every gate, and in capture the gates and their
-enable logic work as in functional operation, where they are tested like
-the rest of the logic. Gating register banks by their load enables in place
-of feedback multiplexers follows Power Optimization with RTL Clock Gating,
-section 3, and Low Power RTL Design and RTL Quality Check, section 9.3.2.
+latch inside the cell holds the enable while the clock is high, which keeps
+a glitch on the enable from reaching the gated clock (Power Optimization
+with RTL Clock Gating, section 3.3). The test enable (SE) of each gate is
+driven by scan_en (Low Power Design for Testability, section 6.1). Shift
+opens all gates. In capture, the gates and their enable logic work as in
+functional operation and are tested like the rest of the logic. Register
+banks are gated by their load enables in place of feedback multiplexers
+(Power Optimization with RTL Clock Gating, section 3, and Low Power RTL
+Design and RTL Quality Check, section 9.3.2).
 
-Each slice has one root gate at its clk pin. Its enable is the cg_en port
-or test_mode, so that a capture cycle clocks the slice whatever the top's
-cg_en register holds. cg_en is a top register, set one cycle before the
-slice needs a clock edge, because the ICG samples its enable in the low
-phase before the edge that it passes. It is high in the cycles below, and
-forced on by MBIST, by the CG_FORCE bit of CTRL and during reset. CG_FORCE
-also opens the issue queue's clock gates.
+Each slice has one root gate at its clk pin. The gate is enabled by the
+cg_en port or by test_mode, so that a capture cycle clocks the slice
+whatever the cg_en register of the top holds. cg_en is a top-level register.
+It is set one cycle before the slice needs a clock edge, because the ICG
+samples its enable in the low phase before the edge that it passes. In
+normal operation cg_en is high in the cycles listed below.
 
 ================== ======================= ========================================
 Work in the slice  cg_en high in cycles    Last edge needed
@@ -624,42 +642,57 @@ Store data         3 to 4                  store register at the end of RR
 Load write         7 to 8                  register write and late-window register
 ================== ======================= ========================================
 
-Inside the slice, each pipe's input and stage registers sit behind their own
-gates, enabled only when a valid operation for that pipe enters the stage.
-An idle pipe therefore holds its operands, and its logic does not toggle,
-which is the idle-operand holding of Low Power RTL Design, section 5.
-Every pipe gate in front of a register with a reset is also open during
-reset. At the top, register groups are gated by their load enables: queue
-entries by their write enable, the load buffer's destination and mask
-flip-flops by their write enable, the iss\_ and ldw\_ registers by their
-valid, the store register by its valid and the counters by CNT_EN.
+cg_en is also forced on by MBIST, by the CG_FORCE bit of CTRL and during
+reset. CG_FORCE in addition opens the clock gates of the issue queue.
+
+Inside the slice, the input and stage registers of each pipe are behind
+separate gates. These are enabled only when a valid operation for that pipe
+enters the stage. An idle pipe therefore holds its operands, and its logic
+does not toggle. This is the idle-operand holding of Low Power RTL Design,
+section 5. Each pipe gate in front of a register with a reset is also open
+during reset. At the top, register groups are gated by their load enables as
+follows:
+
+* queue entries by their write enable
+* the destination and mask flip-flops of the load buffer by their write
+  enable
+* the iss\_ and ldw\_ registers by their valid
+* the store register by its valid
+* the counters by CNT_EN
 
 12.2 Target
 -----------
 
 At least 90% of the flip-flops of each level must be behind a clock gate.
-Every flip-flop of a slice is behind its root gate. At the top, the plan
-left about 310 of about 4,100 flip-flops ungated: the occupancy masks
-(22), the wakeup tag pipelines (about 180), the cg_en registers (4), the
-synchronizers (8) and the TAP (about 100). The project's clock-gating check
-measures 100% of the slice's flip-flops and 97.7% of the top's behind a
-gate. It has not yet run on the final netlists.
+All flip-flops of a slice are behind its root gate. At the top, about 310 of
+about 4,100 flip-flops are planned without a gate:
+
+* the occupancy masks (22)
+* the wakeup tag pipelines (about 180)
+* the cg_en registers (4)
+* the synchronizers (8)
+* the TAP (about 100)
+
+The clock-gating check measures 100% of the flip-flops of the slice and
+97.7% of those of the top behind a gate. It has not yet run on the final
+netlists.
 
 13. Scan
 ========
 
-Every flip-flop is a scan flip-flop (SDFHx1_ASAP7_75t_R) except the TAP's,
-the reset synchronizers' and both stages of each vxu_sync. Those are left out
-because the TAP has its own asynchronous reset and tck, and because a
-synchronizer stage must feed nothing but the next stage. The macros are not
-in the chains and are tested by MBIST. The RTL declares the scan ports with
-``scan_out`` tied low, and the flow swaps in the scan flip-flops and stitches
-the chains by location after global placement. Where a top chain passes
-from clk to reg_clk flip-flops, a DLLx1_ASAP7_75t_L lockup latch is inserted
-to avoid a hold race in shift. The top has one such latch.
+All flip-flops are scan flip-flops (SDFHx1_ASAP7_75t_R) except those of the
+TAP, those of the reset synchronizers and both stages of each vxu_sync. The
+TAP is left out because it has a separate asynchronous reset and runs on
+tck. The synchronizers are left out because a synchronizer stage must feed
+nothing but the next stage. The macros are not in the chains and are tested
+by MBIST. The RTL declares the scan ports with ``scan_out`` tied low. The
+flow swaps in the scan flip-flops and stitches the chains by location after
+global placement. Where a top chain passes from clk to reg_clk flip-flops, a
+DLLx1_ASAP7_75t_L lockup latch is inserted to avoid a hold race in shift.
+The top has one such latch.
 
-The chains of the placed netlists (placement run P1) are given below. The
-cluster has 22 chains at the top's ports.
+The cluster has 22 chains at the ports of the top. The chains of the placed
+netlists (placement run P1) are given below.
 
 ========= ====== ========================== ================ ==============
 Level     Chains Ports at the top           Scan flip-flops  Chain length
@@ -668,70 +701,71 @@ vxu_slice 4      scan_in[4k+3:4k], slice k  2,292            573
 vxu_top   6      scan_in[21:16]             4,023            670 to 671
 ========= ====== ========================== ================ ==============
 
-No chain may exceed about 1,100 flip-flops. Shift runs at 100 MHz, so the
+No chain may exceed about 1,100 flip-flops. At the 100 MHz shift rate the
 longest chain loads in 6.7 us. The scan flip-flop has only an inverted
-output, so a chain inverts at each cell whose QN feeds the next scan input.
-The project's scan shift simulation predicts each chain's output from its
-order. It passes through all 4 slice chains and all 22 chains at the top's
-ports on the netlists of placement run P1.
+output, and the chain data is inverted at each cell whose QN feeds the next
+scan input. The scan shift simulation predicts the output of each chain from
+its order. It passes through all 4 slice chains and all 22 chains at the
+ports of the top on the netlists of placement run P1.
 
 14. MBIST
 =========
 
-Each level has an at-speed MBIST engine that tests its own six macros in
-parallel with March C- and a write-mask pass, so one run tests all 30 macros.
-The 64-entry macros set the length of a run. March C- alone takes 640 cycles
-on them, and with the mask pass a run takes 723 clk cycles (0.77 us) in
-bench run mbist.
+Each level has an at-speed MBIST engine, which tests the six macros of that
+level in parallel with March C- and a write-mask pass. A single run tests
+all 30 macros. The 64-entry macros set the length of a run. March C- alone
+takes 640 cycles on them. With the mask pass, a run takes 723 clk cycles
+(0.77 us) in bench run mbist.
 
 A run is started from the register port (MBIST_CTRL) or from the TAP
 (MBIST_START). The start is decided in the cycle of the request. It takes
 effect only if the cluster is idle and no transfer on ``disp_`` or ``ld_``
 takes place in that cycle. The cluster is idle when the queue and the load
 buffer are empty and no operation or load write is in flight. Store-data
-operations take no bus slot, so the occupancy masks alone do not show them,
-and the idle condition must include them up to their ``st_`` transfer. The
-stored part of the condition is registered to keep the decision within one
-cycle, and the transfers of the current cycle are added to it. A start in
-any other cycle is ignored and has no effect on the ready outputs. While a run goes on,
-``disp_ready``, ``disp_ld_ready`` and ``ld_ready`` are low. Each macro reports
-done and fail, which stay until the next start or a core reset. Afterwards
-the contents of the register file, the load buffer and the payload memory
-are undefined, and the scoreboard is unchanged. The status registers and
-macro numbering are given in the interface specification, section 5.
+operations take no bus slot and do not appear in the occupancy masks. The
+idle condition must therefore include them up to their ``st_`` transfer. To
+keep the decision within one cycle, the stored part of the condition is
+registered, and the transfers of the current cycle are added to it. A start
+in any other cycle is ignored and has no effect on the ready outputs.
+
+While a run is in progress, ``disp_ready``, ``disp_ld_ready`` and
+``ld_ready`` are low. Each macro reports done and fail, which are kept until
+the next start or a core reset. After a run the contents of the register
+file, the load buffer and the payload memory are undefined. The scoreboard
+is unchanged. The status registers and the macro numbering are given in the
+interface specification, section 5.
 
 15. Test access port
 ====================
 
 The TAP is an IEEE 1149.1 controller on tck with a 4-bit instruction
-register. Its instructions are IDCODE, MBIST_START, MBIST_STATUS and BYPASS,
-with the codes and data registers given in the interface specification,
+register. Its instructions are IDCODE, MBIST_START, MBIST_STATUS and BYPASS.
+Their codes and data registers are given in the interface specification,
 section 7.
 
-An Update-DR of MBIST_START with 1 raises a request, a level in the tck
-domain, which crosses to clk through a two-stage synchronizer and is taken
-on a rising edge of clk. The clk side returns an acknowledge level through a
-second synchronizer, and the request is lowered once the acknowledge is seen.
-The command and the status copy are held stable from before the request
-rises until the acknowledge returns.
+An Update-DR of MBIST_START with 1 raises a request, which is a level in the
+tck domain. The request crosses to clk through a two-stage synchronizer and
+is taken on a rising edge of clk. The clk side returns an acknowledge level
+through a second synchronizer, and the request is lowered once the
+acknowledge is seen. The command and the status copy are held stable from
+before the request rises until the acknowledge returns.
 
-A reset of either side alone must never start MBIST, which three rules
-ensure:
+A reset of either side alone must not start MBIST. Three rules ensure this:
 
-* The TAP's request flip-flop has no reset, so a test reset (trst_n) never
-  clears an open request or its data, and a reset just after a request
-  cannot let the clk side sample half-cleared data.
-* The clk side's acknowledge is held high during a core reset, which closes
-  a request left from power-up. After rst_n ends, the clk side acknowledges
-  a request that is still up without acting on it.
-* A request is acted on only when the cluster is idle (section 14), never
+* The request flip-flop of the TAP has no reset. A test reset (trst_n)
+  therefore does not clear an open request or its data, and a reset just
+  after a request cannot let the clk side sample half-cleared data.
+* The acknowledge of the clk side is held high during a core reset, which
+  closes a request left from power-up. After rst_n ends, a request that is
+  still up is acknowledged without being acted on.
+* A request is acted on only when the cluster is idle (section 14), and not
   under live traffic.
 
 16. Memories
 ============
 
-All 30 macros are the ASAP7 platform's register-file views, one wrapper for
-each type. The macros are listed below.
+All 30 macros are register-file views of the ASAP7 platform, with one
+wrapper for each type. The macros are listed below.
 
 ============================= ===== =================== ===================================================
 Use                           Count Macro               Organisation
@@ -745,7 +779,8 @@ Register file, per slice      6     fakeregfile_64x64   even and odd halves of 1
                                                         to 2, every write to all three copies of its half
 ============================= ===== =================== ===================================================
 
-The macro sizes and pins come from their LEF views.
+The sizes and pins of the macros, taken from their LEF views, are given
+below.
 
 ================= ================ ========= ============ ======================================
 Macro             Size (um)        Area      Signal pins  Pin edge and blockage
@@ -756,11 +791,12 @@ fakeregfile_32x46 6.08 x 16.80     102 um2   152          one 16.8 um edge on M4
 
 Each element write-mask bit drives 32 bits of ``wmask_in``. A macro is
 enabled only in a cycle with an access. A register-file copy is read only
-for a source that its operation reads, and written only by a write to its
-half with at least one element mask bit set. The shipped behavioural models have the wrong ports, so the project
-writes its own, in which a read and a write of one address in one cycle
-return the old data. The macros have typical-only timing views, so every
-figure that rests on them is an estimate.
+for a source that its operation reads. It is written only by a write to its
+half with at least one element mask bit set. The behavioural models shipped
+with the platform have the wrong ports, and the design is simulated with
+models written for it instead. In these models a read and a write of one
+address in one cycle return the old data. The macros have typical-only
+timing views, and each figure that rests on them is an estimate.
 
 17. Floorplan
 =============
@@ -768,42 +804,43 @@ figure that rests on them is an estimate.
 17.1 Slice
 ----------
 
-The slice is a 3:2 rectangle with its long edge upright, sized from the
-counted cells of its synthesis. The standard cells, with every flip-flop
-counted at its scan size, take 2,716 um2 and the six macros 1,405 um2. At
-54% this gives a core of 7,631 um2, which at 3:2 and on the ASAP7 site and
-row grid is 71.334 um wide and 107.190 um tall. A spare row at the north and
-south edges keeps the outer rails inside the die, so the outline is
-71.334 um by 107.730 um. Utilization is 53.9% at floorplan, 54.3% placed
-(placement run P1) and 57% after routing (route run R1).
+The slice is a 3:2 rectangle with its long edge vertical, sized from the
+counted cells of its synthesis. The standard cells take 2,716 um2, with each
+flip-flop counted at its scan size, and the six macros take 1,405 um2. At
+54% this gives a core of 7,631 um2. At 3:2 and on the ASAP7 site and row
+grid, the core is 71.334 um wide and 107.190 um tall. A spare row at the
+north and south edges keeps the outer rails inside the die, which gives an
+outline of 71.334 um by 107.730 um. Utilization is 53.9% at floorplan, 54.3%
+after placement (placement run P1) and 57% after routing (route run R1).
 
-Six 28 um macros need 168 um along one edge, more than the slice's height,
-and a second column behind the first would have to be crossed by about 630
-nets on M6, 72% of the slice's share of M6 over it. The register file is
-therefore split by half. The three even-half copies stand in a column flush
-with the west (outer) edge in orientation MY, and the three odd-half copies
-in a column flush with the east (spine-facing) edge in R0, so the pins of
-both face the datapath. Both columns are flush with the north edge and
-ordered by read port from north to south. The copies are stacked on the
-M4 track pitch, so each column is 84.06 um tall and leaves a band of
-23.7 um at the south end. The columns leave 54.6 um between them, and a
-2 um halo at each pin face for access buffers leaves 50.6 um for the
-operand path and both lanes' pipes. Each half's result bus runs back to its
-own column, and the read data of both halves meets in the middle.
+Six 28 um macros need 168 um along one edge, which is more than the height
+of the slice. A second column behind the first would have to be crossed by
+about 630 nets on M6, which is 72% of the slice's share of M6 over it. The
+register file is therefore split by half. The three even-half copies are
+placed in a column flush with the west (outer) edge in orientation MY. The
+three odd-half copies are placed in a column flush with the east
+(spine-facing) edge in R0. The pins of both columns face the datapath. Both
+columns are flush with the north edge and ordered by read port from north to
+south. The copies are stacked on the M4 track pitch, which makes each column
+84.06 um tall and leaves a band of 23.7 um at the south end. The columns are
+54.6 um apart. A 2 um halo at each pin face for access buffers leaves
+50.6 um for the operand path and the pipes of both lanes. The result bus of
+each half runs back to the column of that half, and the read data of both
+halves meets in the middle.
 
 A third of the M6 tracks is reserved for the top. Twelve horizontal bands of
-3.2 um, one every 9.6 um from the south edge, are left empty by the slice's
-router and power grid. The last band is cut to 2.1 um by the north edge, so
-the bands hold about 583 of the slice's 1,683 M6 tracks (34.7%). The middle
-of the edge lies between two bands and is kept for the clk pin.
+3.2 um, one every 9.6 um from the south edge, are left empty by the router
+and the power grid of the slice. The last band is cut to 2.1 um by the north
+edge. The bands hold about 583 of the 1,683 M6 tracks of the slice (34.7%).
+The middle of the edge lies between two bands and is kept for the clk pin.
 
 The slice has 205 signal pins, all on the east edge and outside the bands.
 The 180 pins of clk, iss\_, ldw\_, cg_en and std_data are on M6 over the odd
 column, two tracks apart, with clk at the middle of the edge. The 25 pins of
 rst_n, mbist\_, scan_en, test_mode, scan_in and scan_out are on M4 in the
 south band, four tracks apart. The power grid has M5 straps and M6 straps
-outside the bands, and the supply pins are on M6. The slice's figures are
-summarized below, in its own coordinates.
+outside the bands, and the supply pins are on M6. The main figures of the
+slice are summarized below, in slice coordinates.
 
 ======================= ========================================== ===========================
 Item                    Derivation                                 Result
@@ -822,13 +859,14 @@ Signal pins             180 on M6, 25 on M4                        205
 17.2 Top
 --------
 
-The top places the four slices in two columns around a vertical spine, with
-slices 0 and 1 on the west and slices 2 and 3 on the east. The east slices
-are mirrored so that every slice's pin edge faces the spine. The north
-slices start at 115.2 um, the first multiple of the 9.6 um band period that
-leaves a channel of at least 5 um, so the bands of all four slices and the
-spine's M6 straps share one pattern of heights. The placements are listed
-below, with the origin at the die's lower left corner.
+The four slices are placed in two columns on either side of a vertical
+spine, with slices 0 and 1 on the west and slices 2 and 3 on the east. The
+east slices are mirrored so that the pin edge of each slice faces the spine.
+The north slices start at 115.2 um, which is the first multiple of the
+9.6 um band period that leaves a channel of at least 5 um. The bands of all
+four slices and the M6 straps of the spine therefore share one pattern of
+heights. The placements are listed below, with the origin at the lower left
+corner of the die.
 
 ======== ================== ========================== ===========
 Instance Position (um)      Place                      Orientation
@@ -839,18 +877,20 @@ u_slice2 (110.754, 0)       east column, south         MY
 u_slice3 (110.754, 115.200) east column, north         MY
 ======== ================== ========================== ===========
 
-The two slices of a column are separated by a channel of 7.47 um, within the
-10 um allowed, which is blocked for cells. The spine holds every top cell
-and macro. The picker and queue lie at the centre, and the payload macros
-stand at the die centre, one on each side of the spine. Load-buffer macro k
-stands at the spine's edge beside slice k, at the middle of that slice's pin
-column. Every spine macro's pins face the spine's centre line.
+The two slices of a column are separated by a channel of 7.47 um, which is
+blocked for cells and lies within the 10 um allowed. The spine contains all
+top-level cells and macros. The picker and queue are placed at the centre.
+The payload macros stand at the die centre, one on each side of the spine.
+Load-buffer macro k stands at the edge of the spine beside slice k, at the
+middle of the pin column of that slice. The pins of each spine macro face
+the centre line of the spine.
 
-The spine's width follows from its contents. The top's own cells, with the
-flip-flops at scan size, take 2,802 um2 and its macros 1,141 um2, so at 50%
-over the die's 222.93 um height they need 35.4 um. A 2 um gap to the slices
-on each side gives 39.42 um on the site grid. Spine utilization is 50.1% at
-floorplan and 52.3% placed (placement run P1).
+The width of the spine follows from its contents. The top-level cells take
+2,802 um2, with the flip-flops at scan size, and the top-level macros take
+1,141 um2. At 50% over the die height of 222.93 um they need 35.4 um. A 2 um
+gap to the slices on each side gives 39.42 um on the site grid. Spine
+utilization is 50.1% at floorplan and 52.3% after placement (placement run
+P1).
 
 The die is 2 x 71.334 + 39.42 = 182.088 um wide and
 2 x 107.730 + 7.47 = 222.930 um tall (0.0406 mm2). It holds about 95,000
@@ -860,9 +900,9 @@ cell instances after synthesis (4 x 19,339 + 17,630).
 -------------
 
 Load data enters on the west edge and store data leaves on the east edge.
-Both buses cross a column of slices on M6 inside the reserved bands, so the
-pins of ``ld_`` and ``st_`` lie in the bands of that column's slices. The
-other pins leave the spine's north and south edges on M5, three tracks
+Each bus crosses a column of slices on M6 inside the reserved bands. The
+``ld_`` and ``st_`` pins lie in the bands of the slices of that column. The
+other pins leave the north and south edges of the spine on M5, three tracks
 apart. The pins and the places offered for them in placement run P1 are
 given below.
 
@@ -875,61 +915,70 @@ East   st\_                                      271   M6    486 in 24 bands
 South  s_axi\_, TAP, scan, clocks, resets        161   M5    242 over the spine
 ====== ========================================= ===== ===== =============================
 
-Half a load or store bus (about 137 wires) crosses each slice of a column,
-which uses about a quarter of its 583 reserved M6 tracks and leaves the rest
-for repeaters and later changes.
+Half a load or store bus (about 137 wires) crosses each slice of a column.
+It uses about a quarter of the 583 reserved M6 tracks of the slice and
+leaves the rest for repeaters and later changes.
 
 18. Power grid and IR drop
 ==========================
 
-The static drop limit is 3% per rail at 1.25 times full-load power.
-Sign-off measures the drop at full-load power, so the limit there is
-3% / 1.25 = 2.4%. The drops of the two levels add, so the budget is split as
-2.0% for the top, from the bumps to the slices' M6 pins and to the top's
-cells, and 0.4% for the slice, from its M6 pins to its cells. At the typical
-corner used for power (0.70 V) these are 16.8 mV, 14.0 mV and 2.8 mV.
+The static drop limit is 3% per rail at 1.25 times full-load power. Sign-off
+measures the drop at full-load power, where the limit is therefore
+3% / 1.25 = 2.4%. The drops of the two levels add, and the budget is split
+between them. The top gets 2.0%, from the bumps to the M6 pins of the slices
+and to the top-level cells. The slice gets 0.4%, from its M6 pins to its
+cells. At the typical corner used for power (0.70 V) these limits are
+16.8 mV, 14.0 mV and 2.8 mV.
 
 The slice has M1 and M2 rails, vertical M5 straps and horizontal M6 straps
-outside the reserved bands, and the M6 straps are its power pins. The M5
-straps reach the macros' supply pins on M4. Over each register file the
-slice's M5 straps stand in pairs 0.864 um apart at 0.216 um, and in the core
-at 2.7 um, because each register file draws about 7 mW through its own M4
-rails. The vias onto those rails have one cut under a 72 nm M4 cover, since
-the rails' 96 nm height is an even multiple of the M4 width that the deck
-forbids for a drawn shape.
+outside the reserved bands. The M6 straps are the power pins of the slice.
+The M5 straps reach the supply pins of the macros on M4. Over each register
+file the M5 straps of the slice stand in pairs 0.864 um apart at 0.216 um,
+and in the core at 2.7 um, because each register file draws about 7 mW
+through its M4 rails. The vias onto those rails have one cut under a 72 nm
+M4 cover, because the 96 nm height of the rails is an even multiple of the
+M4 width, which the deck forbids for a drawn shape.
 
 The top has the same rails and M5 and M6 straps in the spine. Vertical M7
-straps of 0.544 um stand in VDD and VSS pairs every 5.4 um over the spine
-and, with the slices' own set, over the slices, where they land on the
-slices' M6 pins. M8 and M9 carry no signals and form a mesh of both rails,
-straps of 2.0 um with their centres 3.0 um apart (6.0 um for each rail),
-which the deck's 1 um spacing between wide straps allows. The register
-files of the spine get M6 straps of 0.288 um in pairs every 2.4 um, joined
-to the M7 straps above.
+straps of 0.544 um stand in VDD and VSS pairs every 5.4 um over the spine.
+Over the slices they stand with the slices' own set and land on the M6 pins
+of the slices. M8 and M9 carry no signals and form a mesh of both rails. The
+mesh straps are 2.0 um wide with their centres 3.0 um apart (6.0 um for each
+rail), which the 1 um spacing between wide straps in the deck allows. The
+register files of the spine get M6 straps of 0.288 um in pairs every 2.4 um,
+joined to the M7 straps above.
 
-Each rail has its own bump array at 50 um pitch with 16 um pads, and the
-VDD and VSS arrays are offset by 25 um in both directions. The arrays are
-centred on the die: VDD bumps at (16 + 50i, 36 + 50j) um for i and j from
-0 to 3 (16 bumps), and VSS bumps at (41 + 50i, 11 + 50j) um for i from 0
-to 2 and j from 0 to 4 (15 bumps). No point of the die then lies more than
-37 um beyond the last VDD line or 41 um beyond the last VSS line. Each bump
-feeds the M9 straps of its rail under its pad at points 3.5 um apart, which
-the IR check takes as its sources. At full load each rail carries about
-366 mA, 23 mA a VDD bump and 24 mA a VSS bump on average. The 30 macros
-alone draw 60 mW, about 1.5 W/mm2 over the die.
+Each rail has a separate bump array at 50 um pitch with 16 um pads. The VDD
+and VSS arrays are offset from each other by 25 um in both directions and
+are centred on the die. The bump positions are given below.
 
-The slice's drop is 0.35% on VDD and 0.25% on VSS (run SO2, an estimate).
-The estimate of the new top grid on the routed top of run E2 gave 1.29% on
-VDD and 1.13% on VSS with sign-off's powers, and 0.89% and 0.81% with each
-register file at exactly 2.0 mW (run T1). The figures of the rebuilt top
-come from its whole sign-off run.
+==== ======================= ============================ =====
+Rail Position (um)           Indices                      Bumps
+==== ======================= ============================ =====
+VDD  (16 + 50i, 36 + 50j)    i and j from 0 to 3          16
+VSS  (41 + 50i, 11 + 50j)    i from 0 to 2, j from 0 to 4 15
+==== ======================= ============================ =====
+
+No point of the die then lies more than 37 um beyond the last VDD line or
+41 um beyond the last VSS line. Each bump feeds the M9 straps of its rail
+under its pad at points 3.5 um apart, and the IR check takes these points as
+its sources. At full load each rail carries about 366 mA, on average 23 mA
+per VDD bump and 24 mA per VSS bump. The 30 macros alone draw 60 mW, about
+1.5 W/mm2 over the die.
+
+The drop of the slice is 0.35% on VDD and 0.25% on VSS (run SO2, an
+estimate). The estimate of the new top grid on the routed top of run E2 gave
+1.29% on VDD and 1.13% on VSS with the powers used by sign-off. With each
+register file at 2.0 mW it gave 0.89% and 0.81% (run T1). The figures of the
+rebuilt top come from its whole sign-off run.
 
 19. Power
 =========
 
 Power is measured on the routed netlists with the activity of three bench
-runs. Macros are counted at 2.0 mW each (an estimate), and the idle and
-partial-load targets compare standard-cell power alone.
+runs. Each macro is counted at 2.0 mW (an estimate). The idle and
+partial-load targets compare standard-cell power alone. The three workloads
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -955,15 +1004,15 @@ partial-load targets compare standard-cell power alone.
      - at most 40% of full load
 
 The full-load run also measures throughput. It prints
-``FIGURE ops_per_kcycle N``, the operations completed per 1,000 cycles in its
-steady-state window, which must reach 1,000, and the bus occupancy of the
-same window. The macro enables of that run are counted against the accesses
-that it makes.
+``FIGURE ops_per_kcycle N``, the number of operations completed per 1,000
+cycles in its steady-state window, which must reach 1,000. It also prints
+the bus occupancy of the same window. The macro enables of that run are
+counted against the accesses that it makes.
 
-Power has not yet been measured on routed netlists. An estimate on the
-netlists of placement run P1, before the clock tree, with the activity of
-the bench runs full_load, idle and partial_load, is given below for the
-standard cells of the cluster.
+Power has not yet been measured on routed netlists. The standard-cell power
+of the cluster was estimated on the netlists of placement run P1, before the
+clock tree, with the activity of the bench runs full_load, idle and
+partial_load. The estimate is given below.
 
 ============= =================== ================ ==========
 Workload      Standard cells      Share of full    Limit
@@ -974,14 +1023,14 @@ Partial load                      17.0%            40%
 ============= =================== ================ ==========
 
 Bench run full_load completes 1,000 operations per 1,000 cycles and keeps
-both buses busy in 31 of 32 bus-cycles, equal to the reference model's
-schedule. It enables no macro in a cycle without an access.
+both buses busy in 31 of 32 bus-cycles, which equals the schedule of the
+reference model. It enables no macro in a cycle without an access.
 
 20. Targets
 ===========
 
-Every target of the cluster is listed below with its figure, the check that
-judges it and the latest result, with the run or check that gave it.
+The targets of the cluster are listed below, each with its figure, the check
+that judges it and the latest result, with the run or check that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -994,7 +1043,7 @@ judges it and the latest result, with the run or check that gave it.
    * - Core clock
      - 937.5 MHz (1.0667 ns) in func and mbist
      - signoff timing
-     - slice setup +107.6 ps at SS (run SO6); top +0.8 ps at SS (run SO7);
+     - slice setup +107.6 ps at SS (run SO6), top +0.8 ps at SS (run SO7),
        flat timing +0.8 ps
    * - Register clock
      - 468.75 MHz (2.1333 ns), divided, synchronous
@@ -1019,11 +1068,11 @@ judges it and the latest result, with the run or check that gave it.
      - flow
      - top +29.7 ps after placement in run R6
    * - Port delays
-     - disp\_ 430 ps, ld\_ 580 ps, st\_ 530 ps, cmpl\_ 480 ps, s_axi\_ 1,070
-       ps, TAP half a tck period
+     - disp\_ 430 ps, ld\_ 580 ps, st\_ 530 ps, cmpl\_ 480 ps,
+       s_axi\_ 1,070 ps, TAP half a tck period
      - signoff sdc, slack
-     - met on the routed top (run SO7), estimates where a path touches a
-       macro
+     - met on the routed top (run SO7). Figures are estimates where a path
+       touches a macro
    * - Port drivers and loads
      - BUFx4_ASAP7_75t_R, 5 fF
      - signoff sdc
@@ -1034,7 +1083,7 @@ judges it and the latest result, with the run or check that gave it.
      - synthesis: slice 19,333, top 17,554
    * - SLVT cells
      - at most 32% of the cells of each level
-     - own script
+     - project script
      - slice 0.3%, top 11.2% on the routed netlists of runs R5 and R6
    * - Slice outline
      - 3:2, 54% starting utilization, signal pins on the spine-facing edge
@@ -1052,23 +1101,23 @@ judges it and the latest result, with the run or check that gave it.
    * - Static IR drop
      - 2.4% at full load (3% at 1.25 times), top 2.0%, slice 0.4%
      - signoff ir
-     - slice 0.38% VDD, 0.27% VSS (run SO6); top 1.38% VDD, 1.27% VSS with
-       the bumps as sources (run SO7); estimates
+     - slice 0.38% VDD and 0.27% VSS (run SO6). Top 1.38% VDD and 1.27% VSS
+       with the bumps as sources (run SO7). All are estimates
    * - Idle power
      - standard cells at most 15% of full load
-     - own script
+     - project script
      - 4.9% of 39.8 mW on the routed netlists of runs R5 and R6
    * - Partial-load power
      - standard cells at most 40% of full load
-     - own script
+     - project script
      - 23.6% on the same netlists
    * - Clock gating
      - at least 90% of the flip-flops of each level behind a gate
-     - own script
+     - project script
      - slice 100%, top 97.6% (runs R5, R6)
    * - Memory enables
      - enabled only in cycles with an access
-     - own script
+     - project script
      - no enable without an access in the full-load, partial-load, mixed and
        MBIST runs, and no clock gate active when idle, on the routed netlists
    * - Throughput
@@ -1077,18 +1126,18 @@ judges it and the latest result, with the run or check that gave it.
      - bench run full_load: 1,000, with DOT_PRODUCTS at 4
    * - Scan
      - 22 chains, none over about 1,100 flip-flops
-     - own scan shift simulation
+     - project scan shift simulation
      - 22 chains of at most 671, shift passes on the routed netlists of runs
        R5 and R6
    * - MBIST and TAP
      - all 30 macros tested, shown on the final netlists
-     - signoff gatesim, own final-netlist test
+     - signoff gatesim, project final-netlist test
      - all 30 macros pass through the register port and the TAP on the routed
        netlists, and a fault in one macro of each kind is reported for that
        macro alone (check-final-netlist)
    * - Reset
      - no control output unknown after reset
-     - own four-state simulation
+     - project four-state simulation
      - 0 of 21 control outputs unknown on the routed netlists
 
 21. Verification and sign-off
@@ -1098,11 +1147,11 @@ judges it and the latest result, with the run or check that gave it.
 ---------------
 
 The self-checking testbench is written from the interface specification and
-this document, and checks every output against the reference model. Its
-runs are listed below. Run mixed runs with seeds 1 and 2, so the top has 12
-runs, and all 12 pass on RTL (bench). The slice's configuration runs
-full_load, bypass, mixed (both seeds), reset_core and mbist with slice 0
-as the design under test.
+this specification, and it checks each output against the reference model.
+Run mixed is run with seeds 1 and 2, which gives 12 runs at the top, and all
+12 pass on RTL (bench). The slice configuration runs full_load, bypass,
+mixed (both seeds), reset_core and mbist, with slice 0 as the design under
+test. The runs are listed below.
 
 ==================== ==========================================================================
 Run                  Traffic and checks
@@ -1127,10 +1176,10 @@ test=mbist           MBIST of all 30 macros from the register port, ready output
 test=registers       register map, byte strobes, unmapped addresses, counters
 ==================== ==========================================================================
 
-The bench asserts that load data follows the acceptance of its destination
-and that no handshake completes while the logic behind its port is in reset.
-An assertion in the RTL checks that no two results drive one bus. The
-coverage and mutant results of the bench are given below.
+The testbench asserts that load data follows the acceptance of its
+destination and that no handshake completes while the logic behind its port
+is in reset. An assertion in the RTL checks that no two results drive one
+bus. The coverage and mutant results of the testbench are given below.
 
 ========= ============== ================ ================ ================
 Level     Line coverage  Branch coverage  Mutants caught,  Mutants caught,
@@ -1144,14 +1193,14 @@ vxu_slice 100%           99.3%            30 of 30         15 of 20
 ---------------------
 
 The mutant checks of runs SO2 (slice) and SO4 (top) left nine survivors.
-None of them changes a port where this document or the interface
-specification defines its value, so no bench run can catch them, and they
-stay as survivors. Six change only power, and survivor 105 changes power
-and a value that is undefined. Each of these holds on a clock-gate enable
-or a macro enable where section 12.1 stops the clock or section 16 leaves
-the macro idle, which only the enable itself shows. The bench observes the
-ports alone, as sign-off requires of a bench. The survivors are listed
-below with the reason that each stays.
+None of them changes a port value that this document or the interface
+specification defines. No bench run can therefore catch them, and they
+remain as survivors. Six change only power, and survivor 105 changes power
+and a value that is undefined. Each of these seven keeps a clock-gate enable
+or a macro enable high where section 12.1 stops the clock or section 16
+leaves the macro idle, and only the enable itself shows the change. The
+testbench observes only the ports, as sign-off requires. The survivors are
+listed below with the reason why each remains.
 
 .. list-table::
    :header-rows: 1
@@ -1165,7 +1214,8 @@ below with the reason that each stays.
      - 92
      - read enable of the slice's MBIST engine held at 1
      - The register-file copies are read in every cycle of an MBIST run,
-       also in the write-only first element and between elements. No
+       including the write-only first element and the cycles between
+       elements. No
        compare uses those reads. Power only
    * - vxu_slice
      - 93
@@ -1202,9 +1252,9 @@ below with the reason that each stays.
    * - vxu_top
      - 24
      - one bit of the pick demand constant in vxu_cgen
-     - The run's table names the dot-product arm, but the inverted bit is
-       the one that sets cycles 5 to 8 for a store-data pick, so cg_en
-       stays high four cycles longer after each store-data operation.
+     - The mutant table of the run names the dot-product arm. The inverted
+       bit is the one that sets cycles 5 to 8 for a store-data pick, and
+       cg_en stays high four cycles longer after each store-data operation.
        Power only
    * - vxu_top
      - 96
@@ -1221,13 +1271,13 @@ below with the reason that each stays.
        cmpl_even_valid and as 0 after a core reset, where both designs
        agree. Power and a value that is undefined while its valid is low
 
-The project's own checks hold the real design to the rules that these
-survivors break. check-macro-enables counts the macro enables in the
-full-load, partial-load, mixed and MBIST runs and the clock-gate enables in
-the idle run (section 21.3). Run on the RTL with each mutation switched on,
-it flags survivors 17, 92, 93, 95, 101 and 105, and passes on the routed
-netlists. Survivor 24 keeps cg_en high after a store-data pick in a loaded
-run, which no check judges, and 96 and 106 change no enable.
+The design itself is held to the rules that these survivors break by the
+additional checks of section 21.3. check-macro-enables counts the macro
+enables in the full-load, partial-load, mixed and MBIST runs and the
+clock-gate enables in the idle run. Run on the RTL with each mutation
+switched on, it flags survivors 17, 92, 93, 95, 101 and 105. It passes on
+the routed netlists. Survivor 24 keeps cg_en high after a store-data pick in
+a loaded run, which no check judges. Survivors 96 and 106 change no enable.
 
 21.3 Sign-off
 -------------
@@ -1239,10 +1289,10 @@ Sign-off is the installed ``signoff`` command, configured for each level:
 * ``signoff run signoff/vxu_top.toml`` for the top, whose levels check needs
   the slice's passing run on the same GDS and RTL.
 
-The limits stand in ``signoff/vxu_slice.limits.toml`` and
-``signoff/vxu_top.limits.toml``. The project's own checks cover what the
-command does not, and each has a make target that reads what the flow has
-built and fails when it is missing:
+The limits are kept in ``signoff/vxu_slice.limits.toml`` and
+``signoff/vxu_top.limits.toml``. Additional checks cover what the command
+does not. Each has a make target that reads what the flow has built and
+fails when it is missing. The checks are the following:
 
 * A scan shift simulation through every chain (check-scan).
 * A four-state simulation (Icarus) in which no control output is unknown
@@ -1259,16 +1309,17 @@ built and fails when it is missing:
   routed netlists of both levels together and on RTL
   (check-final-netlist).
 
-``make signoff`` builds every level to GDS, runs the command on each and then
-these checks on the routed views. The runs and their results are listed in
-the table of runs; the slice passed in run SO6.
+``make signoff`` builds each level to GDS, runs the command on each level
+and then runs these checks on the routed views. The runs and their results
+are listed in the table of runs. The slice passed in run SO6.
 
-CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on both
-levels at every landing, beside the slice's flow through global placement
-and scan stitching. That database is timed in the flow, func, shift and
-mbist constraints, fails on an unconstrained endpoint or a constraint that
-matches nothing, and is held to the floorplan and scan targets of sections
-13 and 17 by the floorplan check. CI then runs ``signoff run --early`` on
-that slice database and on the top's synthesized netlist, and the project's
-short checks. Each target still missed stands in ``signoff/pending`` with its
-figure until one full run passes at every level.
+At every landing, CI runs
+``signoff run --only lock,design,bench,coverage,mutants`` on both levels,
+together with the flow of the slice through global placement and scan
+stitching. That database is timed in the flow with the func, shift and
+mbist constraints. The flow fails on an unconstrained endpoint or a
+constraint that matches nothing. The floorplan check holds the database to
+the floorplan and scan targets of sections 13 and 17. CI then runs ``signoff run --early`` on that slice
+database and on the synthesized netlist of the top, followed by the short
+project checks. Each target still missed is listed in ``signoff/pending``
+with its figure until one full run passes at every level.

@@ -1,17 +1,12 @@
 # ===========================================================================
 # view_checks.tcl  Derated setup and hold checks for a block's timing view
 # ===========================================================================
-# write_timing_model times a block's input checks without the timing
-# derates of its SDC. The slice's hold check on scan_in[3] came out 18 ps
-# below the derated figure at SS, and the top's run met hold by 21 ps on a
-# path that flat timing missed by 1.6 ps. Each setup and hold check of the
-# written view is timed twice here, with the derates and without, and the
-# difference of the two worst slacks is added to the model's value. The
-# difference holds for checks bounded by a clock period and by a maximum
-# delay alike. Clock-to-output arcs are left alone, since the top derates
-# them as cell delays.
+# write_timing_model leaves the SDC's derates out of the input checks, which
+# left the slice's hold checks about 20 ps short at SS. Each check is timed
+# with the derates and without, and the difference is added to the model's
+# value. Clock-to-output arcs are derated as cell delays at the next level.
 
-# Checks of a view: a list of {pin related type edge value} in file order
+# Setup and hold checks of a view, in file order
 proc view_checks_read {lib} {
   set in [open $lib]
   set lines [split [read $in] "\n"]
@@ -58,8 +53,8 @@ proc view_checks_clock {port_name} {
   error "no clock is defined on $port_name"
 }
 
-# Worst slack of one input edge against one clock, in ps. The input is
-# launched at the clock's edge with no external delay and no uncertainty.
+# Worst slack of one input edge, launched at the clock's edge with no
+# external delay and no uncertainty
 proc view_checks_slack {pin clock type edge} {
   set min_max [expr {$type eq "hold_rising" ? "min" : "max"}]
   set ends [find_timing_paths -${edge}_from [get_ports $pin] -to $clock \
@@ -77,7 +72,7 @@ proc view_checks_slack {pin clock type edge} {
   return $worst
 }
 
-# Worst slack of every check, keyed by pin, related pin, type and edge
+# Worst slack of every check
 proc view_checks_slacks {checks single related_of} {
   set slack_of [dict create]
   foreach pin $single {
@@ -94,20 +89,17 @@ proc view_checks_slacks {checks single related_of} {
   return $slack_of
 }
 
-# Time every check of the view twice and write the view over
+# Derated checks written over the model's
 proc derate_view_checks {lib} {
   lassign [view_checks_read $lib] lines checks
   if {![llength $checks]} {
     error "no setup or hold check found in $lib"
   }
 
-  # Each input pin is launched by the clock of its checks. A pin checked
-  # against two clocks keeps the model's values: OpenSTA cannot replace
-  # its SDC delay, which has a reference pin, by one of the other clock.
-  # At the top these are rst_n, scan_en and test_mode, whose checks are
-  # bounded by maximum delays that ignore clock latency. The derates are
-  # taken off for the second pass, and the session is not used for timing
-  # afterwards.
+  # A pin checked against two clocks keeps the model's values, because
+  # OpenSTA cannot replace its reference-pin delay by another clock's. At
+  # the top these are rst_n, scan_en and test_mode, bounded by maximum
+  # delays that ignore clock latency.
   set related_of [dict create]
   foreach check $checks {
     lassign $check pin related
@@ -132,10 +124,12 @@ proc derate_view_checks {lib} {
     puts "view check kept at the model's value: $pin, checked against [join [dict get $related_of $pin] { and }]"
   }
   set derated [view_checks_slacks $checks $single $related_of]
+
+  # The session is not timed again after this
   unset_timing_derate
   set nominal [view_checks_slacks $checks $single $related_of]
 
-  # Write the timed values over the model's, in file order
+  # Rewrite in file order
   set pin ""
   set related ""
   set type ""
