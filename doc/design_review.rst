@@ -213,8 +213,8 @@ class of DRC error. The findings are listed below.
      - pdn script of the top and whole sign-off run of the top (ir)
    * - G2
      - The slices' M7 offsets count from each slice's west edge, mirrored
-       or not, so on the mirrored slices the VSS pins ran 6.05 um past
-       their last VSS strap. The model read 14.35 mV at the end of a VSS
+       or not, and the VSS pins of a slice ran up to 6.05 um past their
+       last VSS strap. The model read 14.35 mV at the end of a VSS
        pin of u_slice1.
      - minor
      - The slices' set starts on VSS 2.6 um from each slice's west edge,

@@ -59,10 +59,11 @@ of the top count the top-level cells only, without the slices.
 Level      Cells    Plan     Standard cells  Flip-flops  Clock gates SLVT
 ========== ======== ======== =============== =========== =========== ======
 vxu_slice  19,339   21,000   19,333          2,292       21          0%
-vxu_top    17,630   15,000   17,620          4,167       158         17.8%
+vxu_top    17,564   15,000   17,554          4,168       158         16.7%
 ========== ======== ======== =============== =========== =========== ======
 
-The top has 11.4% SLVT cells after placement (placement run P1). The first
+Timing repair adds a few SLVT cells to the slice (0.3% after routing). The
+top has 11.4% SLVT cells after placement (placement run P1). The first
 slice synthesis, of earlier RTL with all three threshold voltages, gave
 21,697 instances and 22.1% SLVT.
 
@@ -1192,7 +1193,8 @@ vxu_slice 100%           99.3%            30 of 30         15 of 20
 21.2 Mutant survivors
 ---------------------
 
-The mutant checks of runs SO2 (slice) and SO4 (top) left nine survivors.
+The mutant checks of runs SO6 (slice) and SO8 (top) left nine survivors,
+the same as those of runs SO2 and SO4.
 None of them changes a port value that this document or the interface
 specification defines. No bench run can therefore catch them, and they
 remain as survivors. Six change only power, and survivor 105 changes power
@@ -1251,7 +1253,7 @@ listed below with the reason why each remains.
        terms keep a run clocked. Power only
    * - vxu_top
      - 24
-     - one bit of the pick demand constant in vxu_cgen
+     - bit 0 of a constant of the pick demand inverted in vxu_cgen
      - The mutant table of the run names the dot-product arm. The inverted
        bit is the one that sets cycles 5 to 8 for a store-data pick, and
        cg_en stays high four cycles longer after each store-data operation.

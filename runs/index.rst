@@ -41,6 +41,8 @@ H1    vxu_top   hold buffers by class    n/a       n/a      n/a       n/a       
 R6    vxu_top   ECO, final, GDS          +2.3      0        +3.1      0          0     87% of core
 SO7   vxu_top   whole sign-off run       +0.8      0        +2.4      0          0     3,189
 SO8   vxu_top   whole sign-off run       +0.8      0        +2.4      0          0     3,189
+R7    vxu_top   ECO, final, GDS          +1.9      0        +3.2      0          0     87% of core
+SO9   vxu_top   whole sign-off run       +1.6      0        +3.0      0          0     3,189
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -71,3 +73,5 @@ SO8   vxu_top   whole sign-off run       +0.8      0        +2.4      0         
    r6_top_route
    so7_top_signoff
    so8_top_signoff
+   r7_top_eco
+   so9_top_signoff
