@@ -48,7 +48,9 @@ TOP_BACKEND := flow/vxu_top/backend.tcl flow/vxu_top/clock_sinks.tcl flow/vxu_to
 $(eval $(call stage,$(TOP),vxu_top,4_1_cts,flow/scripts/cts.tcl,3_4_place.odb,$(TOP_BACKEND)))
 $(eval $(call stage,$(TOP),vxu_top,5_1_grt,flow/scripts/global_route.tcl,4_1_cts.odb,$(TOP_BACKEND)))
 $(eval $(call stage,$(TOP),vxu_top,5_2_route,flow/scripts/detail_route.tcl,5_1_grt.odb,$(TOP_BACKEND)))
-$(eval $(call stage,$(TOP),vxu_top,5_3_eco,flow/scripts/eco.tcl,5_2_route.odb,$(TOP_BACKEND) flow/vxu_top/eco.tcl))
+# The ECO stage times the typical corner as well
+$(eval $(call stage,$(TOP),vxu_top,5_3_eco,flow/scripts/eco.tcl,5_2_route.odb,$(TOP_BACKEND) \
+  $(SLICE_VIEWS)/vxu_slice_TT.lib flow/vxu_top/eco.tcl))
 $(eval $(call stage,$(TOP),vxu_top,final,flow/scripts/final.tcl,5_3_eco.odb,$(TOP_BACKEND)))
 
 # ---------------------------------------------------------------------------
