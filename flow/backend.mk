@@ -51,7 +51,10 @@ $(eval $(call stage,$(TOP),vxu_top,5_2_route,flow/scripts/detail_route.tcl,5_1_g
 # The ECO stage times the typical corner as well
 $(eval $(call stage,$(TOP),vxu_top,5_3_eco,flow/scripts/eco.tcl,5_2_route.odb,$(TOP_BACKEND) \
   $(SLICE_VIEWS)/vxu_slice_TT.lib flow/vxu_top/eco.tcl))
-$(eval $(call stage,$(TOP),vxu_top,final,flow/scripts/final.tcl,5_3_eco.odb,$(TOP_BACKEND)))
+# Threshold swaps for the last setup misses, which need no new routing
+$(eval $(call stage,$(TOP),vxu_top,5_4_setup,flow/scripts/setup_eco.tcl,5_3_eco.odb,$(TOP_BACKEND) \
+  $(SLICE_VIEWS)/vxu_slice_TT.lib flow/vxu_top/eco.tcl flow/vxu_top/setup_eco.tcl))
+$(eval $(call stage,$(TOP),vxu_top,final,flow/scripts/final.tcl,5_4_setup.odb,$(TOP_BACKEND)))
 
 # ---------------------------------------------------------------------------
 # GDS through KLayout
@@ -103,7 +106,7 @@ $(eval $(call gds,$(TOP),vxu_top,$(TOP_LEFS),$(TOP_GDS)))
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: slice-cts slice-route slice-eco slice-final top-cts top-route top-eco top-final
+.PHONY: slice-cts slice-route slice-eco slice-final top-cts top-route top-eco top-setup top-final
 slice-cts:   $(SLICE)/4_1_cts.odb
 slice-route: $(SLICE)/5_2_route.odb
 slice-eco:   $(SLICE)/5_3_eco.odb
@@ -111,6 +114,7 @@ slice-final: $(SLICE)/final.gds
 top-cts:     $(TOP)/4_1_cts.odb
 top-route:   $(TOP)/5_2_route.odb
 top-eco:     $(TOP)/5_3_eco.odb
+top-setup:   $(TOP)/5_4_setup.odb
 top-final:   $(TOP)/final.gds
 
 slice: slice-final

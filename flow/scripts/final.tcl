@@ -7,10 +7,13 @@ source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/$::env(FLOW_LEVEL)/backend.tcl
 
 read_corners $repair_corners $macro_libs
-# A level with an ECO stage is finished from its output
+# A level with ECO stages is finished from the last one's output
 set routed_stage 5_2_route
 if {[file exists flow/$::env(FLOW_LEVEL)/eco.tcl]} {
   set routed_stage 5_3_eco
+}
+if {[file exists flow/$::env(FLOW_LEVEL)/setup_eco.tcl]} {
+  set routed_stage 5_4_setup
 }
 read_db $::env(FLOW_BUILD)/$routed_stage.odb
 set_parasitic_estimates
