@@ -214,17 +214,24 @@ FLAT_CORNERS := SS FF
 FLAT_SLICE   ?= $(BUILD)/signoff/vxu_slice
 FLAT_TOP     ?= $(BUILD)/signoff/vxu_top
 
+# The six sessions run side by side, one thread each, and their results
+# are read in a fixed order
 check-flat:
 	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/flat/*.status
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  ( FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/$$corner.spef \
+	    TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef \
+	      timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+	      > $(CHECKS)/flat/$$mode.$$corner.log 2>&1; \
+	    echo $$? > $(CHECKS)/flat/$$mode.$$corner.status ) & \
+	done; done; wait
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(CHECKS)/flat/$$mode.$$corner.log; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	  SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v SLICE_SPEF=$(FLAT_SLICE)/parasitics/$$corner.spef \
-	  TOP_NETLIST=$(FLAT_TOP)/layout/final.v TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef \
-	    timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > $$log 2>&1; \
-	  status=$$?; \
+	  status=$$(cat $(CHECKS)/flat/$$mode.$$corner.status 2>/dev/null || echo missing); \
 	  grep -h '^flat_\|^FLAT' $$log; \
-	  if [ $$status -ne 0 ] || ! grep -q "^FLAT PASS $$mode $$corner" $$log; then \
+	  if [ "$$status" != 0 ] || ! grep -q "^FLAT PASS $$mode $$corner" $$log; then \
 	    echo "FLAT FAIL: $$mode $$corner ended with status $$status, see $$log"; fi; \
 	done; done | tee $(CHECKS)/flat/summary.txt
 	@! grep -q 'FLAT FAIL' $(CHECKS)/flat/summary.txt
@@ -340,7 +347,7 @@ check-floorplan-negative: $(CI_DB)
 # Every level from RTL to GDS, the sign-off command on each, then the
 # project's own checks on the routed views.
 
-.PHONY: signoff signoff-slice signoff-top signoff-top-run signoff-checks
+.PHONY: signoff signoff-slice signoff-top signoff-top-run signoff-checks signoff-checks-routed
 
 # Every part runs even when an earlier one fails, and the target fails
 # when any of them did. The slice's run, on 4 cores, goes beside the top's
@@ -351,8 +358,8 @@ SLICE_SIGNOFF_JOBS := 4
 signoff:
 	@status=0; \
 	$(MAKE) -j2 -k signoff-slice top-final SIGNOFF_JOBS=$(SLICE_SIGNOFF_JOBS) || status=1; \
-	$(MAKE) signoff-top-run || status=1; \
-	$(MAKE) -k signoff-checks || status=1; \
+	$(MAKE) -j2 -k signoff-top-run signoff-checks-routed || status=1; \
+	$(MAKE) -k check-flat || status=1; \
 	exit $$status
 
 SIGNOFF_JOBS  ?= $(NUM_CORES)
@@ -372,6 +379,13 @@ signoff-top-run: top-final
 signoff-checks: slice-final top-final
 	$(MAKE) -k check-xprop-netlist check-gating check-vt check-floorplan-routed check-scan \
 	  check-power check-macro-enables check-flat check-final-netlist \
+	  SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb
+
+# The same without flat timing, which reads the sign-off runs' parasitics,
+# so that it can run beside the top's sign-off
+signoff-checks-routed: slice-final top-final
+	$(MAKE) -k check-xprop-netlist check-gating check-vt check-floorplan-routed check-scan \
+	  check-power check-macro-enables check-final-netlist \
 	  SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb
 
 include flow/backend.mk
