@@ -164,4 +164,24 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold < $eco_hold_floor} {
   error [format "hold is %.1f ps after the swaps" $hold]
 }
-write_stage 5_4_setup
+# Extraction has dropped the router's patches from the database in
+# memory, so the swaps are made on a fresh copy of the stage's input
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/5_3_eco.odb
+set routed_block [[$routed getChip] getBlock]
+dict for {inst cells} $swapped {
+  lassign $cells old new
+  set master NULL
+  foreach lib [$routed getLibs] {
+    set found [$lib findMaster $new]
+    if {$found ne "NULL"} {
+      set master $found
+    }
+  }
+  set target [$routed_block findInst $inst]
+  if {$master eq "NULL" || $target eq "NULL" || [[$target getMaster] getName] ne $old
+      || ![$target swapMaster $master]} {
+    error "cannot swap $inst from $old to $new in the routed database"
+  }
+}
+odb::write_db $routed $build/5_4_setup.odb
