@@ -374,17 +374,17 @@ signoff-top: signoff-slice top-final
 signoff-top-run: top-final
 	signoff run signoff/vxu_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-# Every check runs, failed or not; the power check builds the bench image
-# that the macro enable check then reuses
+# Every check runs, failed or not, one at a time: the power check builds
+# the bench image that the macro enable check then reuses
 signoff-checks: slice-final top-final
-	$(MAKE) -k check-xprop-netlist check-gating check-vt check-floorplan-routed check-scan \
+	$(MAKE) -j1 -k check-xprop-netlist check-gating check-vt check-floorplan-routed check-scan \
 	  check-power check-macro-enables check-flat check-final-netlist \
 	  SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb
 
 # The same without flat timing, which reads the sign-off runs' parasitics,
 # so that it can run beside the top's sign-off
 signoff-checks-routed: slice-final top-final
-	$(MAKE) -k check-xprop-netlist check-gating check-vt check-floorplan-routed check-scan \
+	$(MAKE) -j1 -k check-xprop-netlist check-gating check-vt check-floorplan-routed check-scan \
 	  check-power check-macro-enables check-final-netlist \
 	  SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb
 
