@@ -126,7 +126,8 @@ The findings are listed below.
        At the top, with the bumps as sources, runs SO3 and SO4 measured
        15.0% on VDD and 9.8% on VSS on the first grid. With the M8 and M9
        mesh and the bump arrays centred on the die (section 2), run SO8
-       measured 1.38% and 1.27%
+       measured 1.38% and 1.27%, and so did run F2 on the release
+       database
    * - R11
      - The top's own flip-flops (over 4,000) did not fit four chains of
        about 1,100.

@@ -17,10 +17,10 @@ alone. The block has one supply domain (VDD and VSS) and no power switches.
 Ports, operations and registers are specified in the interface
 specification, and the design in the specification.
 
-The slice is signed off (run SO6). The top, rebuilt with a new power grid
-and new bump arrays (run R6), passes every check of its whole sign-off run
-(runs SO7 and SO8), while flat timing across the hierarchy still misses
-hold by 1.6 ps at SS on one path, so the cluster is not signed off.
+Both levels are signed off on the databases of the release run: the
+slice in run F1 and the top in run F2. Flat timing across the hierarchy
+passes in every mode at SS and FF on the same databases, and so do the
+project's own checks.
 Every figure below names the run that gave it, and section 11 lists what
 is open. Figures that rest on the register-file macros' typical-only views
 are estimates.
@@ -153,23 +153,24 @@ come out of the core's own budget.
 The port budgets of section 5 count from the mean clock arrival at the
 cluster's port registers, so the core's registers that face the cluster
 are to be clocked at that arrival, or the difference comes out of the
-core's share. The clk arrival at the registers of the routed top (run R6)
-is given below, as flat timing measured it on the outputs of runs SO6 and
-SO7, with every register of each level counted.
+core's share. The clk arrival at the registers of the routed top (run F2)
+is given below, as flat timing measured it on the outputs of runs F1 and
+F2, with every register of each level counted.
 
 ======================= ============================ ============================
 Registers               SS: min, max, mean (ps)      FF: min, max, mean (ps)
 ======================= ============================ ============================
-Top (3,962)             367.0, 526.7, 476.3          205.9, 299.9, 270.7
-Each slice (2,298)      469.4 to 568.9, mean 556.5   253.9 to 320.7, mean 308.6
+Top (3,962)             326.9, 479.6, 441.7          181.1, 271.3, 250.2
+Each slice (2,298)      384.7 to 488.5, mean 473.3   224.5 to 295.3, mean 280.5
 ======================= ============================ ============================
 
-The top's timing views (vxu_top_SS.lib, vxu_top_TT.lib and vxu_top_FF.lib
-in build/views/vxu_top, one session a corner) carry each clock pin's
-minimum and maximum clock tree paths as write_timing_model gives them. For
-clk at SS they read 333.7 ps and 239.6 ps, the minimum above the maximum,
-so the figures above, not those of the views, are the arrivals to plan
-with. reg_clk reads 383.0 and 416.0 ps at SS, and tck 116.1 and 135.5 ps.
+The slices' registers are clocked 31.6 ps after the top's on average at SS
+(30.2 ps at FF). The top's timing views (vxu_top_SS.lib, vxu_top_TT.lib
+and vxu_top_FF.lib in build/views/vxu_top, one session a corner) carry
+each clock pin's minimum and maximum clock tree paths as
+write_timing_model gives them. For the top of run R6 the minimum at SS
+read above the maximum, so the figures above, not those of the views, are
+the arrivals to plan with.
 
 5. Port timing
 ==============
@@ -347,20 +348,20 @@ The figures so far, with the runs that gave them, are listed below.
      - Source
    * - Cluster power at full load, TT
      - 256.4 mW
-     - run SO7
+     - run F2
    * - Slice power at full load, TT
      - 50.86 mW
      - run SO6
    * - Standard cells of the cluster at full load
      - 39.8 mW
-     - ``make check-power`` on the routed netlists of runs R5 and R6 with
+     - ``make check-power`` on the final netlists of runs F1 and F2 with
        their SPEF
    * - Idle and partial-load standard-cell power
-     - 4.9% and 23.6% of full load
+     - 4.8% and 23.5% of full load
      - same
    * - Slice IR drop, VDD and VSS
      - 0.38% and 0.27%, limit 0.4%
-     - run SO6
+     - run SO6, whose database run F1 rebuilt exactly
    * - Top IR drop on the grid of run R4
      - 15.0% and 9.8%, limit 2.0%
      - run SO4, fails
@@ -370,10 +371,9 @@ The figures so far, with the runs that gave them, are listed below.
    * - Same, each register file at exactly 2.0 mW
      - 0.89% and 0.81%
      - run T1, case E
-   * - Top IR drop of the rebuilt top, VDD and VSS
-     - 1.38% (9.7 mV at u_slice3) and 1.27% (8.9 mV at u_slice1), limit
-       2.0%
-     - run SO7
+   * - Top IR drop, VDD and VSS
+     - 1.38% (9.7 mV at u_slice3) and 1.27% (8.9 mV at u_slice1), limit 2.0%
+     - run F2
 
 The built grid differs from case D of run T1 in where the slices' M7 straps
 start (design review rows G2 and G3). The sign-off run measures one node
@@ -439,29 +439,17 @@ paths in every Liberty view are estimates.
 11. Known limits and open items
 ===============================
 
-Every open item stands in signoff/pending with its figure. The one item
-left is given below.
+No item is open: signoff/pending is empty, both levels pass the sign-off
+command, and flat timing and the project's own checks pass on the
+databases of runs F1 and F2. One ``make signoff`` from an empty build
+folder at one commit has not yet passed end to end (runs F1 and F2 give
+the reason).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 40 46
-
-   * - Item
-     - Miss
-     - Cause and planned fix
-   * - Flat timing across the hierarchy
-     - ``make check-flat`` on runs SO6 and SO7: hold -1.6 ps at SS in func
-       and shift on one path, from the scan_in[3] port into the first flop
-       of a u_slice0 chain; met at FF (+2.4 ps); setup met everywhere
-       (+0.8 ps at SS); every boundary net annotated on both halves
-     - the slices are clocked 80 ps after the top's registers on average
-       at SS. Fewer delay stages on the slices' clock branch, or a delay
-       cell on the scan inputs into the slices, judged by flat timing
-
-The top keeps almost no setup margin at SS (+0.8 ps in run SO7), which an
+The top keeps little setup margin at SS (+5.6 ps in run F2) and little
+hold margin (+3.1 ps at FF, +4.0 ps in flat timing at SS), which an
 integrator's own budget must not take from.
 
-Beyond these items, the register-file macros have typical-only timing
+Beyond this, the register-file macros have typical-only timing
 views, so every timing figure that involves them is an estimate, and power
 and IR drop count each macro at its Liberty power plus 2.0 mW. The DRC deck
 has run on part of the die's windows only, as the table gives. Scan capture

@@ -28,12 +28,12 @@ rules and registers are given in the interface specification.
 
 RTL freeze is declared at commit 18d318d, the last commit that changed the
 RTL. A later RTL change needs a reason from a report, a review or a failing
-test, written in the commit. Both levels have been routed to GDS (runs R3,
-R4 and E2) and have had whole sign-off runs (SO2 for the slice, SO3 and SO4
-for the top). Their results are given in the run records, and the items
-still open are listed in signoff/pending. A figure without a named run is a
-planned value. Figures that rest on the typical-only timing views of the
-register-file macros are marked as estimates.
+test, written in the commit. Both levels have been routed to GDS and
+signed off on the databases of the release run (run F1 for the slice,
+run F2 for the top). Their results are given in the run records, and the
+items still open are listed in signoff/pending. A figure without a named
+run is a planned value. Figures that rest on the typical-only timing views
+of the register-file macros are marked as estimates.
 
 2. Units
 ========
@@ -600,6 +600,8 @@ placement run P1   vxu_top   SS     +10.7 ps               WNS 0, TNS 0, RTL bef
                                                            change below
 route run R1       vxu_slice SS     +91 ps      -13.9 ps   mean clock arrival 274 ps
 route run R1       vxu_slice FF                 -6.3 ps    mean clock arrival 152 ps
+sign-off run F1    vxu_slice all    +107.6 ps   +8.4 ps    setup at SS, hold at FF, every mode
+sign-off run F2    vxu_top   all    +5.6 ps     +3.1 ps    setup at SS, hold at FF, every mode
 ================== ========= ====== =========== ========== ========================================
 
 In placement run P1 the worst path of the top ran from ld_valid into the
@@ -607,7 +609,11 @@ MBIST start decision, nine cells after the 580 ps input budget. The RTL now
 registers the stored part of the idle condition, and only the transfers of
 the current cycle remain on that path. The hold violations of route run R1
 lie on one path, which ends at the scan input of ``s4_sum[11]`` in
-``g_lane[0].u_dot``. They are to be fixed by ECO.
+``g_lane[0].u_dot``; the slice's ECO stage has mended them since. In run
+F1 the top's path from ld_valid into the enable of the load buffer's
+control gate missed setup by 7.3 ps after detailed routing. The top's
+setup stage swaps the cells of such paths to SLVT on the routed database
+(run F2).
 
 12. Clock gating
 ================
@@ -675,8 +681,8 @@ about 4,100 flip-flops are planned without a gate:
 * the TAP (about 100)
 
 The clock-gating check measures 100% of the flip-flops of the slice and
-97.7% of those of the top behind a gate. It has not yet run on the final
-netlists.
+97.6% of those of the top behind a gate on the final netlists of runs F1
+and F2.
 
 13. Scan
 ========
@@ -967,11 +973,11 @@ its sources. At full load each rail carries about 366 mA, on average 23 mA
 per VDD bump and 24 mA per VSS bump. The 30 macros alone draw 60 mW, about
 1.5 W/mm2 over the die.
 
-The drop of the slice is 0.35% on VDD and 0.25% on VSS (run SO2, an
-estimate). The estimate of the new top grid on the routed top of run E2 gave
-1.29% on VDD and 1.13% on VSS with the powers used by sign-off. With each
-register file at 2.0 mW it gave 0.89% and 0.81% (run T1). The figures of the
-rebuilt top come from its whole sign-off run.
+The drop of the slice is 0.38% on VDD and 0.27% on VSS (run SO6, whose
+database run F1 rebuilt exactly; an estimate). The estimate of the new top
+grid on the routed top of run E2 gave 1.29% on VDD and 1.13% on VSS with
+the powers used by sign-off, and 0.89% and 0.81% with each register file
+at 2.0 mW (run T1). The top of run F2 drops 1.38% on VDD and 1.27% on VSS (an estimate).
 
 19. Power
 =========
@@ -1010,17 +1016,16 @@ cycles in its steady-state window, which must reach 1,000. It also prints
 the bus occupancy of the same window. The macro enables of that run are
 counted against the accesses that it makes.
 
-Power has not yet been measured on routed netlists. The standard-cell power
-of the cluster was estimated on the netlists of placement run P1, before the
-clock tree, with the activity of the bench runs full_load, idle and
-partial_load. The estimate is given below.
+The standard-cell power of the cluster is measured on the final netlists
+of runs F1 and F2 with their extracted parasitics and the activity of the
+bench runs full_load, idle and partial_load. The result is given below.
 
 ============= =================== ================ ==========
 Workload      Standard cells      Share of full    Limit
 ============= =================== ================ ==========
-Full load     29.9 mW             100%
-Idle                              1.0%             15%
-Partial load                      17.0%            40%
+Full load     39.8 mW                100%
+Idle                              4.8%             15%
+Partial load                      23.5%            40%
 ============= =================== ================ ==========
 
 Bench run full_load completes 1,000 operations per 1,000 cycles and keeps
@@ -1313,7 +1318,8 @@ fails when it is missing. The checks are the following:
 
 ``make signoff`` builds each level to GDS, runs the command on each level
 and then runs these checks on the routed views. The runs and their results
-are listed in the table of runs. The slice passed in run SO6.
+are listed in the table of runs. The slice passed in runs SO6 and F1, and
+the top in run F2.
 
 At every landing, CI runs
 ``signoff run --only lock,design,bench,coverage,mutants`` on both levels,
@@ -1321,7 +1327,7 @@ together with the flow of the slice through global placement and scan
 stitching. That database is timed in the flow with the func, shift and
 mbist constraints. The flow fails on an unconstrained endpoint or a
 constraint that matches nothing. The floorplan check holds the database to
-the floorplan and scan targets of sections 13 and 17. CI then runs ``signoff run --early`` on that slice
-database and on the synthesized netlist of the top, followed by the short
+the floorplan and scan targets of sections 13 and 17. CI then runs
+``signoff run --early`` on that slice database and on the synthesized netlist of the top, followed by the short
 project checks. Each target still missed is listed in ``signoff/pending``
 with its figure until one full run passes at every level.

@@ -43,6 +43,9 @@ SO7   vxu_top   whole sign-off run       +0.8      0        +2.4      0         
 SO8   vxu_top   whole sign-off run       +0.8      0        +2.4      0          0     3,189
 R7    vxu_top   ECO, final, GDS          +1.9      0        +3.2      0          0     87% of core
 SO9   vxu_top   whole sign-off run       +1.6      0        +3.0      0          0     3,189
+F1    vxu_slice release run, empty build +107.6    0        +8.4      0          0     2,876
+F1    vxu_top   release run, empty build -7.3      -7.9     +3.1      0          n/a   87% of core
+F2    vxu_top   setup stage, sign-off    +5.6      0        +3.1      0          0     3,183
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -75,3 +78,5 @@ SO9   vxu_top   whole sign-off run       +1.6      0        +3.0      0         
    so8_top_signoff
    r7_top_eco
    so9_top_signoff
+   f1_release_run
+   f2_release_setup

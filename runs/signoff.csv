@@ -26,16 +26,16 @@ vxu_top,bench_partial_end_ns,1443.9
 vxu_top,bench_partial_start_ns,155.103
 vxu_top,bench_steady_end_ns,741.403
 vxu_top,bench_steady_start_ns,195.611
-vxu_top,cell_area_um2,3189.32
+vxu_top,cell_area_um2,3182.83
 vxu_top,core_area_um2,40449.8
 vxu_top,die_area_um2,40580.8
 vxu_top,excepted_endpoints,10077
 vxu_top,exceptions,15
-vxu_top,hold_slack_ns,0.003027
+vxu_top,hold_slack_ns,0.003147
 vxu_top,max_delays_ns,13.2
 vxu_top,period_ns,1.06667
-vxu_top,power_mw,256.376
-vxu_top,setup_slack_ns,0.001611
+vxu_top,power_mw,256.351
+vxu_top,setup_slack_ns,0.005628
 vxu_top,synth_cells,17554
 vxu_top,timed_endpoints,33947
-vxu_top,wire_length_um,250913
+vxu_top,wire_length_um,251806

@@ -12,7 +12,7 @@ register-file macros and an IEEE 1149.1 test access port. The slice
 (`vxu_slice`) is hardened once and placed four times (`u_slice0` to
 `u_slice3`) around the top's spine (`vxu_top`).
 
-![Routed top by unit: slices, register-file macros and standard cells (route run R6)](doc/images/vxu_top_floorplan.png)
+![Routed top by unit: slices, register-file macros and standard cells (run F2)](doc/images/vxu_top_floorplan.png)
 
 The routed cluster, 182.0 um by 222.9 um, with its standard cells shaded by
 unit and the routing left out. The four copies of the slice stand in two
@@ -21,68 +21,68 @@ face the spine. The spine holds the issue queue, the load buffer with its
 four 64x64 register-file macros, the payload with its two 32x46 macros, the
 store path and the register port. Synthesis keeps hierarchical names on the
 flops only, so every other cell takes the unit of the named cells it
-connects to. The picture is drawn by `make images` from the final database
-of route run R6, with the slices' contents from the slice of run R5 that
-run SO6 signed off.
+connects to. The picture is drawn by `make images` from the final
+databases of runs F2 (top) and F1 (slice).
 
 ## Status
 
-Both levels pass the sign-off command: the slice's whole run SO6 and the
-top's whole run SO8 give SIGNOFF PASS in every mode and corner, the top's
-with the bumps as the IR check's sources. The cluster as a whole is **not
-signed off** yet, and this is not a release, because one of the project's
-own checks fails, as `signoff/pending` lists with its figure:
+Both levels pass the sign-off command on the databases of the release
+run: the slice in run F1 and the top in run F2, each with SIGNOFF PASS in
+every mode and corner, the top's with the bumps as the IR check's
+sources. The project's own checks pass on the same databases: flat
+timing across the hierarchy in every mode at SS and FF, scan shift
+through all 22 chains of the top and the slice's 4, the four-state reset,
+the workload power ratios, the gated and SLVT shares, the macro enables,
+the floorplan, and MBIST and the resets on the final netlists.
+`signoff/pending` is empty.
 
-* Flat timing across the hierarchy (`make check-flat`): hold misses by
-  1.6 ps at SS on one path, from the scan_in[3] port into the first flop
-  of a u_slice0 chain, because the slices are now clocked 80 ps after the
-  top's registers; setup and FF hold are met, and every boundary net is
-  annotated on both halves.
+The release run, run F1, was one `make signoff` from an empty build
+folder at commit `e3631fd`. It rebuilt the slice of run SO6 exactly, to
+the last digit of every recorded figure, and the slice passed. Its top,
+placed and routed afresh on the slice's derated views, missed setup by
+7.3 ps at SS on one path, from the ld_valid port into the enable of the
+load buffer's control gate. A setup stage, SLVT swaps on the routed
+database with no new routing, now follows the top's ECO stage, and the
+last parts of `make signoff` ran again on the same build at commit
+`61311e0` (run F2). One `make signoff` from an empty build folder at one
+commit has therefore not yet passed end to end. The stages that such a
+run would run at this commit are the ones that runs F1 and F2 ran, and
+the slice's flow repeated run SO6 exactly at a fixed thread count; the
+top's has not yet been repeated.
 
 The figures below come from the runs named beside them (`runs/index.rst`).
-The top of run R6 was placed and routed against the slice's views of its
-first ECO (run R5), which differ from those of the signed-off slice by
-about 1 ps on most arcs; its ECO, its final stage and its sign-off read the
-signed-off slice. The ECO stage of R6 stopped on its own setup floor after
-its last round, and its final stage and GDS were run by hand on the
-complete database; the check has since been changed (runs/r6_top_route).
-The slice of runs R5 and SO6 was built from the flow of commit `00bd3d3`
-and the top of runs R6, SO7 and SO8 from commit `018db4e`; later commits
-changed only the ECO stage's last check, documents and records. A
-`make signoff` from a clean checkout of this commit was not run.
-
 RTL freeze is declared at commit `18d318d`, the last commit that changed
-`rtl/`. Later RTL changes need a reason from a report, a review or a failing
-test, written in the commit.
+`rtl/`. Later RTL changes need a reason from a report, a review or a
+failing test, written in the commit.
 
 The table below gives each target with its measured figure and the run
 that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +107.6 ps at SS, hold +8.4 ps at FF | SO6 |
-| Core clock, top, every mode and corner | 937.5 MHz, WNS >= 0 | setup +0.8 ps at SS, hold +2.4 ps at FF | SO8 |
-| Flat timing across the hierarchy | WNS >= 0, every boundary net annotated | setup +0.8 ps at SS; hold -1.6 ps at SS on one path (open), +2.4 ps at FF; 0 boundary nets without parasitics; slices clocked 80 ps after the top on average at SS | `make check-flat` on SO6 and SO7 |
-| Static IR drop, slice | 0.4% at full load | VDD 0.38%, VSS 0.27% (estimate) | SO6 |
-| Static IR drop, top, bumps as sources | 2.0% at full load | VDD 1.38%, VSS 1.27% (estimate) | SO8 |
+| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +107.6 ps at SS, hold +8.4 ps at FF | F1 |
+| Core clock, top, every mode and corner | 937.5 MHz, WNS >= 0 | setup +5.6 ps at SS, hold +3.1 ps at FF | F2 |
+| Flat timing across the hierarchy | WNS >= 0, every boundary net annotated | setup +5.6 ps at SS, hold +4.0 ps at SS and +3.1 ps at FF, in func, shift and mbist; 0 boundary nets without parasitics; slices clocked 31.6 ps after the top on average at SS | `make check-flat` on F1 and F2 |
+| Static IR drop, slice | 0.4% at full load | VDD 0.38%, VSS 0.27% (estimate) | SO6, same database as F1 |
+| Static IR drop, top, bumps as sources | 2.0% at full load | VDD 1.38%, VSS 1.27% (estimate) | F2 |
 | Same, each macro at exactly 2.0 mW | 2.0% | VDD 0.89%, VSS 0.81% on the estimated grid (estimate) | T1 |
-| Cluster power at full load | estimate | 256.4 mW at TT (estimate) | SO8 |
-| Sustained issue rate | ops_per_kcycle >= 1000 | 1000, buses busy 31 of 32 bus-cycles | bench, test=full_load |
-| Idle standard-cell power | <= 15% of full load | 4.9% of 39.8 mW | `make check-power` on R5 and R6 |
-| Partial-load standard-cell power | <= 40% of full load | 23.6% | `make check-power` on R5 and R6 |
-| SLVT cells | <= 32% | slice 0.3%, top 11.2% | `make check-vt` on R5 and R6 |
-| Flops behind clock gates | >= 90% | slice 100%, top 97.6% | `make check-gating` on R5 and R6 |
-| Macro enables, clock gates | only with an access, shut when idle | 0 enables without an access in 4 runs, 0 of 247 gates active when idle | `make check-macro-enables` on R5 and R6 |
-| Scan chains | none over about 1,100 flops | slice 4 x 573, top 6 x 670 to 671, all 22 shift on the routed netlists | `make check-scan` on R5 and R6 |
-| Four-state reset | no unknown control output | 0 of 21 | `make check-xprop-netlist` |
-| MBIST and resets on the routed netlists | all 30 macros at speed, each fault reported alone | 27 of 27 runs as required: all 30 macros pass through both ports, each forced fault reported for its own macro alone, trst_n in mid-traffic; 5 bad runs fail | `make check-final-netlist` on R5 and R6 |
-| Slice outline | 3:2 at 54%, at most 7,760 um2 | 71.3 x 107.7 um (7,685 um2), 56.4% routed | SO6 |
-| Top outline | at most 41,000 um2 | 182.0 x 222.9 um (40,581 um2) | SO8 |
-| Channels between slices | <= 10 um | 7.47 um | R6 |
-| Routing layers | slice M1-M6, top M1-M7, supplies M8-M9 | slice M2-M6; top M2-M7, supplies to M9 | SO6, SO8 |
-| Slice size | about 21,000 cells | 19,333 cells at DOT_PRODUCTS 4 | SO6 |
-| Coverage | 90% of lines and branches | top 99.9% / 99.5%, slice 100% / 99.3% | SO6, SO8 |
-| Mutants | 85% of all, 70% of control | slice 100% / 75%, top 93% / 90% | SO6, SO8 |
+| Cluster power at full load | estimate | 256.4 mW at TT (estimate) | F2 |
+| Sustained issue rate | ops_per_kcycle >= 1000 | 1000, buses busy 31 of 32 bus-cycles | F1, F2 bench |
+| Idle standard-cell power | <= 15% of full load | 4.8% of 39.8 mW | `make check-power` on F1 and F2 |
+| Partial-load standard-cell power | <= 40% of full load | 23.5% | `make check-power` on F1 and F2 |
+| SLVT cells | <= 32% | slice 0.3%, top 11.4% | `make check-vt` on F1 and F2 |
+| Flops behind clock gates | >= 90% | slice 100%, top 97.6% | `make check-gating` on F1 and F2 |
+| Macro enables, clock gates | only with an access, shut when idle | 0 enables without an access in 4 runs, 0 of 247 gates active when idle | `make check-macro-enables` on F1 and F2 |
+| Scan chains | none over about 1,100 flops | slice 4 x 573, top 6 x 670 to 671, all 22 shift on the routed netlists | `make check-scan` on F1 and F2 |
+| Four-state reset | no unknown control output | 0 of 21 | `make check-xprop-netlist` on F1 and F2 |
+| MBIST and resets on the routed netlists | all 30 macros at speed, each fault reported alone | 27 of 27 runs as required on RTL and the final netlists: all 30 macros pass through both ports, each forced fault reported for its own macro alone, each reset in mid-traffic; 9 bad runs fail | `make check-final-netlist` on F1 and F2 |
+| Slice outline | 3:2 at 54%, at most 7,760 um2 | 71.3 x 107.7 um (7,685 um2), 56.4% routed | F1 |
+| Top outline | at most 41,000 um2 | 182.0 x 222.9 um (40,581 um2) | F2 |
+| Channels between slices | <= 10 um | 7.47 um | F2 |
+| Routing layers | slice M1-M6, top M1-M7, supplies M8-M9 | slice M2-M6; top M2-M7, supplies to M9 | F1, F2 |
+| Slice size | about 21,000 cells | 19,333 cells at DOT_PRODUCTS 4 | F1 |
+| Coverage | 90% of lines and branches | top 99.9% / 99.5%, slice 100% / 99.3% | F1, F2 |
+| Mutants | 85% of all, 70% of control | slice 100% / 75%, top 93% / 90% | F1, F2 |
 
 Figures that involve the register-file macros rest on their typical-only
 timing views and are estimates, and so are power and IR drop, which count
@@ -90,11 +90,11 @@ each macro at its Liberty power plus 2.0 mW.
 
 ## Release
 
-No release has been made, and no commit is tagged v1.0. The cluster is not
-signed off while flat timing misses hold, and the release run, one
-`make signoff` from a clean checkout, has not been run. The best routed
-databases are those of runs R5 (slice) and R6 (top), built from this
-commit's flow with the exceptions that the Status section gives.
+No release has been made, and no commit is tagged v1.0. The release bars
+(`signoff run --release` on each level) were not run, and one
+`make signoff` from an empty build folder at one commit has not passed end
+to end, as the Status section gives. The best routed databases are those
+of runs F1 (slice) and F2 (top), built from the flow of commit `61311e0`.
 
 ## Layout of the repository
 
