@@ -46,6 +46,7 @@ SO9   vxu_top   whole sign-off run       +1.6      0        +3.0      0         
 F1    vxu_slice release run, empty build +107.6    0        +8.4      0          0     2,876
 F1    vxu_top   release run, empty build -7.3      -7.9     +3.1      0          n/a   87% of core
 F2    vxu_top   setup stage, sign-off    +5.6      0        +3.1      0          0     3,183
+RP1   both      reports on F1 and F2     +5.6      0        +3.1      n/a        n/a   n/a
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -80,3 +81,4 @@ F2    vxu_top   setup stage, sign-off    +5.6      0        +3.1      0         
    so9_top_signoff
    f1_release_run
    f2_release_setup
+   rp1_reports
