@@ -12,32 +12,31 @@ chongzuo-vxu integration
 chongzuo-vxu is delivered as one hard block, vxu_top, which contains four
 placed copies of the hard slice vxu_slice. Each core carries two clusters,
 so a 96-core part carries 192. The die is 182.034 um by 222.930 um in
-ASAP7. Signals are routed on M1 to M7, and M8 and M9 carry the supply mesh
-alone. The block has one supply domain (VDD and VSS) and no power switches.
-Ports, operations and registers are specified in the interface
+ASAP7. Signals are routed on M1 to M7, and M8 and M9 carry only the supply
+mesh. The block has one supply domain (VDD and VSS) and no power switches.
+The ports, operations and registers are specified in the interface
 specification, and the design in the specification.
 
-Both levels are signed off on the databases of the release run: the
-slice in run F1 and the top in run F2. Flat timing across the hierarchy
-passes in every mode at SS and FF on the same databases, and so do the
-project's own checks.
-Every figure below names the run that gave it, and section 11 lists what
-is open. Figures that rest on the register-file macros' typical-only views
-are estimates.
+Both levels are signed off on the databases of the release run, with the
+slice from run F1 and the top from run F2. Flat timing across the
+hierarchy passes in all modes at SS and FF on the same databases, and so
+do the project's checks. Each figure in these notes names the run that
+gave it.
 
 2. Placement and supply bumps
 =============================
 
-Every coordinate below is measured from the lower left corner of the die,
-in the cluster's own orientation. The LEF view blocks every
-layer from M1 to M8 over the whole die and M9 everywhere except on the M9
-straps of the supply mesh, which are its VDD and VSS pins. No chip wiring
-can therefore cross the block, and the supplies connect only through bumps
-onto those straps.
+Coordinates are measured from the lower left corner of the die, in the
+cluster's orientation. The LEF view blocks all layers from M1 to M8 over
+the whole die. M9 is blocked everywhere except on the M9 straps of the
+supply mesh, which are the VDD and VSS pins. Chip wiring therefore cannot
+cross the block, and the supplies connect only through bumps onto those
+straps.
 
-Each rail has its own bump array at 50 um pitch with 16 um pads. Both arrays
-are centred on the die and are offset from each other by 25 um in both
-directions. The chip's bumps must land at the positions below.
+Each rail has a separate bump array at 50 um pitch with 16 um pads. Both
+arrays are centred on the die and are offset from each other by 25 um in
+both directions. The chip's bumps must land at the positions in the table
+below.
 
 ====== ========================== ====================== ======
 Rail   Bump centre (um)           Indices                Bumps
@@ -49,21 +48,24 @@ VSS    (41 + 50i, 11 + 50j)       i from 0 to 2,         15
 
 Each bump feeds the M9 straps of its rail under its pad at points 3.5 um
 apart, and sign-off takes those points as the sources of its IR analysis.
-The M8 and M9 mesh of both rails, straps of 2.0 um with their centres
-3.0 um apart, is described in section 18 of the specification. At full load
-each rail carries about 366 mA, 23 mA a VDD bump and 24 mA a VSS bump on
-average. The die is not a whole number of bump pitches wide or tall, so
-clusters that share one chip-wide pair of arrays must be placed so that each
-sees its bumps at exactly these positions in its own coordinates.
+The M8 and M9 mesh of both rails has straps of 2.0 um with their centres
+3.0 um apart, and is described in the specification, section 18. At full
+load each rail carries about 366 mA, which is on average 23 mA for each
+VDD bump and 24 mA for each VSS bump.
+
+Because the die is not a whole number of bump pitches wide or tall,
+clusters that share one chip-wide pair of arrays must each be placed so
+that their bumps fall at these positions in cluster coordinates.
 
 3. Pins
 =======
 
 Load data enters on the west edge and store data leaves on the east edge,
-each on M6 in the bands that the slices of that column leave free. Every
-other pin leaves the spine's north or south edge on M5. The pins follow from
-the top's floorplan script and settings, and the LEF view gives their
-shapes. Their sides and order are given below.
+both on M6 in the bands that the slices of that column leave free. All
+other pins leave the north or south edge of the spine on M5. The pin
+positions are set by the floorplan script and settings of the top, and
+their shapes are given in the LEF view. The sides and order of the pins
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +95,9 @@ shapes. Their sides and order are given below.
      - M5
      - disp\_, disp_ld\_, cmpl\_
      - 99
-     - every disp\_ and disp_ld\_ port first, then every cmpl\_ port. Within
-       each group the pins go by bit index and, at one index, by port name,
-       so bit 0 of every port comes first
+     - all disp\_ and disp_ld\_ ports first, then all cmpl\_ ports. Within
+       each group the pins are sorted by bit index and then by port name,
+       so that bit 0 of each port comes first
    * - South
      - M5
      - clocks, resets, TAP, scan, s_axi\_
@@ -105,14 +107,14 @@ shapes. Their sides and order are given below.
        the s_axi\_ ports by bit index and port name
 
 Each slice leaves twelve M6 bands of 3.2 um to the top, one every 9.6 um
-from its south edge, the last cut to 2.1 um by its north edge. The north
-slices start at 115.2 um, so the bands of the die lie at 9.6n to 9.6n +
-3.2 um for n from 0 to 23. The band pins stand on every third M6 track, and
-only inside the global router's 0.57 um cells that lie wholly within a
-band. The edge pins stand on every third M5 track over the spine, between
-x = 73.3 um and 108.7 um, and leave out the tracks of the core grid's M5
-strap pairs. Every pin is 0.4 um long and carries a routing keep-out at
-its inner end.
+from its south edge. The last band is cut to 2.1 um by the north edge of
+the slice. Because the north slices start at 115.2 um, the bands of the die
+lie at 9.6n to 9.6n + 3.2 um for n from 0 to 23. The band pins are placed
+on every third M6 track, and only inside those 0.57 um cells of the global
+router that lie wholly within a band. The edge pins are placed on every
+third M5 track over the spine, between x = 73.3 um and 108.7 um, and skip
+the tracks of the M5 strap pairs of the core grid. Each pin is 0.4 um long
+and has a routing keep-out at its inner end.
 
 4. Clocks
 =========
@@ -123,7 +125,7 @@ its inner end.
 The cluster takes the three clocks listed below.
 
 ========= ===================== ==============================================================
-Clock     Frequency             Requirement at the cluster's pins
+Clock     Frequency             Requirement at the pins
 ========= ===================== ==============================================================
 clk       937.5 MHz, 1.0667 ns  core clock
 reg_clk   468.75 MHz, 2.1333 ns divided from clk by the core's clock logic, rising edges
@@ -131,56 +133,60 @@ reg_clk   468.75 MHz, 2.1333 ns divided from clk by the core's clock logic, risi
 tck       100 MHz at most       asynchronous to both
 ========= ===================== ==============================================================
 
-In scan shift every clock runs at 10 ns from the tester. There is no
+In scan shift all clocks run at 10 ns from the tester. There is no
 at-speed scan capture.
 
 4.2 Phase of reg_clk
 --------------------
 
 clk and reg_clk are timed together as synchronous clocks with no phase
-offset at the pins. Every path between them is an ordinary synchronous path
-of one clk period, and inside the cluster the reg_clk tree is balanced
-against clk at the register port's flip-flops. Either parity of the clk
-edges may carry the reg_clk edges, because every signal from the register
-port to the core side is a level or a pulse of one reg_clk cycle that an
+offset at the pins. Paths between them are ordinary synchronous paths of
+one clk period. Inside the cluster the reg_clk tree is balanced against clk
+at the flip-flops of the register port.
+
+The rising edges of reg_clk may be aligned with either the odd or the even
+rising edges of clk. This is allowed because each signal from the register
+port to the core side is a level or a pulse of one reg_clk cycle, which an
 edge detector reduces to one clk cycle. The core must deliver both clocks
 with matched insertion delay, and any skew between them at the pins must
-come out of the core's own budget.
+come out of the core's budget.
 
 4.3 Clock arrival and insertion delay
 -------------------------------------
 
-The port budgets of section 5 count from the mean clock arrival at the
-cluster's port registers, so the core's registers that face the cluster
-are to be clocked at that arrival, or the difference comes out of the
-core's share. The clk arrival at the registers of the routed top (run F2)
-is given below, as flat timing measured it on the outputs of runs F1 and
-F2, with every register of each level counted.
+The port budgets of section 5 are counted from the mean clock arrival at
+the port registers of the cluster. The core registers that face the
+cluster should be clocked at that arrival, or the difference comes out of
+the core's share. The table below gives the clk arrival at the registers of
+the routed top (run F2), as flat timing measured it on the outputs of runs
+F1 and F2 with all registers of each level counted.
 
 ======================= ============================ ============================
-Registers               SS: min, max, mean (ps)      FF: min, max, mean (ps)
+Registers               SS min, max, mean (ps)       FF min, max, mean (ps)
 ======================= ============================ ============================
 Top (3,962)             326.9, 479.6, 441.7          181.1, 271.3, 250.2
 Each slice (2,298)      384.7 to 488.5, mean 473.3   224.5 to 295.3, mean 280.5
 ======================= ============================ ============================
 
-The slices' registers are clocked 31.6 ps after the top's on average at SS
-(30.2 ps at FF). The top's timing views (vxu_top_SS.lib, vxu_top_TT.lib
-and vxu_top_FF.lib in build/views/vxu_top, one session a corner) carry
-each clock pin's minimum and maximum clock tree paths as
-write_timing_model gives them. For the top of run R6 the minimum at SS
-read above the maximum, so the figures above, not those of the views, are
-the arrivals to plan with.
+On average the slice registers are clocked 31.6 ps after those of the top
+at SS, and 30.2 ps after them at FF.
+
+The timing views of the top (vxu_top_SS.lib, vxu_top_TT.lib and
+vxu_top_FF.lib in build/views/vxu_top, one session for each corner) carry
+the minimum and maximum clock tree paths of each clock pin as
+write_timing_model gives them. For the top of run R6 the minimum at SS read
+above the maximum. The arrivals in the table above, not those of the views,
+should therefore be used for planning.
 
 5. Port timing
 ==============
 
-Every input is driven by a BUFx4_ASAP7_75t_R in the cluster's constraints
-and every output is loaded with 5 fF, so the core's drivers and loads must
-be no weaker and no heavier. Minimum delays are 0 ps, and hold is closed
-inside the cluster. The budgets are given below. The share inside the
-cluster is the period less the external delay and 32 ps of setup
-uncertainty.
+In the constraints of the cluster, each input is driven by a
+BUFx4_ASAP7_75t_R and each output is loaded with 5 fF. The drivers of the
+core must be no weaker, and its loads no heavier. Minimum delays are 0 ps,
+and hold is closed inside the cluster. The share inside the cluster is the
+period less the external delay and 32 ps of setup uncertainty. The budgets
+of the ports are given below.
 
 ================== =========== ========= ================ =========================================
 Ports              Clock       External  Inside cluster   Notes
@@ -201,16 +207,15 @@ tdo                tck         2.5 ns    2.47 ns          changes on the falling
 ================== =========== ========= ================ =========================================
 
 trst_n is asynchronous. The tester drives it like tms and tdi, on the
-falling edge of tck, and its release is timed to one tck period. Every
-valid and data output is driven from a register. A ready output depends
-only on registered state and the synchronized reset, never on a valid
-input.
+falling edge of tck, and its release is timed to one tck period. All valid
+and data outputs are driven from registers. A ready output depends only on
+registered state and the synchronized reset, and not on any valid input.
 
 6. Resets
 =========
 
-Each clock has its own active-low reset, and each reset can be asserted
-alone under traffic. They are listed below.
+Each clock has a separate active-low reset, which can be asserted alone
+under traffic. The resets are listed below.
 
 ========= ======= ===============================================================
 Reset     Clock   Action at the cluster
@@ -222,43 +227,46 @@ trst_n    tck     asynchronous reset of the TAP alone
 ========= ======= ===============================================================
 
 Because assertion is synchronized, the clock must run while its reset is
-low, and rst_n and reg_rst_n must be held low for at least four cycles of
-their running clocks. The four cycles are two for the synchronizer, one for
-the top to open the slices' clock gates and one for the slices to reset
-through them. Each port closes at the clock edge at which the logic behind
-it enters reset and opens at the edge at which it leaves, so a transfer is
-either taken by running logic or refused. A transfer taken just before that edge is lost
-like any work in flight, without a report or response. The core's dispatch
-and load-store logic must therefore be reset with rst_n, and the AXI4-Lite
-master with reg_rst_n. The interface specification, section 6, gives the
-edges at which each port closes and opens, and section 8.4 the outcome of a
-reset during a transfer.
+low. rst_n and reg_rst_n must be held low for at least four cycles of their
+running clocks. Two cycles are taken by the synchronizer, one by the top to
+open the clock gates of the slices, and one by the slices to reset through
+those gates.
 
-A reset of one domain leaves the others running. A core reset keeps CTRL
-and holds a register-port access to a core-domain register until it ends.
-A register-port reset leaves the core and an MBIST run unaffected, and a
-test reset changes nothing outside the TAP. trst_n should be asserted at
-power-up and released while tms is high, so that the TAP stays in
-Test-Logic-Reset until it is used. It does not clear the TAP's MBIST
-request, which has no reset. A request left from power-up is closed by the
-core side's acknowledge, which is held high while the core is in reset, so
-neither reset alone starts MBIST.
+Each port closes at the clock edge at which the logic behind it enters
+reset, and opens at the edge at which that logic leaves reset. A transfer
+is therefore either taken by running logic or refused. A transfer taken
+just before the closing edge is lost like any work in flight, without a
+report or response. The dispatch and load-store logic of the core must
+therefore be reset with rst_n, and the AXI4-Lite master with reg_rst_n.
+The edges at which each port closes and opens are given in the interface
+specification, section 6, and the outcome of a reset during a transfer in
+section 8.4.
 
 At power-up, start clk and reg_clk, assert all three resets, and release
-them in any order. In the first cycle after each reset the ports accept a
-transfer.
+them in any order. trst_n should be asserted at power-up and released while
+tms is high, so that the TAP stays in Test-Logic-Reset until it is used. In
+the first cycle after each reset, the ports accept a transfer.
+
+A reset of one domain leaves the others running. A core reset keeps CTRL,
+and it holds a register-port access to a core-domain register until the
+reset ends. A register-port reset leaves the core and an MBIST run
+unaffected. A test reset changes nothing outside the TAP, and it does not
+clear the MBIST request of the TAP, which has no reset. A request left from
+power-up is closed by the acknowledge of the core side, which is held high
+while the core is in reset. Neither reset alone can therefore start MBIST.
 
 7. Dispatch and load-store side
 ===============================
 
-The core's dispatch and load-store logic must keep the ordering rules of
-the interface specification, section 4. Two properties of the ports shape
-the core's side as well. ``disp_ld_`` has its own ready, which a full queue
-never lowers, so a load destination never waits behind operations that need
-its data. ``st_`` has no ready, so a store-data operation is dispatched only
-when the load-store unit has room for its data. Every ROB id comes back
-exactly once, on ``cmpl_`` or ``st_``, unless a core reset removes its
-operation first, and completions come out of program order.
+The dispatch and load-store logic of the core must keep the ordering rules
+given in the interface specification, section 4. Two properties of the
+ports also affect the core side. disp_ld\_ has a separate ready that a
+full queue does not lower, so a load destination does not wait behind
+operations that need its data. st\_ has no ready, and a store-data
+operation is therefore dispatched only when the load-store unit has room
+for its data. Each ROB id is reported exactly once, on cmpl\_ or st\_,
+unless a core reset removes its operation first. Operations complete out
+of program order.
 
 8. Test access
 ==============
@@ -267,9 +275,10 @@ operation first, and completions come out of program order.
 --------
 
 The cluster has 22 scan chains, shifted at 100 MHz with scan_en high.
-test_mode must be high for the whole test session, which bypasses the reset
-synchronizers, so that rst_n and reg_rst_n act at the next edge, and opens
-the slices' root clock gates. The chains map to the ports as below.
+test_mode must be high for the whole test session. It bypasses the reset
+synchronizers, so that rst_n and reg_rst_n act at the next edge, and it
+opens the root clock gates of the slices. The chains are mapped to the
+ports as shown below.
 
 ================= ========================= =================================
 Ports             Chains                    Length (routed netlists,
@@ -277,67 +286,72 @@ Ports             Chains                    Length (routed netlists,
 ================= ========================= =================================
 scan_in[4k+3:4k]  the four chains of slice  573 flip-flops
                   k (k = 0 to 3)
-scan_in[21:16]    the top's six chains      670 to 671 flip-flops
+scan_in[21:16]    the six chains of the top 670 to 671 flip-flops
 ================= ========================= =================================
 
-scan_out has the same numbering. A load of the longest chain takes 6.7 us
-at 100 MHz. One top chain passes from clk to reg_clk flip-flops through a
-lockup latch, so clk and reg_clk must both be pulsed in every shift cycle.
-The scan flip-flop has only an inverted output, so a chain inverts its data
-at each cell whose QN feeds the next, and patterns must be generated from
-the final netlist. The top's chains are now stitched one clock-gate branch
-at a time, so the rebuilt top's order and lengths come from its own netlist.
-The TAP, the reset synchronizers and the TAP handshake synchronizers are not
-scanned, and the 30 macros are tested by MBIST. In the RTL scan_out is tied
-to 0.
+scan_out is numbered in the same way. Loading the longest chain takes
+6.7 us at 100 MHz. One top chain passes from clk to reg_clk flip-flops
+through a lockup latch, so clk and reg_clk must both be pulsed in each
+shift cycle.
+
+The scan flip-flop has only an inverted output. A chain therefore inverts
+its data at each cell whose QN feeds the next, and patterns must be
+generated from the final netlist. The chains of the top are stitched one
+clock-gate branch at a time, and the order and lengths of the rebuilt top
+are taken from its netlist. The TAP, the reset synchronizers and the TAP
+handshake synchronizers are not scanned, and the 30 macros are tested by
+MBIST. In the RTL scan_out is tied to 0.
 
 8.2 MBIST from the register port
 --------------------------------
 
 MBIST tests all 30 macros at speed in 723 clk cycles (bench run mbist). It
-runs only on an idle cluster and leaves every register's contents
-undefined, so it belongs before the core uses the unit, for instance at
-boot. A run from the register port takes these steps:
+runs only on an idle cluster and leaves the contents of all registers
+undefined. It should therefore run before the core uses the unit, for
+instance at boot. A run from the register port takes these steps:
 
 #. Stop dispatch and loads, read STATUS and wait until bits 0 to 2 are set.
 #. Write 1 to MBIST_CTRL.
-#. Read MBIST_STATUS at once after the write response. RUNNING at 1 shows
-   that the run started. RUNNING at 0 shows that the start met a transfer
-   or a busy cluster and was ignored, and MBIST_CTRL can be written again.
+#. Read MBIST_STATUS directly after the write response. If RUNNING is 1,
+   the run has started. If RUNNING is 0, the start met a transfer or a busy
+   cluster and was ignored, and MBIST_CTRL can be written again.
 #. Poll MBIST_STATUS until RUNNING is 0, then read DONE and FAIL, and
    MBIST_FAIL for the failing macros.
 
-The results of a run stay until the next run or a core reset, so DONE alone
-does not tell a new run from an earlier one. While MBIST runs, disp_ready,
-disp_ld_ready and ld_ready are low.
+The results of a run are kept until the next run or a core reset. DONE
+alone therefore does not distinguish a new run from an earlier one.
+disp_ready, disp_ld_ready and ld_ready are low while MBIST runs.
 
 8.3 MBIST and IDCODE from the TAP
 ---------------------------------
 
-From the TAP, load instruction 0x8 (MBIST_START), shift 1 into its data
-register and pass Update-DR, then keep tck running for at least eight
-cycles, for instance in Run-Test/Idle. Load instruction 0x9 (MBIST_STATUS),
-wait at least eight tck cycles after its Update-IR, and read its 62 bits
-until bit 60 (running) is 0. An earlier capture can return the status from
-before the start. Instruction 0x1 reads the IDCODE 0x17C0A001. A start from
-the TAP and one from the register port follow the same rules, and the TAP's
-codes and data registers are given in the interface specification,
-section 7.
+To start MBIST from the TAP, load instruction 0x8 (MBIST_START), shift 1
+into its data register and pass Update-DR. Then keep tck running for at
+least eight cycles, for instance in Run-Test/Idle. To read the result, load
+instruction 0x9 (MBIST_STATUS), wait at least eight tck cycles after its
+Update-IR, and read its 62 bits until bit 60 (running) is 0. An earlier
+capture can return the status from before the start. Instruction 0x1 reads
+the IDCODE 0x17C0A001.
+
+A start from the TAP follows the same rules as one from the register port.
+The instruction codes and data registers of the TAP are given in the
+interface specification, section 7.
 
 9. Power and IR drop
 ====================
 
 The static drop limit is 3% per rail at 1.25 times full-load power, which
-is 2.4% at full-load power. Of this the top takes 2.0% (14.0 mV at the
-typical corner's 0.70 V) and each slice 0.4% (2.8 mV), from the bumps to
-the cells. Drops in the package and above the bumps belong to the chip.
-Idle standard-cell power (queue empty, no loads) must be at most 15% of
-full load, and partial-load standard-cell power (one ALU operation every
-four cycles) at most 40%.
+is 2.4% at full-load power. This drop, from the bumps to the cells, is
+shared between the levels. The top takes 2.0% (14.0 mV at 0.70 V, the
+typical corner) and each slice 0.4% (2.8 mV). Drops in the package and
+above the bumps belong to the chip. Idle standard-cell power (queue empty,
+no loads) must be at most 15% of full load, and partial-load standard-cell
+power (one ALU operation every four cycles) at most 40%.
 
-Sign-off counts each macro at its Liberty power plus 2.0 mW, so every
-figure below that includes the macros, and every IR figure, is an estimate.
-The figures so far, with the runs that gave them, are listed below.
+Sign-off counts each macro at its Liberty power plus 2.0 mW. All IR
+figures, and all power figures below that include the macros, are
+therefore estimates. The figures so far are listed below with the runs
+that gave them.
 
 .. list-table::
    :header-rows: 1
@@ -362,95 +376,103 @@ The figures so far, with the runs that gave them, are listed below.
    * - Slice IR drop, VDD and VSS
      - 0.38% and 0.27%, limit 0.4%
      - run SO6, whose database run F1 rebuilt exactly
-   * - Top IR drop on the grid of run R4
-     - 15.0% and 9.8%, limit 2.0%
-     - run SO4, fails
-   * - Top IR drop on the new grid, sign-off's powers
+   * - Top IR drop, VDD and VSS
+     - 1.38% (9.7 mV at u_slice3) and 1.27% (8.9 mV at u_slice1), limit 2.0%
+     - run F2
+   * - Top IR drop on the new grid, with the powers of sign-off
      - 1.29% and 1.13%
      - run T1, case D, a scratch estimate on the routed top of run E2
    * - Same, each register file at exactly 2.0 mW
      - 0.89% and 0.81%
      - run T1, case E
-   * - Top IR drop, VDD and VSS
-     - 1.38% (9.7 mV at u_slice3) and 1.27% (8.9 mV at u_slice1), limit 2.0%
-     - run F2
+   * - Top IR drop on the grid of run R4
+     - 15.0% and 9.8%, limit 2.0%
+     - run SO4, fails
 
-The built grid differs from case D of run T1 in where the slices' M7 straps
-start (design review rows G2 and G3). The sign-off run measures one node
-for each slice and macro; the review's model of the slices' pins put the
-worst pin end at about 12 mV, inside the top's 14.0 mV share.
+The built grid differs from case D of run T1 in where the M7 straps over
+the slices start (design review, section 2, rows G2 and G3). The sign-off
+run measures one node for each slice and each macro, not the ends of the
+slice supply pins. Before the fix of row G2 the design review's model read
+14.35 mV at the end of a VSS pin of u_slice1. The pin ends were not
+modelled again after the fix.
 
 10. Hand-off views
 ==================
 
 The views are built by make from a clean checkout, and none is committed.
-``make views`` collects them for each level in build/views/LEVEL, with
-LEVEL standing for vxu_slice or vxu_top, as listed below.
+``make views`` collects them for each level in build/views/LEVEL, where
+LEVEL is vxu_slice or vxu_top. The views are listed below.
 
 ============== ============================================ ==========================================
 View           Files in build/views/LEVEL                   Source
 ============== ============================================ ==========================================
 GDS            final.gds                                    the final stage of each level
 Netlist        final.v                                      same, with scan chains and hold buffers
-SPEF           final.spef                                   same, one extraction with the platform's
-                                                            RC rules
-LEF            LEVEL.lef                                    the routed level's abstract: signal pins
-                                                            as placed, supply pins (slice M6 straps,
-                                                            top M9 straps of the mesh), every other
-                                                            area blocked
+SPEF           final.spef                                   same, one extraction with the RC rules of
+                                                            the platform
+LEF            LEVEL.lef                                    abstract of the routed level, with signal
+                                                            pins as placed, supply pins (slice M6
+                                                            straps, top M9 straps of the mesh) and
+                                                            all other areas blocked
 Liberty        LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib     write_timing_model on the routed level
-                                                            with its SPEF, each corner in its own
+                                                            with its SPEF, each corner in a separate
                                                             session, no driving cell on the ports,
-                                                            setup and hold checks timed again with
-                                                            the level's derates (section 10.1)
-SDC            LEVEL.sdc and LEVEL.func.sdc, .shift.sdc,    the repository's constraints. The mode
-               .mbist.sdc                                   files source the flow file beside them
+                                                            and setup and hold checks timed again
+                                                            with the derates of the level (section
+                                                            10.1)
+SDC            LEVEL.sdc and LEVEL.func.sdc, .shift.sdc,    the constraints of the repository. The
+               .mbist.sdc                                   mode files source the flow file beside
+                                                            them
 ============== ============================================ ==========================================
 
-The slice's LEF and Liberty views are the ones the top is built with.
+The top is built with the LEF and Liberty views of the slice.
 
 10.1 Derated checks
 -------------------
 
-write_timing_model times a level's input checks without the 5% early and
-late derates of its SDC, and the next level derates only its own cells and
-the views' clock-to-output arcs. A hold check inside a view therefore came
-out short by 5% of the level's clock insertion and data delay. On the
-slice's scan_in[3] at SS it was 18 ps short, which let the top meet hold
-by 21 ps on a path that flat timing missed by 1.6 ps. Each setup and hold check is
-timed again with the derates and without, and the difference of the two
-worst slacks is added to the model's value. At SS this raised the slice's
-hold checks by a median of 19.7 ps and its setup checks by 19.4 ps. A pin
-checked against two clocks keeps the model's values, since OpenSTA cannot
-replace its SDC delay, which has a reference pin; these are the top's
-rst_n, scan_en and test_mode, whose checks are bounded by maximum delays
-that ignore clock latency.
+write_timing_model times the input checks of a level without the 5% early
+and late derates of its SDC. The next level derates only its own cells and
+the clock-to-output arcs of the views. A hold check inside a view therefore
+came out short by 5% of the clock insertion and data delay of the level. On
+scan_in[3] of the slice at SS it was 18 ps short, which let the top meet
+hold by 21 ps on a path that flat timing missed by 1.6 ps.
+
+Each setup and hold check is therefore timed again with the derates and
+without, and the difference of the two worst slacks is added to the value
+of the model. At SS this raised the hold checks of the slice by a median of
+19.7 ps and its setup checks by 19.4 ps.
+
+A pin checked against two clocks keeps the values of the model, because
+OpenSTA cannot replace its SDC delay, which has a reference pin. These pins
+are rst_n, scan_en and test_mode of the top. Their checks are bounded by
+maximum delays that ignore clock latency.
 
 10.2 Test controls in the views
 -------------------------------
 
-The flow SDC leaves test_mode free, so each Liberty view holds arcs from rst_n,
-reg_rst_n and test_mode to the valid and ready outputs through the reset
-bypass, and functional timing at the next level must hold test_mode at 0.
-The SDC files name cells inside the level and apply to its own netlist
-only. The register-file macros have typical-only timing views, so the macro
-paths in every Liberty view are estimates.
+The flow SDC leaves test_mode free. Each Liberty view therefore holds arcs
+from rst_n, reg_rst_n and test_mode to the valid and ready outputs through
+the reset bypass, and functional timing at the next level must hold
+test_mode at 0. The SDC files name cells inside the level and apply only to
+its netlist. The register-file macros have typical-only timing views, so
+the macro paths in all Liberty views are estimates.
 
 11. Known limits and open items
 ===============================
 
-No item is open: signoff/pending is empty, both levels pass the sign-off
-command, and flat timing and the project's own checks pass on the
-databases of runs F1 and F2. One ``make signoff`` from an empty build
-folder at one commit has not yet passed end to end (runs F1 and F2 give
-the reason).
+No item is open. signoff/pending is empty, both levels pass the sign-off
+command, and flat timing and the project's checks pass on the databases of
+runs F1 and F2. One ``make signoff`` from an empty build folder at one
+commit has not yet passed end to end, for the reason given in the records
+of runs F1 and F2.
 
 The top keeps little setup margin at SS (+5.6 ps in run F2) and little
-hold margin (+3.1 ps at FF, +4.0 ps in flat timing at SS), which an
-integrator's own budget must not take from.
+hold margin (+3.1 ps at FF, +4.0 ps in flat timing at SS). The
+integrator's budget must not take from these margins.
 
-Beyond this, the register-file macros have typical-only timing
-views, so every timing figure that involves them is an estimate, and power
-and IR drop count each macro at its Liberty power plus 2.0 mW. The DRC deck
-has run on part of the die's windows only, as the table gives. Scan capture
-runs at the shift period, and the macros are tested at speed by MBIST alone.
+Every timing figure that involves the register-file macros is an estimate,
+because the macros have typical-only timing views. Power and IR drop count
+each macro at its Liberty power plus 2.0 mW. The DRC deck has run on only
+part of the windows of the die, as the record of run F2 gives. Scan capture
+runs at the shift period, and the macros are tested at speed by MBIST
+alone.

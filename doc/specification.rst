@@ -694,7 +694,7 @@ tck. The synchronizers are left out because a synchronizer stage must feed
 nothing but the next stage. The macros are not in the chains and are tested
 by MBIST. The RTL declares the scan ports with ``scan_out`` tied low. The
 flow swaps in the scan flip-flops and stitches the chains by location after
-global placement. Where a top chain passes from clk to reg_clk flip-flops, a
+global placement (in the top, one clock-gate branch at a time). Where a top chain passes from clk to reg_clk flip-flops, a
 DLLx1_ASAP7_75t_L lockup latch is inserted to avoid a hold race in shift.
 The top has one such latch.
 
@@ -880,8 +880,8 @@ Instance Position (um)      Place                      Orientation
 ======== ================== ========================== ===========
 u_slice0 (0, 0)             west column, south         R0
 u_slice1 (0, 115.200)       west column, north         R0
-u_slice2 (110.754, 0)       east column, south         MY
-u_slice3 (110.754, 115.200) east column, north         MY
+u_slice2 (110.700, 0)       east column, south         MY
+u_slice3 (110.700, 115.200) east column, north         MY
 ======== ================== ========================== ===========
 
 The two slices of a column are separated by a channel of 7.47 um, which is
@@ -893,13 +893,13 @@ middle of the pin column of that slice. The pins of each spine macro face
 the centre line of the spine.
 
 The width of the spine follows from its contents. The top-level cells take
-2,802 um2, with the flip-flops at scan size, and the top-level macros take
-1,141 um2. At 50% over the die height of 222.93 um they need 35.4 um. A 2 um
-gap to the slices on each side gives 39.42 um on the site grid. Spine
+2,796 um2, with the flip-flops at scan size, and the top-level macros take
+1,141 um2. At 50% over the die height of 222.93 um they need 35.3 um. A 2 um
+gap to the slices on each side gives 39.366 um on the site grid. Spine
 utilization is 50.1% at floorplan and 52.3% after placement (placement run
 P1).
 
-The die is 2 x 71.334 + 39.42 = 182.088 um wide and
+The die is 2 x 71.334 + 39.366 = 182.034 um wide and
 2 x 107.730 + 7.47 = 222.930 um tall (0.0406 mm2). It holds about 95,000
 cell instances after synthesis (4 x 19,339 + 17,630).
 
@@ -983,7 +983,7 @@ at 2.0 mW (run T1). The top of run F2 drops 1.38% on VDD and 1.27% on VSS (an es
 =========
 
 Power is measured on the routed netlists with the activity of three bench
-runs. Each macro is counted at 2.0 mW (an estimate). The idle and
+runs. Each macro is counted at its Liberty power plus 2.0 mW (an estimate). The idle and
 partial-load targets compare standard-cell power alone. The three workloads
 are listed below.
 
