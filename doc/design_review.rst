@@ -14,7 +14,9 @@ requirements, and each finding came with a failing case. Findings R1 to R11
 come from that review, and cases 1 to 5 from a second review of the revised
 plan. Every row is resolved in the specification, and cases 1 to 5 are fixed
 in the RTL and the constraints. The last column names the bench run or check
-that covers each row. Coverage that has not yet run is marked as planned.
+that covers each row, and every such run and check has run. The release
+run F3, one ``make signoff`` from an empty build folder, passed sign-off at
+both levels together with the project's checks, so no finding is left open.
 The findings are listed below.
 
 .. list-table::
@@ -69,7 +71,8 @@ The findings are listed below.
      - cg_en resets to 1 and stays on through the reset path's stages, and
        pipe gates in front of resettable registers are open during reset.
      - bench run reset_core and the RTL assertion that no two results
-       drive one bus. Gate simulation from random starts is planned
+       drive one bus, and sign-off's gate simulation of the final
+       netlists from three random starts and from all ones (run F3)
    * - R6
      - Shift mode lacked tck, scan ports had delays in shift only, and
        holding scan_en or the MBIST select at 1 left the gated registers
@@ -126,8 +129,8 @@ The findings are listed below.
        At the top, with the bumps as sources, runs SO3 and SO4 measured
        15.0% on VDD and 9.8% on VSS on the first grid. With the M8 and M9
        mesh and the bump arrays centred on the die (section 2), run SO8
-       measured 1.38% and 1.27%, and so did run F2 on the release
-       database
+       measured 1.38% and 1.27%, and so did runs F2 and F3 on the
+       release database
    * - R11
      - The top's own flip-flops (over 4,000) did not fit four chains of
        about 1,100.

@@ -171,6 +171,17 @@ Each slice (2,298)      384.7 to 488.5, mean 473.3   224.5 to 295.3, mean 280.5
 On average the slice registers are clocked 31.6 ps after those of the top
 at SS, and 30.2 ps after them at FF.
 
+The sign-off run of the top (run F3) gives the mean clock arrival at the
+port registers of each clock, which is listed below.
+
+========= ========= ========= =========
+Clock     SS (ps)   TT (ps)   FF (ps)
+========= ========= ========= =========
+clk       409.1     295.3     233.2
+reg_clk   398.0     285.9     220.9
+tck       148.7     106.5     83.7
+========= ========= ========= =========
+
 The timing views of the top (vxu_top_SS.lib, vxu_top_TT.lib and
 vxu_top_FF.lib in build/views/vxu_top, one session for each corner) carry
 the minimum and maximum clock tree paths of each clock pin as
@@ -362,23 +373,26 @@ that gave them.
      - Source
    * - Cluster power at full load, TT
      - 256.4 mW
-     - run F2
+     - runs F2 and F3
    * - Slice power at full load, TT
      - 50.86 mW
-     - run SO6
+     - runs SO6 and F3
    * - Standard cells of the cluster at full load
      - 39.8 mW
-     - ``make check-power`` on the final netlists of runs F1 and F2 with
-       their SPEF
+     - ``make check-power`` on the final netlists of run F3 (equal to those
+       of runs F1 and F2) with their SPEF
    * - Idle and partial-load standard-cell power
      - 4.8% and 23.5% of full load
      - same
    * - Slice IR drop, VDD and VSS
      - 0.38% and 0.27%, limit 0.4%
-     - run SO6, whose database run F1 rebuilt exactly
+     - runs SO6 and F3
    * - Top IR drop, VDD and VSS
      - 1.38% (9.7 mV at u_slice3) and 1.27% (8.9 mV at u_slice1), limit 2.0%
-     - run F2
+     - runs F2 and F3
+   * - Worst drop at a slice cell, top and slice summed, VDD and VSS
+     - 1.76% (u_slice3) and 1.54% (u_slice1), limit 2.4%
+     - ``make reports`` on the databases of runs F1 and F2 (run RP1)
    * - Top IR drop on the new grid, with the powers of sign-off
      - 1.29% and 1.13%
      - run T1, case D, a scratch estimate on the routed top of run E2
@@ -460,19 +474,20 @@ the macro paths in all Liberty views are estimates.
 11. Known limits and open items
 ===============================
 
-No item is open. signoff/pending is empty, both levels pass the sign-off
-command, and flat timing and the project's checks pass on the databases of
-runs F1 and F2. One ``make signoff`` from an empty build folder at one
-commit has not yet passed end to end, for the reason given in the records
-of runs F1 and F2.
+No item is open. signoff/pending is empty. One ``make signoff`` from an
+empty build folder at commit ``b5c28b5`` (run F3) passed at both levels,
+with flat timing and the project's checks, and both levels then passed
+``signoff run --release``. Run F3 rebuilt the databases of runs F1 and F2
+byte for byte.
 
-The top keeps little setup margin at SS (+5.6 ps in run F2) and little
+The top keeps little setup margin at SS (+5.6 ps in runs F2 and F3) and little
 hold margin (+3.1 ps at FF, +4.0 ps in flat timing at SS). The
 integrator's budget must not take from these margins.
 
 Every timing figure that involves the register-file macros is an estimate,
 because the macros have typical-only timing views. Power and IR drop count
 each macro at its Liberty power plus 2.0 mW. The DRC deck has run on only
-part of the windows of the die, as the record of run F2 gives. Scan capture
+part of the windows of the die (88 of 437 at the top and 36 of 88 in the
+slice), as the record of run F3 gives. Scan capture
 runs at the shift period, and the macros are tested at speed by MBIST
 alone.

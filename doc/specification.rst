@@ -29,9 +29,10 @@ rules and registers are given in the interface specification.
 RTL freeze is declared at commit 18d318d, the last commit that changed the
 RTL. A later RTL change needs a reason from a report, a review or a failing
 test, written in the commit. Both levels have been routed to GDS and
-signed off on the databases of the release run (run F1 for the slice,
-run F2 for the top). Their results are given in the run records, and the
-items still open are listed in signoff/pending. A figure without a named
+signed off in the release run F3, one ``make signoff`` from an empty build
+folder, which rebuilt the databases of runs F1 (slice) and F2 (top) byte
+for byte. Their results are given in the run records, and signoff/pending
+lists no open item. A figure without a named
 run is a planned value. Figures that rest on the typical-only timing views
 of the register-file macros are marked as estimates.
 
@@ -1318,8 +1319,8 @@ fails when it is missing. The checks are the following:
 
 ``make signoff`` builds each level to GDS, runs the command on each level
 and then runs these checks on the routed views. The runs and their results
-are listed in the table of runs. The slice passed in runs SO6 and F1, and
-the top in run F2.
+are listed in the table of runs. The slice passed in runs SO6, F1 and F3,
+and the top in runs F2 and F3.
 
 At every landing, CI runs
 ``signoff run --only lock,design,bench,coverage,mutants`` on both levels,

@@ -47,6 +47,8 @@ F1    vxu_slice release run, empty build +107.6    0        +8.4      0         
 F1    vxu_top   release run, empty build -7.3      -7.9     +3.1      0          n/a   87% of core
 F2    vxu_top   setup stage, sign-off    +5.6      0        +3.1      0          0     3,183
 RP1   both      reports on F1 and F2     +5.6      0        +3.1      n/a        n/a   n/a
+F3    vxu_slice release run, empty build +107.6    0        +8.4      0          0     2,876
+F3    vxu_top   release run, empty build +5.6      0        +3.1      0          0     3,183
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -82,3 +84,4 @@ RP1   both      reports on F1 and F2     +5.6      0        +3.1      n/a       
    f1_release_run
    f2_release_setup
    rp1_reports
+   f3_release_run

@@ -22,33 +22,26 @@ four 64x64 register-file macros, the payload with its two 32x46 macros, the
 store path and the register port. Synthesis keeps hierarchical names on the
 flops only, so every other cell takes the unit of the named cells it
 connects to. The picture is drawn by `make images` from the final
-databases of runs F2 (top) and F1 (slice).
+databases of runs F2 (top) and F1 (slice), which run F3 rebuilt byte for
+byte.
 
 ## Status
 
-Both levels pass the sign-off command on the databases of the release
-run: the slice in run F1 and the top in run F2, each with SIGNOFF PASS in
-every mode and corner, the top's with the bumps as the IR check's
-sources. The project's own checks pass on the same databases: flat
-timing across the hierarchy in every mode at SS and FF, scan shift
-through all 22 chains of the top and the slice's 4, the four-state reset,
-the workload power ratios, the gated and SLVT shares, the macro enables,
-the floorplan, and MBIST and the resets on the final netlists.
-`signoff/pending` is empty.
+The design is signed off. One `make signoff` from an empty build folder
+at commit `b5c28b5` (run F3) gave SIGNOFF PASS at both levels, in every
+mode and corner, the top's with the bumps as the IR check's sources. The
+project's own checks passed on the same databases: flat timing across the
+hierarchy in every mode at SS and FF, scan shift through all 22 chains of
+the top and the slice's 4, the four-state reset, the workload power
+ratios, the gated and SLVT shares, the macro enables, the floorplan, and
+MBIST and the resets on the final netlists. Both levels then passed
+`signoff run --release`. `signoff/pending` is empty.
 
-The release run, run F1, was one `make signoff` from an empty build
-folder at commit `e3631fd`. It rebuilt the slice of run SO6 exactly, to
-the last digit of every recorded figure, and the slice passed. Its top,
-placed and routed afresh on the slice's derated views, missed setup by
-7.3 ps at SS on one path, from the ld_valid port into the enable of the
-load buffer's control gate. A setup stage, SLVT swaps on the routed
-database with no new routing, now follows the top's ECO stage, and the
-last parts of `make signoff` ran again on the same build at commit
-`61311e0` (run F2). One `make signoff` from an empty build folder at one
-commit has therefore not yet passed end to end. The stages that such a
-run would run at this commit are the ones that runs F1 and F2 ran, and
-the slice's flow repeated run SO6 exactly at a fixed thread count; the
-top's has not yet been repeated.
+Run F3 took 4 hours on 8 threads. It rebuilt every database and netlist
+of runs F1 (slice) and F2 (top) byte for byte, and their GDS but for the
+date fields, so the flow repeats exactly at a fixed thread count, and the
+figures of runs F1 and F2 are those of run F3. The top's margins are small
+(setup +5.6 ps at SS, hold +3.1 ps at FF).
 
 The figures below come from the runs named beside them (`runs/index.rst`).
 RTL freeze is declared at commit `18d318d`, the last commit that changed
@@ -60,29 +53,30 @@ that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +107.6 ps at SS, hold +8.4 ps at FF | F1 |
-| Core clock, top, every mode and corner | 937.5 MHz, WNS >= 0 | setup +5.6 ps at SS, hold +3.1 ps at FF | F2 |
-| Flat timing across the hierarchy | WNS >= 0, every boundary net annotated | setup +5.6 ps at SS, hold +4.0 ps at SS and +3.1 ps at FF, in func, shift and mbist; 0 boundary nets without parasitics; slices clocked 31.6 ps after the top on average at SS | `make check-flat` on F1 and F2 |
-| Static IR drop, slice | 0.4% at full load | VDD 0.38%, VSS 0.27% (estimate) | SO6, same database as F1 |
-| Static IR drop, top, bumps as sources | 2.0% at full load | VDD 1.38%, VSS 1.27% (estimate) | F2 |
+| Core clock, slice, every mode and corner | 937.5 MHz, WNS >= 0 | setup +107.6 ps at SS, hold +8.4 ps at FF | F3 |
+| Core clock, top, every mode and corner | 937.5 MHz, WNS >= 0 | setup +5.6 ps at SS, hold +3.1 ps at FF | F3 |
+| Flat timing across the hierarchy | WNS >= 0, every boundary net annotated | setup +5.6 ps at SS, hold +4.0 ps at SS and +3.1 ps at FF, in func, shift and mbist; 0 boundary nets without parasitics; slices clocked 31.6 ps after the top on average at SS | `make check-flat` on F3 |
+| Static IR drop, slice | 0.4% at full load | VDD 0.38%, VSS 0.27% (estimate) | F3 |
+| Static IR drop, top, bumps as sources | 2.0% at full load | VDD 1.38%, VSS 1.27% (estimate) | F3 |
+| Static IR drop at a slice cell, both levels summed | 2.4% at full load | VDD 1.76%, VSS 1.54% (estimate) | `make reports` (RP1) on the databases of F1 and F2 |
 | Same, each macro at exactly 2.0 mW | 2.0% | VDD 0.89%, VSS 0.81% on the estimated grid (estimate) | T1 |
-| Cluster power at full load | estimate | 256.4 mW at TT (estimate) | F2 |
-| Sustained issue rate | ops_per_kcycle >= 1000 | 1000, buses busy 31 of 32 bus-cycles | F1, F2 bench |
-| Idle standard-cell power | <= 15% of full load | 4.8% of 39.8 mW | `make check-power` on F1 and F2 |
-| Partial-load standard-cell power | <= 40% of full load | 23.5% | `make check-power` on F1 and F2 |
-| SLVT cells | <= 32% | slice 0.3%, top 11.4% | `make check-vt` on F1 and F2 |
-| Flops behind clock gates | >= 90% | slice 100%, top 97.6% | `make check-gating` on F1 and F2 |
-| Macro enables, clock gates | only with an access, shut when idle | 0 enables without an access in 4 runs, 0 of 247 gates active when idle | `make check-macro-enables` on F1 and F2 |
-| Scan chains | none over about 1,100 flops | slice 4 x 573, top 6 x 670 to 671, all 22 shift on the routed netlists | `make check-scan` on F1 and F2 |
-| Four-state reset | no unknown control output | 0 of 21 | `make check-xprop-netlist` on F1 and F2 |
-| MBIST and resets on the routed netlists | all 30 macros at speed, each fault reported alone | 27 of 27 runs as required on RTL and the final netlists: all 30 macros pass through both ports, each forced fault reported for its own macro alone, each reset in mid-traffic; 9 bad runs fail | `make check-final-netlist` on F1 and F2 |
-| Slice outline | 3:2 at 54%, at most 7,760 um2 | 71.3 x 107.7 um (7,685 um2), 56.4% routed | F1 |
-| Top outline | at most 41,000 um2 | 182.0 x 222.9 um (40,581 um2) | F2 |
-| Channels between slices | <= 10 um | 7.47 um | F2 |
-| Routing layers | slice M1-M6, top M1-M7, supplies M8-M9 | slice M2-M6; top M2-M7, supplies to M9 | F1, F2 |
-| Slice size | about 21,000 cells | 19,333 cells at DOT_PRODUCTS 4 | F1 |
-| Coverage | 90% of lines and branches | top 99.9% / 99.5%, slice 100% / 99.3% | F1, F2 |
-| Mutants | 85% of all, 70% of control | slice 100% / 75%, top 93% / 90% | F1, F2 |
+| Cluster power at full load | estimate | 256.4 mW at TT (estimate) | F3 |
+| Sustained issue rate | ops_per_kcycle >= 1000 | 1000, buses busy 31 of 32 bus-cycles | F3 bench |
+| Idle standard-cell power | <= 15% of full load | 4.8% of 39.8 mW | `make check-power` on F3 |
+| Partial-load standard-cell power | <= 40% of full load | 23.5% | `make check-power` on F3 |
+| SLVT cells | <= 32% | slice 0.3%, top 11.4% | `make check-vt` on F3 |
+| Flops behind clock gates | >= 90% | slice 100%, top 97.6% | `make check-gating` on F3 |
+| Macro enables, clock gates | only with an access, shut when idle | 0 enables without an access in 4 runs, 0 of 247 gates active when idle | `make check-macro-enables` on F3 |
+| Scan chains | none over about 1,100 flops | slice 4 x 573, top 6 x 670 to 671, all 22 shift on the routed netlists | `make check-scan` on F3 |
+| Four-state reset | no unknown control output | 0 of 21 | `make check-xprop-netlist` on F3 |
+| MBIST and resets on the routed netlists | all 30 macros at speed, each fault reported alone | 27 of 27 runs as required on RTL and the final netlists: all 30 macros pass through both ports, each forced fault reported for its own macro alone, each reset in mid-traffic; 9 bad runs fail | `make check-final-netlist` on F3 |
+| Slice outline | 3:2 at 54%, at most 7,760 um2 | 71.3 x 107.7 um (7,685 um2), 56.4% routed | F3 |
+| Top outline | at most 41,000 um2 | 182.0 x 222.9 um (40,581 um2) | F3 |
+| Channels between slices | <= 10 um | 7.47 um | F3 |
+| Routing layers | slice M1-M6, top M1-M7, supplies M8-M9 | slice M2-M6; top M2-M7, supplies to M9 | F3 |
+| Slice size | about 21,000 cells | 19,333 cells at DOT_PRODUCTS 4 | F3 |
+| Coverage | 90% of lines and branches | top 99.9% / 99.5%, slice 100% / 99.3% | F3 |
+| Mutants | 85% of all, 70% of control | slice 100% / 75%, top 93% / 90% | F3 |
 
 Figures that involve the register-file macros rest on their typical-only
 timing views and are estimates, and so are power and IR drop, which count
@@ -90,11 +84,25 @@ each macro at its Liberty power plus 2.0 mW.
 
 ## Release
 
-No release has been made, and no commit is tagged v1.0. The release bars
-(`signoff run --release` on each level) were not run, and one
-`make signoff` from an empty build folder at one commit has not passed end
-to end, as the Status section gives. The best routed databases are those
-of runs F1 (slice) and F2 (top), built from the flow of commit `61311e0`.
+Release 1.0 is the commit tagged `v1.0`. It contains the RTL, the
+testbench with its test programs, the constraints of the modes func, shift
+and mbist, the flow from synthesis to GDS with its ECO and setup stages,
+the sign-off configurations, the specification, interface specification,
+integration notes and design review, and the run records. The hand-off
+views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not committed and are
+built by `make views`.
+
+Both levels are signed off. Run F3, one `make signoff` from an empty build
+folder at commit `b5c28b5`, gave SIGNOFF PASS at both levels and passed the
+project's checks, and `signoff run --release` then passed on each level,
+with every recorded figure compared against `runs/signoff.csv`. The
+tagged commit differs from `b5c28b5` only in the documents, the README and
+the run records, none of which enters a database, netlist or view. Nothing
+is open in `signoff/pending`. The known limits are the small margins of
+the top (setup +5.6 ps at SS, hold +3.1 ps at FF), the estimates that rest
+on the macros' typical-only views and power, the DRC deck's sampled
+windows, and the mutant survivors that the specification lists with their
+reasons.
 
 ## Layout of the repository
 
