@@ -135,3 +135,15 @@ the windows that were not drawn were not checked.
 No [[fault]] or [[rebuilt]] entry is listed in either configuration, so
 those release checks had nothing to judge. The views are not committed,
 and the project's own negative tests stand in for planted faults.
+
+6. Views and reports
+====================
+
+``make views`` and then ``make reports REPORT_JOBS=8`` ran in the build
+folder of the run after the release runs, 7 and 22 minutes. The Liberty
+views of both levels at SS, TT and FF and their LEF views equal those
+that ``make views`` wrote on the build of run F2, byte for byte. The
+timing, IR and power reports of both levels and the flat hierarchy equal
+those of run RP1, apart from the time stamp of the voltage files that the
+IR reports name. This time the power part ran inside ``make reports``,
+which it had not done in run RP1.
