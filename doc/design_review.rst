@@ -252,3 +252,68 @@ class of DRC error. The findings are listed below.
      - minor
      - Section 18 of the specification gives the new grid and bumps.
      - specification, section 18
+
+3. Counter snapshot
+===================
+
+The counter snapshot of release 1.1 (interface specification, section 5.1)
+was reviewed before its RTL patch was written, against the interface
+specification and the design of release 1.0. The review worked each case
+where a SNAP meets another request cycle by cycle, the write's path from
+the register port into the core domain, the read path against the s_axi\_
+budget, and the scan and clock gating of the new flip-flops. No fault was
+found in the cycle behaviour. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - SNAP shares byte 0 of CTRL and its strobe with CG_FORCE and CNT_EN.
+       A snapshot written as 0x4 to a running cluster also clears CNT_EN,
+       so the counters stop and the next snapshot repeats the same values.
+     - minor
+     - The change request places SNAP at bit 2, so it stays there. The
+       interface specification states that the same write sets CG_FORCE
+       and CNT_EN and that software writes its last CTRL value with bit 2
+       set (0x6 in normal operation).
+     - bench run registers, SNAP written as 0x4 and as 0x6
+   * - S2
+     - The new flip-flops are on two clocks (reg_clk for the SNAP pulse and
+       the write data bit, clk for the copies). Appended as one group at a
+       chain's end, they would change clock without a lockup latch.
+     - minor
+     - The ECO stitches each clock branch of new flip-flops as one run next
+       to flip-flops of its own clock, where the chain changes branch: the
+       clk flip-flops into chain 0, the reg_clk ones into chain 5 after its
+       lockup latch.
+     - scan shift check on the ECO netlist, and shift-mode hold in the
+       sign-off of the ECO
+   * - S3
+     - The TAP IDCODE stayed 0x17C0A001 while the chains grew, so a tester
+       that picks its patterns by IDCODE would load release 1.0 patterns
+       into a release 1.1 part.
+     - minor
+     - The IDCODE version field is raised to 2 (0x27C0A001).
+     - bench run reset_tap, and equivalence in the sign-off of the ECO
+   * - S4
+     - The release 1.0 bench expects SLVERR at 0x030 and 0x034 and ID
+       0x7C0A0100, and the sign-off configuration allows s_axi_wdata[2] to
+       be unread, so an ECO netlist that left the new write data bit open
+       would pass the structure check.
+     - minor
+     - The bench patch moves the unmapped offsets, checks the snapshot
+       registers as read-only and expects the new ID. The ECO's
+       configuration no longer allows s_axi_wdata[2] to be unread.
+     - bench run registers, structure check in the sign-off of the ECO
+   * - S5
+     - No outcome was written for a read of a snapshot register that meets
+       a SNAP, nor for a SNAP during a core reset.
+     - minor
+     - Rows added to sections 8.1 and 8.4 of the interface specification.
+     - bench runs registers and reset_core

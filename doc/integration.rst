@@ -57,6 +57,17 @@ Because the die is not a whole number of bump pitches wide or tall,
 clusters that share one chip-wide pair of arrays must each be placed so
 that their bumps fall at these positions in cluster coordinates.
 
+The cluster must be placed in its own orientation (R0), neither mirrored
+nor rotated. A rotation by 90 degrees turns every pin against the routing
+direction of its layer (the north and south pins are on M5, whose tracks
+run north and south, and the band pins are on M6, whose tracks run east and
+west), and turns the M8 and M9 straps across the chip's mesh. A mirrored
+cluster keeps the layer directions, but its M9 straps and bump points move
+to other offsets, because the die is a whole number of neither strap
+pitches nor bump pitches in either direction. The IR analysis of sign-off
+covers only the bump positions in the table above, so a mirrored cluster
+would need a new grid and IR analysis.
+
 3. Pins
 =======
 
@@ -342,7 +353,7 @@ least eight cycles, for instance in Run-Test/Idle. To read the result, load
 instruction 0x9 (MBIST_STATUS), wait at least eight tck cycles after its
 Update-IR, and read its 62 bits until bit 60 (running) is 0. An earlier
 capture can return the status from before the start. Instruction 0x1 reads
-the IDCODE 0x17C0A001.
+the IDCODE, 0x27C0A001 on release 1.1 and 0x17C0A001 on release 1.0.
 
 A start from the TAP follows the same rules as one from the register port.
 The instruction codes and data registers of the TAP are given in the

@@ -337,13 +337,16 @@ which the reset column names the reset that sets each value.
      - ID
      - RO
      - none
-     - 0x7C0A0100
+     - 0x7C0A0101. Bits 31 to 16 PART (0x7C0A), bits 15 to 8 MAJOR (1),
+       bits 7 to 0 MINOR (1). Release 1.0 reads 0x7C0A0100
    * - 0x004
      - CTRL
      - RW
      - 0x2 (reg_rst_n)
      - Bit 0 CG_FORCE: the slices' root clock gates and the issue queue's
-       clock gates are held open. Bit 1 CNT_EN: the counters run
+       clock gates are held open. Bit 1 CNT_EN: the counters run. Bit 2
+       SNAP: a write of 1 copies the three counters into the snapshot
+       registers (section 5.1). SNAP reads 0
    * - 0x008
      - STATUS
      - RO
@@ -390,6 +393,21 @@ which the reset column names the reset that sets each value.
      - RO
      - 0 (rst_n)
      - Bit m: macro m has failed
+   * - 0x030
+     - SNAP_CYCLES
+     - RO
+     - 0 (rst_n)
+     - CYCLES at the last SNAP
+   * - 0x034
+     - SNAP_IDLE_CYCLES
+     - RO
+     - 0 (rst_n)
+     - IDLE_CYCLES at the last SNAP
+   * - 0x038
+     - SNAP_ISSUED
+     - RO
+     - 0 (rst_n)
+     - ISSUED at the last SNAP
 
 Responses are OKAY (0) for a mapped address and SLVERR (2) for any other
 address. A read of an unmapped address returns 0. Byte strobes apply to CTRL
@@ -399,6 +417,27 @@ regardless of its data and strobes, and the counter then counts on from
 zero. Writes to read-only registers are ignored and answered OKAY. Registers
 from offset 0x010 on are kept in the core domain. Their behaviour during a
 core reset is given in section 6.1.
+
+5.1 Counter snapshot
+--------------------
+
+Software that reads CYCLES, IDLE_CYCLES and ISSUED one after another gets
+values from different cycles. A write to CTRL with bit 2 (SNAP) and
+``s_axi_wstrb`` bit 0 set copies all three counters, as they stand in one
+``clk`` cycle, into SNAP_CYCLES, SNAP_IDLE_CYCLES and SNAP_ISSUED. The
+counters count on. SNAP shares byte 0 with CG_FORCE and CNT_EN, so the same
+write also sets those two bits. Software therefore writes the value that it
+last wrote to CTRL with bit 2 set, which is 0x6 in normal operation. The
+snapshot registers are present from release 1.1 on, and the ID register and
+the TAP IDCODE tell the releases apart.
+
+Let W be the ``reg_clk`` edge at which the write's ``s_axi_bvalid`` rises.
+The copy is made at the next rising edge of ``clk``, one ``clk`` cycle
+after W, and holds the counters as they stand between the two edges. A
+count made at W is therefore in the copy, and a count made at the copy edge
+is not. The snapshot registers keep the copy until the next SNAP or core
+reset. The outcomes where a SNAP meets another request are given in
+sections 8.1 and 8.4.
 
 The macros are numbered as listed below.
 
@@ -438,8 +477,9 @@ least four rising edges of a running ``clk``.
 After a core reset the queue and the load buffer are empty and all registers
 are ready. A register keeps its contents, except a register with a write in
 flight at the reset, whose contents are undefined. CYCLES, IDLE_CYCLES and
-ISSUED are zero, an MBIST run is stopped, and MBIST_STATUS, MBIST_DONE and
-MBIST_FAIL are zero. CTRL keeps its value.
+ISSUED are zero, as are SNAP_CYCLES, SNAP_IDLE_CYCLES and SNAP_ISSUED, an
+MBIST run is stopped, and MBIST_STATUS, MBIST_DONE and MBIST_FAIL are zero.
+CTRL keeps its value.
 
 STATUS reads 0x17 from E2 until R2, with bit 4 set and bits 0 to 2 showing
 an empty cluster. An access to a register from offset 0x010 on is accepted
@@ -456,9 +496,10 @@ counted on ``reg_clk``. From the cycle after the second edge that samples it
 low, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. An access in progress is
 dropped without a response. A write accepted before that may or may not have
-taken effect. After the reset CTRL is 0x2. The core ports, the counters and
-an MBIST run are not affected. The counters keep counting because CNT_EN is
-set. In the first ``reg_clk`` cycle out of reset the port accepts an access.
+taken effect. After the reset CTRL is 0x2. The core ports, the counters, the
+snapshot registers and an MBIST run are not affected. The counters keep
+counting because CNT_EN is set. In the first ``reg_clk`` cycle out of reset
+the port accepts an access.
 
 6.3 Test reset
 --------------
@@ -524,7 +565,8 @@ captures 0001. Its instructions are listed below.
 ====== ============= ====== ======================================================
 Code   Instruction   DR     Function
 ====== ============= ====== ======================================================
-0x1    IDCODE        32     Reads 0x17C0A001
+0x1    IDCODE        32     Reads 0x27C0A001 (version 2, release 1.1). Release 1.0
+                            reads 0x17C0A001
 0x8    MBIST_START   1      Update-DR with 1 requests an MBIST start
 0x9    MBIST_STATUS  62     Bits 29 to 0 done and bits 59 to 30 fail of macros 0
                             to 29, bit 60 running, bit 61 fail of any macro
@@ -591,6 +633,35 @@ the register port are given below.
      - Answered at once. STATUS has bits 0 to 3 set, one ``clk`` cycle
        behind RUNNING, MBIST_STATUS has RUNNING set, CYCLES and IDLE_CYCLES
        count while CNT_EN is set, and ISSUED does not change
+   * - SNAP and a change of CNT_EN in one CTRL write
+     - The copy holds every count made under the old CNT_EN and none made
+       under the new one. CNT_EN changes at W, so the count at W still
+       follows the old value and the count at the copy edge the new one.
+       A write of 0x4 to a running cluster therefore stops the counters at
+       exactly the copied values
+   * - SNAP while CNT_EN is 0
+     - The copy equals the stopped counters
+   * - SNAP after a write to a counter
+     - Writes are serialized, so a clear and a SNAP never act at one edge.
+       The clear acts at the first ``clk`` edge after its own W, and the
+       counter counts from the edge after that. With CNT_EN set, the copy
+       of CYCLES is 2n - 1 when the SNAP's W comes n ``reg_clk`` cycles
+       after the clear's W
+   * - SNAP as a counter wraps
+     - Each counter is copied as it stood after one edge, never as a mix of
+       two. A counter that wraps at the copy edge is copied as 0xFFFFFFFF,
+       and one that wrapped at W or before as the count from 0
+   * - SNAP and a read of a snapshot register
+     - The read returns the new copy exactly when its ``s_axi_rvalid``
+       rises at a later ``reg_clk`` edge than the SNAP's ``s_axi_bvalid``.
+       Otherwise it returns the previous copy
+   * - Write to a snapshot register
+     - Ignored and answered OKAY, as for any read-only register. The
+       snapshot registers change only by SNAP or a core reset
+   * - SNAP during an MBIST run
+     - Copies as at any other time. CYCLES and IDLE_CYCLES count during the
+       run while CNT_EN is set, and ISSUED does not change, so the copy of
+       ISSUED equals its value when the run started
 
 8.2 MBIST starts
 ----------------
@@ -685,10 +756,23 @@ edges of section 6.1 for a core reset.
    * - ``rst_n`` during an MBIST run
      - The run stops and its results are cleared. The macro contents are
        undefined
+   * - ``rst_n`` and a SNAP
+     - A CTRL write is answered during a core reset. A copy made at E0 or
+       E1 is cleared at E2, and none is made at the edges from E2 to R1.
+       The snapshot registers therefore read 0 after the reset, as do the
+       counters
+   * - SNAP in the first cycles after a core reset
+     - A copy edge at R2 copies the counters as reset, all 0. A copy edge
+       at R3 copies CYCLES 1, IDLE_CYCLES 1 and ISSUED 0 when CNT_EN is
+       set, because the cluster is empty at R2. Later copies follow the
+       counters as usual
    * - ``reg_rst_n`` and a register-port access
      - Dropped without a response. A write may or may not have taken
-       effect. If it did, the counter clear or MBIST start that it made
-       still acts
+       effect. If it did, the counter clear, SNAP or MBIST start that it
+       made still acts
+   * - ``reg_rst_n`` and the snapshot registers
+     - Not affected. A SNAP in the first ``reg_clk`` cycle after the reset
+       copies as usual
    * - ``reg_rst_n`` during core traffic or an MBIST run
      - No effect on either
    * - ``trst_n`` during a TAP scan
