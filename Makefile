@@ -16,6 +16,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ
 
 SLICE := $(BUILD)/slice_flow
 TOP   := $(BUILD)/top_flow
+SNAP  := $(BUILD)/snapshot
 
 .PHONY: all slice top ci-flow check-floorplan FORCE
 all: slice top
@@ -204,7 +205,7 @@ check-scan:
 
 check-floorplan-routed:
 	$(PYTHON) scripts/check_floorplan.py --routed --level vxu_slice --db $(SLICE_DB)
-	$(PYTHON) scripts/check_floorplan.py --routed --level vxu_top --db $(TOP_DB)
+	$(PYTHON) scripts/check_floorplan.py --routed --level vxu_top --db $(TOP_DB) $(TOP_FLOORPLAN_ARGS)
 
 # Flat timing and clock arrival of both routed levels, every mode at the
 # slow and fast corners. It reads the netlist and the parasitics of each
@@ -274,10 +275,10 @@ check-scripts-negative:
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function-slice ci-function-top ci-early ci-checks check-floorplan-negative check-flat-negative check-flat
+.PHONY: ci ci-function-slice ci-function-top ci-function-snapshot ci-early ci-checks check-floorplan-negative check-flat-negative check-flat
 
 ci:
-	$(MAKE) -j3 ci-function-slice ci-function-top ci-flow
+	$(MAKE) -j4 ci-function-slice ci-function-top ci-function-snapshot ci-flow
 	$(MAKE) ci-early ci-checks
 
 ci-function-slice:
@@ -334,20 +335,30 @@ check-flat-negative: $(SLICE)/1_synth.v $(TOP)/1_synth.v
 
 # The floorplan check must fail on settings that disagree with the layout
 check-floorplan-negative: $(CI_DB)
+	@mkdir -p $(CHECKS)/negative
 	@if $(PYTHON) scripts/check_floorplan.py --level vxu_slice --db $(CI_DB) \
 	      --settings $(NEGATIVE)/floorplan_bad_settings.tcl > $(CHECKS)/negative/floorplan.log 2>&1; then \
 	  echo "PASSED ON A BAD INPUT: check_floorplan.py"; exit 1; \
 	fi
 	@grep FAIL $(CHECKS)/negative/floorplan.log | sed 's/^/    /'
 	@echo "fails as expected: check_floorplan.py on $(NEGATIVE)/floorplan_bad_settings.tcl"
+	@if $(PYTHON) scripts/check_floorplan.py --level vxu_slice --db $(CI_DB) \
+	      --chain-report $(NEGATIVE)/floorplan_bad_chain_report.txt > $(CHECKS)/negative/floorplan_chains.log 2>&1; then \
+	  echo "PASSED ON A BAD INPUT: check_floorplan.py --chain-report"; exit 1; \
+	fi
+	@grep -q 'FAIL  chain from scan_in\[2\]: 573 flops, chain report 670' $(CHECKS)/negative/floorplan_chains.log || \
+	  { echo "check_floorplan.py failed for another reason, see $(CHECKS)/negative/floorplan_chains.log"; exit 1; }
+	@grep FAIL $(CHECKS)/negative/floorplan_chains.log | sed 's/^/    /'
+	@echo "fails as expected: check_floorplan.py on $(NEGATIVE)/floorplan_bad_chain_report.txt"
 
 # ===========================================================================
 # Sign-off
 # ===========================================================================
 # Every level from RTL to GDS, the sign-off command on each, then the
-# project's own checks on the routed views.
+# project's own checks on the routed views. The counter snapshot ECO
+# (release 1.1) runs on the routed top and is signed off and checked after.
 
-.PHONY: signoff signoff-slice signoff-top signoff-top-run signoff-checks signoff-checks-routed
+.PHONY: signoff signoff-1.0 signoff-slice signoff-top signoff-top-run signoff-checks signoff-checks-routed
 
 # Every part runs even when an earlier one fails, and the target fails
 # when any of them did. The slice's run, on 4 cores, goes beside the top's
@@ -356,6 +367,15 @@ check-floorplan-negative: $(CI_DB)
 SLICE_SIGNOFF_JOBS := 4
 
 signoff:
+	@status=0; \
+	$(MAKE) -j2 -k signoff-slice top-final SIGNOFF_JOBS=$(SLICE_SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -j2 -k signoff-top-run snapshot-final || status=1; \
+	$(MAKE) -j2 -k signoff-checks-routed signoff-snapshot || status=1; \
+	$(MAKE) -k check-flat snapshot-checks || status=1; \
+	exit $$status
+
+# Release 1.0 alone, as it was signed off
+signoff-1.0:
 	@status=0; \
 	$(MAKE) -j2 -k signoff-slice top-final SIGNOFF_JOBS=$(SLICE_SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -j2 -k signoff-top-run signoff-checks-routed || status=1; \
@@ -392,3 +412,4 @@ include flow/backend.mk
 include flow/views.mk
 include flow/reports.mk
 include flow/final_tests.mk
+include flow/snapshot.mk

@@ -3,54 +3,56 @@
 # ===========================================================================
 
 HANDOFF      := $(BUILD)/views
-TOP_ABSTRACT := $(TOP)/abstract
+HANDOFF_1_0  := $(BUILD)/views-1.0
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift mbist
 
-.PHONY: views top-abstract
+.PHONY: views views-1.0 top-abstract
 
 # ---------------------------------------------------------------------------
 # Top views from the routed top, one corner a session
 # ---------------------------------------------------------------------------
+# Release 1.0's top is built in TOP, release 1.1's ECO top in SNAP.
 
-TOP_ABSTRACT_INPUTS := flow/vxu_top/abstract.tcl flow/scripts/view_checks.tcl $(COMMON_TCL) flow/vxu_top/settings.tcl \
-                       constraints/vxu_top.sdc $(TOP)/final.odb $(TOP)/final.spef
-
+# $(call top_view,CORNER,TOP BUILD DIR)
 define top_view
-$(TOP_ABSTRACT)/stamps/$(1).hash: FORCE | $(TOP)/final.odb $(SLICE_VIEWS)/vxu_slice_$(1).lib
-	@$$(call stamp,$$@,$(TOP_ABSTRACT_INPUTS) $(SLICE_VIEWS)/vxu_slice_$(1).lib,$(1))
+$(2)/abstract/stamps/$(1).hash: FORCE | $(2)/final.odb $(SLICE_VIEWS)/vxu_slice_$(1).lib
+	@$$(call stamp,$$@,flow/vxu_top/abstract.tcl flow/scripts/view_checks.tcl $(COMMON_TCL) \
+	  flow/vxu_top/settings.tcl constraints/vxu_top.sdc $(2)/final.odb $(2)/final.spef \
+	  $(SLICE_VIEWS)/vxu_slice_$(1).lib,$(1))
 
-$(TOP_ABSTRACT)/vxu_top_$(1).lib: $(TOP_ABSTRACT)/stamps/$(1).hash
-	mkdir -p $(TOP)/logs
-	ABSTRACT_CORNER=$(1) FLOW_LEVEL=vxu_top FLOW_BUILD=$(TOP) \
+$(2)/abstract/vxu_top_$(1).lib: $(2)/abstract/stamps/$(1).hash
+	mkdir -p $(2)/logs
+	ABSTRACT_CORNER=$(1) FLOW_LEVEL=vxu_top FLOW_BUILD=$(2) \
 	  $$(OPENROAD) -no_init -threads $$(NUM_CORES) -exit flow/vxu_top/abstract.tcl \
-	  > $(TOP)/logs/abstract_$(1).log 2>&1 || { tail -30 $(TOP)/logs/abstract_$(1).log; exit 1; }
+	  > $(2)/logs/abstract_$(1).log 2>&1 || { tail -30 $(2)/logs/abstract_$(1).log; exit 1; }
 endef
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+$(foreach top,$(TOP) $(SNAP),$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner),$(top)))))
 
 # The slow session writes the LEF as well
-$(TOP_ABSTRACT)/vxu_top.lef: $(TOP_ABSTRACT)/vxu_top_SS.lib
+$(TOP)/abstract/vxu_top.lef: $(TOP)/abstract/vxu_top_SS.lib
+$(SNAP)/abstract/vxu_top.lef: $(SNAP)/abstract/vxu_top_SS.lib
 
-top-abstract: $(TOP_ABSTRACT)/vxu_top.lef $(VIEW_CORNERS:%=$(TOP_ABSTRACT)/vxu_top_%.lib)
+top-abstract: $(SNAP)/abstract/vxu_top.lef $(VIEW_CORNERS:%=$(SNAP)/abstract/vxu_top_%.lib)
 
 # ---------------------------------------------------------------------------
 # Hand-off folders
 # ---------------------------------------------------------------------------
 # Each view is copied when its own content changes. The netlist and SPEF
 # have no rule of their own, because the final stage writes them beside
-# its database.
+# its database. views holds release 1.1, views-1.0 release 1.0.
 
-# $(call view,LEVEL,SOURCE,RULE THAT WRITES IT)
+# $(call view,FOLDER,LEVEL,SOURCE,RULE THAT WRITES IT,LIST)
 define view
-$(HANDOFF)/stamps/$(1)/$(notdir $(2)).hash: FORCE | $(3)
-	@$$(call stamp,$$@,$(2),)
+$(1)/stamps/$(2)/$(notdir $(3)).hash: FORCE | $(4)
+	@$$(call stamp,$$@,$(3),)
 
-$(HANDOFF)/$(1)/$(notdir $(2)): $(HANDOFF)/stamps/$(1)/$(notdir $(2)).hash
+$(1)/$(2)/$(notdir $(3)): $(1)/stamps/$(2)/$(notdir $(3)).hash
 	mkdir -p $$(@D)
-	cp $(2) $$@
+	cp $(3) $$@
 
-HANDOFF_FILES += $(HANDOFF)/$(1)/$(notdir $(2))
+$(5) += $(1)/$(2)/$(notdir $(3))
 endef
 
 # The mode files source the flow SDC from their own folder, so it travels
@@ -58,16 +60,23 @@ endef
 SLICE_HANDOFF := $(SLICE)/final.gds $(SLICE_VIEWS)/vxu_slice.lef \
                  $(VIEW_CORNERS:%=$(SLICE_VIEWS)/vxu_slice_%.lib) \
                  constraints/vxu_slice.sdc $(VIEW_MODES:%=constraints/vxu_slice.%.sdc)
-TOP_HANDOFF   := $(TOP)/final.gds $(TOP_ABSTRACT)/vxu_top.lef \
-                 $(VIEW_CORNERS:%=$(TOP_ABSTRACT)/vxu_top_%.lib) \
+top_handoff    = $(1)/final.gds $(1)/abstract/vxu_top.lef \
+                 $(VIEW_CORNERS:%=$(1)/abstract/vxu_top_%.lib) \
                  constraints/vxu_top.sdc $(VIEW_MODES:%=constraints/vxu_top.%.sdc)
 
-$(foreach file,$(SLICE_HANDOFF),$(eval $(call view,vxu_slice,$(file),$(file))))
-$(foreach file,final.v final.spef,$(eval $(call view,vxu_slice,$(SLICE)/$(file),$(SLICE)/final.odb)))
-$(foreach file,$(TOP_HANDOFF),$(eval $(call view,vxu_top,$(file),$(file))))
-$(foreach file,final.v final.spef,$(eval $(call view,vxu_top,$(TOP)/$(file),$(TOP)/final.odb)))
+# $(call release_views,FOLDER,TOP BUILD DIR,LIST)
+define release_views
+$(foreach file,$(SLICE_HANDOFF),$(eval $(call view,$(1),vxu_slice,$(file),$(file),$(3))))
+$(foreach file,final.v final.spef,$(eval $(call view,$(1),vxu_slice,$(SLICE)/$(file),$(SLICE)/final.odb,$(3))))
+$(foreach file,$(call top_handoff,$(2)),$(eval $(call view,$(1),vxu_top,$(file),$(file),$(3))))
+$(foreach file,final.v final.spef,$(eval $(call view,$(1),vxu_top,$(2)/$(file),$(2)/final.odb,$(3))))
+endef
 
-views: $(HANDOFF_FILES)
+$(eval $(call release_views,$(HANDOFF),$(SNAP),HANDOFF_FILES))
+$(eval $(call release_views,$(HANDOFF_1_0),$(TOP),HANDOFF_FILES_1_0))
+
+views:     $(HANDOFF_FILES)
+views-1.0: $(HANDOFF_FILES_1_0)
 
 # ---------------------------------------------------------------------------
 # Floorplan pictures for the documents

@@ -20,7 +20,7 @@ class BenchError(Exception):
 
 
 def design():
-    return json.loads((ROOT / "design.json").read_text())
+    return json.loads(netlist.DESIGN.read_text())
 
 
 def bench_files():

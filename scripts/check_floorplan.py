@@ -234,7 +234,20 @@ def check_common(data, settings, limits, report):
     report.check(highest <= layer_number(supply_top), f"supply wires stay at or below {supply_top}")
 
 
-def check_chains(data, settings, report):
+def read_chain_report(path):
+    """Flops of each chain by its scan input, from a scan_chains.txt report."""
+    lengths = {}
+    for line in Path(path).read_text().splitlines()[1:]:
+        words = line.split()
+        if len(words) != 5:
+            raise ValueError(f"{path}: unreadable line '{line}'")
+        lengths[words[1]] = int(words[3])
+    if not lengths:
+        raise ValueError(f"{path} lists no chain")
+    return lengths
+
+
+def check_chains(data, settings, report, chain_report=None):
     chains = data["chains"]
     count = int(settings["scan_chains"])
     report.check(len(chains) == count, f"{len(chains)} scan chains traced, {count} planned")
@@ -243,7 +256,16 @@ def check_chains(data, settings, report):
                  "every chain runs from a scan input to a scan output")
     if lengths:
         report.check(max(lengths) <= MAX_CHAIN, f"longest chain {max(lengths)} flops, limit {MAX_CHAIN}")
-        report.check(max(lengths) - min(lengths) <= 1, f"chains balanced ({min(lengths)} to {max(lengths)} flops)")
+        if chain_report is None:
+            report.check(max(lengths) - min(lengths) <= 1,
+                         f"chains balanced ({min(lengths)} to {max(lengths)} flops)")
+        else:
+            # An ECO adds whole clock branches to some chains, so each chain
+            # is held to the length that the ECO's chain report gives
+            for chain, length in zip(chains, lengths):
+                planned = chain_report.get(chain["input"])
+                report.check(planned == length,
+                             f"chain from {chain['input']}: {length} flops, chain report {planned}")
     report.check(sum(lengths) == data["scan_flops"],
                  f"{sum(lengths)} of {data['scan_flops']} scan flops are on a chain")
     unscanned = re.compile(settings["unscanned_flops"])
@@ -464,6 +486,7 @@ def main():
     parser.add_argument("--db", required=True)
     parser.add_argument("--settings")
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--chain-report", help="hold each chain to this report's length, not to balance")
     args = parser.parse_args()
 
     settings_path = Path(args.settings or ROOT / "flow" / args.level / "settings.tcl")
@@ -487,7 +510,7 @@ def main():
     report = Report()
     print(f"{args.level}: {args.db} against {settings_path}")
     check_common(data, settings, limits, report)
-    check_chains(data, settings, report)
+    check_chains(data, settings, report, read_chain_report(args.chain_report) if args.chain_report else None)
     if args.level == "vxu_slice":
         check_slice(data, settings, report)
     else:

@@ -2,12 +2,16 @@
 # netlist.py  Structural Verilog reader for the check scripts
 # ===========================================================================
 
+import os
 import re
 import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CHECKS = ROOT / "build" / "checks"
+
+# A release made as an ECO names its own design description and check folder
+DESIGN = ROOT / os.environ.get("VXU_DESIGN", "design.json")
+CHECKS = ROOT / os.environ.get("VXU_CHECKS", "build/checks")
 
 TOKEN = re.compile(r"\\\S+|\d*'[sS]?[bhdoBHDO][0-9a-fA-FxXzZ_]+|[A-Za-z_][\w$]*|\d+|\S")
 STDCELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL)$")

@@ -117,7 +117,7 @@ def main():
     parser.add_argument("--build", default=str(netlist.CHECKS / "xprop"))
     args = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(netlist.DESIGN.read_text())
     top = args.top or design["top"]
     if args.netlist and not args.files:
         fail("--netlist needs the netlist files")
