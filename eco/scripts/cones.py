@@ -414,6 +414,8 @@ class Patch:
             self.old_by_signature.setdefault(old.signature(bit), (name, pin))
         self.old_registers = {old.leaf_name(name): name for name, (cell_type, _) in old.netlist.cells.items()
                               if old.netlist.is_boundary(cell_type)}
+        self.old_support = {}
+        self.new_support = {}
         self.references = {}
         self.created = []
         self.new_registers = []
@@ -447,17 +449,23 @@ class Patch:
                     result = f"{{pin {tcl_word(self.register_name(name))} {pin}}}"
             else:
                 # A net that reads constant over all words is never taken
-                # for another one
+                # for another one, nor is a net that reads other leaves,
+                # since rare words alone can tell such nets apart
                 match = None if signature in (0, MASK) else self.old_by_signature.get(signature)
                 cell_type = netlist.cells[name][0]
                 if match and match[0] in self.database_cells and \
-                        function_of(self.database_cells[match[0]]) == function_of(cell_type):
+                        function_of(self.database_cells[match[0]]) == function_of(cell_type) and \
+                        self.same_support(bit, match):
                     self.reused += 1
                     result = f"{{pin {tcl_word(match[0])} {match[1]}}}"
                 else:
                     result = self.create(name, pin)
         self.references[bit] = result
         return result
+
+    def same_support(self, bit, match):
+        old_bit = self.old.netlist.pin_bits[(match[0], match[1], None)]
+        return self.new.support(bit, self.new_support) == self.old.support(old_bit, self.old_support)
 
     def register_name(self, name):
         """New registers keep their names, and unnamed ones take the prefix,

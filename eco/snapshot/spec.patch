@@ -100,7 +100,7 @@
  ==================== ==========================================================================
  
  The testbench asserts that load data follows the acceptance of its
-@@ -1331,4 +1364,83 @@
+@@ -1331,4 +1364,91 @@
  the floorplan and scan targets of sections 13 and 17. CI then runs
  ``signoff run --early`` on that slice database and on the synthesized netlist of the top, followed by the short
  project checks. Each target still missed is listed in ``signoff/pending``
@@ -125,8 +125,9 @@
 +their names through synthesis and are the common points of the two
 +netlists, and each cone is compared by its function of those points over
 +random words. Only the changed cones are taken into the database. A gate of
-+a changed cone is reused where release 1.0 has a gate with the same
-+function under the same name, and is otherwise created. Gates of release
++a changed cone is reused where release 1.0 has a gate with the same values
++over the random words and the same leaves under the same name, and is
++otherwise created. Gates of release
 +1.0 that lose all their loads are removed, and a scan flip-flop that then
 +drives only its chain is taken out of the chain. The changed cones are
 +listed below.
@@ -137,14 +138,19 @@
 +s_axi_rdata, s_axi_rresp[1]       33      three new read words, new ID
 +r_valid, b_valid, s_axi_bresp[1]  3       new words held during a core reset
 +enable of the read clock gate     1       same
++cg_force, cnt_en, cnt_clear,      6       read a rebuilt address-decode
++mbist_start_req                           flip-flop
 +TAP dr_shift[28], dr_shift[29]    2       IDCODE version 2
 +new registers (104)               209     snapshot, SNAP pulse, write data
 +                                          bit 2, address decode
 +================================= ======= ==================================
 +
 +Synthesis rebuilds four address-decode flip-flops of the register port
-+under new numbers. They are created under the ECO's prefix and three of
-+the old ones are removed.
++under new numbers. They are created under the ECO's prefix, and the old
++ones that no longer drive logic are removed. Two cones are taken as equal
++when their values agree over the random words and neither reads a leaf,
++such as a rebuilt flip-flop, that only its own netlist has. An input that
++release 1.0 left unread (s_axi_wdata[2]) gets an input buffer at its pin.
 +
 +22.2 Placement, clock and scan
 +------------------------------
@@ -171,9 +177,9 @@
 +------------
 +
 +The ECO's targets are goals of its sign-off configuration. They follow from
-+the patch: about 410 created gates, 104 registers, 5 clock buffers, 5 scan
-+enable buffers and a few tie and delay cells are added, and about 230
-+cells of the replaced cones are removed.
++the patch: about 415 created gates, 104 registers, 5 clock buffers, 5 scan
++enable buffers, an input buffer and a few tie and delay cells are added,
++and about 235 cells of the replaced cones are removed.
 +
 +================ ======== ===================================================
 +Figure           Target   Reason
@@ -183,6 +189,8 @@
 +Cells removed    <= 300   the gates, buffers and flip-flops of replaced cones
 +Cells moved      0        every cell of release 1.0 is locked
 +Cells resized    0        repair adds delay cells and resizes nothing
-+Nets rerouted    <= 1,000 about 780 nets with changed pins, and the nets of
-+                          the delay cells
++Nets rerouted    <= 1,300 about 800 nets with changed pins and the nets of
++                          the delay cells, and the nets beside them whose
++                          wires the detailed router moves, about a third
++                          as many again
 +================ ======== ===================================================
