@@ -17,10 +17,14 @@ mesh. The block has one supply domain (VDD and VSS) and no power switches.
 The ports, operations and registers are specified in the interface
 specification, and the design in the specification.
 
-Both levels are signed off on the databases of the release run, with the
+Release 1.0 is signed off on the databases of the release run, with the
 slice from run F1 and the top from run F2. Flat timing across the
 hierarchy passes in all modes at SS and FF on the same databases, and so
-do the project's checks. Each figure in these notes names the run that
+do the project's checks. Release 1.1 adds the counter snapshot of the
+interface specification, section 5.1, as an ECO on release 1.0's routed
+top (run E3). Its pins, outline, pin order and placement of release 1.0
+are kept, so these notes hold for both releases, and the figures that the
+ECO changed name its runs. Each figure in these notes names the run that
 gave it.
 
 2. Placement and supply bumps
@@ -196,9 +200,22 @@ tck       148.7     106.5     83.7
 The timing views of the top (vxu_top_SS.lib, vxu_top_TT.lib and
 vxu_top_FF.lib in build/views/vxu_top, one session for each corner) carry
 the minimum and maximum clock tree paths of each clock pin as
-write_timing_model gives them. For the top of run R6 the minimum at SS read
-above the maximum. The arrivals in the table above, not those of the views,
-should therefore be used for planning.
+write_timing_model gives them. For clk the minimum reads above the maximum
+at every corner, in the views of release 1.0 (built from run F3) and of
+release 1.1 (built from the ECO top of run E3) alike. The table below gives
+the range of each over the rising and falling arcs. reg_clk and tck read in
+order. The arrivals in the
+tables above, not the clock tree paths of the views, should therefore be
+used for planning.
+
+======= ====================== ====================== ======================
+Release SS min, max (ps)       TT min, max (ps)       FF min, max (ps)
+======= ====================== ====================== ======================
+1.0     283.5 to 295.0, 162.7  209.7 to 211.3, 129.6  165.5 to 168.0, 110.2
+        to 171.2               to 138.3               to 118.8
+1.1     283.3 to 294.8, 163.4  209.6 to 211.1, 130.2  165.3 to 167.8, 110.7
+        to 172.0               to 139.0               to 119.4
+======= ====================== ====================== ======================
 
 5. Port timing
 ==============

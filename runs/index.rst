@@ -49,6 +49,9 @@ F2    vxu_top   setup stage, sign-off    +5.6      0        +3.1      0         
 RP1   both      reports on F1 and F2     +5.6      0        +3.1      n/a        n/a   n/a
 F3    vxu_slice release run, empty build +107.6    0        +8.4      0          0     2,876
 F3    vxu_top   release run, empty build +5.6      0        +3.1      0          0     3,183
+E3    vxu_top   snapshot ECO, final, GDS +5.9      0        +3.1      0          0     87% of core
+SO10  vxu_top   snapshot ECO sign-off    n/a       n/a      n/a       n/a        n/a   stopped, 2 fails
+SO11  vxu_top   snapshot ECO sign-off    +5.8      0        +3.2      0          0     3,240, 2 fails
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -85,3 +88,7 @@ F3    vxu_top   release run, empty build +5.6      0        +3.1      0         
    f2_release_setup
    rp1_reports
    f3_release_run
+   e3_snapshot_eco
+   so10_snapshot_signoff
+   so11_snapshot_signoff
+   e4_snapshot_eco

@@ -39,3 +39,25 @@ vxu_top,setup_slack_ns,0.005628
 vxu_top,synth_cells,17554
 vxu_top,timed_endpoints,33947
 vxu_top,wire_length_um,251806
+vxu_top_snapshot,bench_bus_busy_per_32,31
+vxu_top_snapshot,bench_idle_end_ns,2455
+vxu_top_snapshot,bench_idle_start_ns,323.531
+vxu_top_snapshot,bench_mbist_cycles,723
+vxu_top_snapshot,bench_ops_per_kcycle,1000
+vxu_top_snapshot,bench_partial_end_ns,1443.9
+vxu_top_snapshot,bench_partial_start_ns,155.103
+vxu_top_snapshot,bench_steady_end_ns,741.403
+vxu_top_snapshot,bench_steady_start_ns,195.611
+vxu_top_snapshot,cell_area_um2,3240.07
+vxu_top_snapshot,core_area_um2,40449.8
+vxu_top_snapshot,die_area_um2,40580.8
+vxu_top_snapshot,excepted_endpoints,10478
+vxu_top_snapshot,exceptions,15
+vxu_top_snapshot,hold_slack_ns,0.003159
+vxu_top_snapshot,max_delays_ns,13.2
+vxu_top_snapshot,period_ns,1.06667
+vxu_top_snapshot,power_mw,256.362
+vxu_top_snapshot,setup_slack_ns,0.005836
+vxu_top_snapshot,synth_cells,17427
+vxu_top_snapshot,timed_endpoints,34651
+vxu_top_snapshot,wire_length_um,255888

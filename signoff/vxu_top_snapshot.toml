@@ -306,14 +306,14 @@ except = [
   "_21932_", "_21935_", "_21936_", "_21937_", "_21938_", "_21939_",
   "_21941_", "_21942_", "_21943_", "_21944_", "_21945_", "_21947_",
   "_21948_", "_21949_", "_21950_", "_21951_", "_21952_", "_21953_",
-  "_21954_", "_21955_", "_24753_", "_24761_", "_27129_", "_27130_",
-  "_27131_", "_27132_", "_27133_", "_27136_", "_27137_", "_27204_",
-  "_27205_", "_27206_", "_27207_", "_27208_", "_27214_", "_27215_",
-  "_28289_", "_28328_", "_28330_", "_28331_", "hold2869", "hold2899",
-  "place1237", "place1238", "place1239", "place1240", "place1241", "place1344",
-  "place1388",
+  "_21954_", "_21955_", "_21968_", "_24753_", "_24761_", "_27129_",
+  "_27130_", "_27131_", "_27132_", "_27133_", "_27136_", "_27137_",
+  "_27195_", "_27196_", "_27197_", "_27204_", "_27205_", "_27206_",
+  "_27207_", "_27208_", "_27214_", "_27215_", "_28289_", "_28328_",
+  "_28330_", "_28331_", "hold2869", "hold2899", "place1237", "place1238",
+  "place1239", "place1240", "place1241", "place1344", "place1388",
 ]
-reason = "the ECO adds the snapshot's clock gate with a root and four leaf buffers below it, 103 scan flops (the 96 copies, the SNAP edge detector and pulse, write data bit 2 and four rebuilt address-decode flops) and their gates, and removes the gates, repair and hold buffers and three address-decode flops of the replaced cones, which drive nothing after the patch (eco/snapshot/patch.tcl, section Dead logic)"
+reason = "the ECO adds the snapshot's clock gate with a root and four leaf buffers below it, 103 scan flops (the 96 copies, the SNAP edge detector and pulse, write data bit 2 and four rebuilt address-decode flops) and their gates, and removes the gates, repair and hold buffers and the old address-decode flops of the replaced cones, which drive nothing after the patch (eco/snapshot/patch.tcl, section Dead logic)"
 
 # Targets of the ECO (specification, section 22.4)
 [[goal]]

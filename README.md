@@ -12,6 +12,12 @@ register-file macros and an IEEE 1149.1 test access port. The slice
 (`vxu_slice`) is hardened once and placed four times (`u_slice0` to
 `u_slice3`) around the top's spine (`vxu_top`).
 
+Release 1.1 adds a counter snapshot: a write of CTRL bit 2 (SNAP) copies
+the three activity counters, as they stand in one core cycle, into three
+new read-only registers. It is made as an ECO on the routed top of release
+1.0, with the frozen design's RTL, testbench and flow unchanged and every
+change held as a patch in `eco/snapshot/`.
+
 ![Routed top by unit: slices, register-file macros and standard cells (run F2)](doc/images/vxu_top_floorplan.png)
 
 The routed cluster, 182.0 um by 222.9 um, with its standard cells shaded by
@@ -27,29 +33,38 @@ byte.
 
 ## Status
 
-The design is signed off. One `make signoff` from an empty build folder
+Release 1.0 is signed off. One `make signoff` from an empty build folder
 at commit `b5c28b5` (run F3) gave SIGNOFF PASS at both levels, in every
-mode and corner, the top's with the bumps as the IR check's sources. The
-project's own checks passed on the same databases: flat timing across the
-hierarchy in every mode at SS and FF, scan shift through all 22 chains of
-the top and the slice's 4, the four-state reset, the workload power
-ratios, the gated and SLVT shares, the macro enables, the floorplan, and
-MBIST and the resets on the final netlists. Both levels then passed
-`signoff run --release`. `signoff/pending` is empty.
+mode and corner, and the project's own checks passed on the same
+databases. Run F3 rebuilt every database and netlist of runs F1 (slice)
+and F2 (top) byte for byte, so the flow repeats exactly at a fixed thread
+count. `make signoff-1.0` still builds and checks release 1.0 alone.
 
-Run F3 took 4 hours on 8 threads. It rebuilt every database and netlist
-of runs F1 (slice) and F2 (top) byte for byte, and their GDS but for the
-date fields, so the flow repeats exactly at a fixed thread count, and the
-figures of runs F1 and F2 are those of run F3. The top's margins are small
-(setup +5.6 ps at SS, hold +3.1 ps at FF).
+Release 1.1 is not signed off yet. The ECO is built by `make snapshot`
+on release 1.0's routed top. Its fourth build (run E3) passed 28 of 30
+checks of its sign-off (run SO11): timing in every mode and corner (setup
++5.8 ps at SS, hold +3.2 ps), IR drop, DRC, LVS, the frozen check and the
+ECO's targets, the patched bench with its new runs on RTL and netlists,
+coverage and mutants. Equivalence and the RTL check failed, because the
+cone comparison had reused a few gates of release 1.0 that read a rebuilt
+address-decode flip-flop (runs/so11_snapshot_signoff.rst). The
+comparison is fixed, and the ECO built again with the fix is run E4. The
+project's checks passed on run E3's top: scan shift through all 22 top
+chains (670 to 767 flip-flops), the four-state reset, the power ratios
+(idle 4.8%, partial 23.5%), the gated (97.6%) and SLVT (11.4%) shares, the
+macro enables, the idle clock gates, the floorplan, MBIST and the
+resets on the final netlists, and flat timing in every mode at SS and FF
+(setup +5.8 ps, hold +5.3 ps at SS and +3.2 ps at FF). Release 1.1 is released only when one
+`make signoff` from a clean checkout gives SIGNOFF PASS for vxu_slice,
+vxu_top and vxu_top_snapshot and the project's checks pass on release
+1.1; that run has not been made. The open items stand in
+`signoff/pending`.
 
 The figures below come from the runs named beside them (`runs/index.rst`).
 RTL freeze is declared at commit `18d318d`, the last commit that changed
-`rtl/`. Later RTL changes need a reason from a report, a review or a
-failing test, written in the commit.
+`rtl/`. Release 1.1 changes the RTL only through `eco/snapshot/rtl.patch`.
 
-The table below gives each target with its measured figure and the run
-that measured it.
+The first table gives release 1.0's targets with their measured figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,27 +97,35 @@ Figures that involve the register-file macros rest on their typical-only
 timing views and are estimates, and so are power and IR drop, which count
 each macro at its Liberty power plus 2.0 mW.
 
-## Release
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. It contains the RTL, the
-testbench with its test programs, the constraints of the modes func, shift
-and mbist, the flow from synthesis to GDS with its ECO and setup stages,
-the sign-off configurations, the specification, interface specification,
-integration notes and design review, and the run records. The hand-off
-views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not committed and are
-built by `make views`.
+Release 1.0 is commit `a718a01` (tagged `v1.0` where the tag was kept).
+It contains the RTL, the testbench with its test programs, the constraints
+of the modes func, shift and mbist, the flow from synthesis to GDS with its
+ECO and setup stages, the sign-off configurations, the documents and the
+run records. Run F3, one `make signoff` from an empty build folder at
+commit `b5c28b5`, signed it off at both levels, and `signoff run --release`
+then passed on each level. The tagged commit differs from `b5c28b5` only in
+documents and run records. Its known limits are the small margins of the
+top (setup +5.6 ps at SS, hold +3.1 ps at FF), the estimates that rest on
+the macros' typical-only views and power, the DRC deck's sampled windows,
+and the mutant survivors that the specification lists with their reasons.
 
-Both levels are signed off. Run F3, one `make signoff` from an empty build
-folder at commit `b5c28b5`, gave SIGNOFF PASS at both levels and passed the
-project's checks, and `signoff run --release` then passed on each level,
-with every recorded figure compared against `runs/signoff.csv`. The
-tagged commit differs from `b5c28b5` only in the documents, the README and
-the run records, none of which enters a database, netlist or view. Nothing
-is open in `signoff/pending`. The known limits are the small margins of
-the top (setup +5.6 ps at SS, hold +3.1 ps at FF), the estimates that rest
-on the macros' typical-only views and power, the DRC deck's sampled
-windows, and the mutant survivors that the specification lists with their
-reasons.
+Release 1.1 is in preparation. It adds the counter snapshot of the
+interface specification, section 5.1, and raises the ID register to
+0x7C0A0101 and the TAP IDCODE to 0x27C0A001. The frozen RTL, testbench,
+specification and model stay as release 1.0 has them. The changes are
+patches in `eco/snapshot/` that make applies to a copy in
+`build/snapshot/src/`, and the ECO stages in `eco/snapshot/` take the
+changed cones into release 1.0's final top database. The slices are not
+touched. Its sign-off configuration is `signoff/vxu_top_snapshot.toml`,
+with the locked limits of the top, a [frozen] table that starts from
+release 1.0's final top and the ECO's targets as goals. Its release commit
+will be named here and tagged `v1.1` once the release run has passed.
+
+The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not
+committed. `make views` builds those of release 1.1 in `build/views/`, and
+`make views-1.0` those of release 1.0 in `build/views-1.0/`.
 
 ## Layout of the repository
 
@@ -118,6 +141,7 @@ reasons.
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the table of runs and their records |
+| `eco/` | the counter snapshot ECO of release 1.1: its patches, stages and cone comparison |
 
 ## Building and testing
 
@@ -128,12 +152,15 @@ command), `openroad`, `sta`, `yosys` (with `read_slang`), `verilator`, `iverilog
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of both levels (bench, coverage, mutants), the slice through global placement with its constraint checks, early sign-off of both levels, the floorplan check and the project's short checks |
-| `make slice`, `make top` | a level from RTL to GDS |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, then the project's checks on the routed views; every part runs, and the target fails if any part failed |
-| `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
+| `make ci` | the test command: function checks (bench, coverage, mutants) of both levels and of the patched top of release 1.1, the slice through global placement with its constraint checks, early sign-off of both levels, the floorplan check and the project's short checks |
+| `make slice`, `make top` | a level from RTL to GDS (release 1.0) |
+| `make snapshot` | the counter snapshot ECO on release 1.0's routed top: patched copy of the sources in `build/snapshot/src`, synthesis, cone comparison, patch, hold repair rounds, final database and GDS in `build/snapshot/` |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the project's checks on release 1.0, then the ECO, its sign-off (`signoff/vxu_top_snapshot.toml`) and the project's checks on release 1.1; every part runs, and the target fails if any part failed |
+| `make signoff-1.0` | release 1.0 alone, as it was signed off |
+| `make signoff-snapshot`, `make snapshot-checks` | the ECO's sign-off, and the project's checks on release 1.1 (the ECO top with the slice of release 1.0) |
+| `make views`, `make views-1.0` | the hand-off views of release 1.1 in `build/views/`, or of release 1.0 in `build/views-1.0/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make check-power`, `check-scan`, `check-gating`, `check-vt`, `check-macro-enables`, `check-xprop-netlist`, `check-floorplan-routed`, `check-flat`, `check-final-netlist` | the project's own checks one by one, on the routed views |
-| `make reports` | timing of both levels and the flat hierarchy in every mode at SS, TT and FF, IR drop with a map of the top, and the three workloads' power, in `build/reports/` |
+| `make reports`, `make reports-1.0` | timing of both levels and the flat hierarchy in every mode at SS, TT and FF, IR drop with a map of the top, and the three workloads' power, in `build/reports/` for release 1.1 or `build/reports-1.0/` for release 1.0 |
 | `make images` | the layout pictures of `doc/images/` from the final databases |
 
 `.ci/run` calls `make ci`.
