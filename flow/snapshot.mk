@@ -100,8 +100,10 @@ $(eval $(call snap_stage,6_1_patch,eco/snapshot/patch.tcl,$(TOP)/final.odb,$(SNA
 snapshot-patch: $(SNAP)/6_1_patch.odb
 
 # Hold repair in rounds, each extracted in a session of its own and mended
-# in the next. A round with nothing to mend ends them.
-SNAP_ROUNDS := 4
+# in the next. A round with nothing to mend ends them. Two builds needed a
+# second round for up to 41 slice inputs that the first round's route had
+# moved under the target, so six rounds are allowed.
+SNAP_ROUNDS := 6
 
 $(SNAP)/stamps/6_2_repair.hash: FORCE | $(SNAP)/6_1_patch.odb
 	@$(call stamp,$@,eco/snapshot/extract.tcl eco/snapshot/repair.tcl flow/vxu_top/eco.tcl $(SNAP_TCL) \

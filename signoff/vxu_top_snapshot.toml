@@ -273,45 +273,49 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 #   eco/scripts/frozen_except.py build/snapshot/reports/eco_cells.txt
 except = [
   "u_counters.u_snap_icg*", "u_counters.snap_*", "u_regs.cnt_snap*", "u_regs.w_data*2*", "snap_*",
-  "_15309_", "_17770_", "_17771_", "_17846_", "_17851_", "_21724_",
-  "_21725_", "_21726_", "_21728_", "_21729_", "_21731_", "_21732_",
-  "_21734_", "_21736_", "_21740_", "_21741_", "_21742_", "_21744_",
-  "_21749_", "_21750_", "_21752_", "_21757_", "_21758_", "_21760_",
-  "_21764_", "_21765_", "_21766_", "_21767_", "_21768_", "_21769_",
-  "_21770_", "_21771_", "_21772_", "_21773_", "_21774_", "_21775_",
-  "_21776_", "_21777_", "_21778_", "_21779_", "_21780_", "_21781_",
-  "_21785_", "_21786_", "_21788_", "_21789_", "_21790_", "_21795_",
-  "_21796_", "_21797_", "_21798_", "_21799_", "_21800_", "_21801_",
-  "_21802_", "_21803_", "_21804_", "_21805_", "_21806_", "_21807_",
-  "_21808_", "_21809_", "_21810_", "_21811_", "_21812_", "_21813_",
-  "_21814_", "_21815_", "_21816_", "_21817_", "_21818_", "_21819_",
-  "_21820_", "_21821_", "_21822_", "_21823_", "_21824_", "_21825_",
-  "_21826_", "_21827_", "_21828_", "_21829_", "_21830_", "_21831_",
-  "_21832_", "_21833_", "_21834_", "_21835_", "_21836_", "_21837_",
-  "_21838_", "_21839_", "_21840_", "_21841_", "_21842_", "_21843_",
-  "_21844_", "_21845_", "_21846_", "_21847_", "_21848_", "_21849_",
-  "_21850_", "_21851_", "_21852_", "_21853_", "_21854_", "_21855_",
-  "_21856_", "_21857_", "_21858_", "_21859_", "_21860_", "_21861_",
-  "_21862_", "_21863_", "_21864_", "_21865_", "_21866_", "_21867_",
-  "_21868_", "_21869_", "_21870_", "_21871_", "_21872_", "_21873_",
-  "_21874_", "_21875_", "_21876_", "_21877_", "_21878_", "_21879_",
-  "_21880_", "_21881_", "_21882_", "_21883_", "_21884_", "_21885_",
-  "_21886_", "_21887_", "_21888_", "_21889_", "_21891_", "_21892_",
-  "_21893_", "_21894_", "_21895_", "_21896_", "_21897_", "_21898_",
-  "_21899_", "_21900_", "_21901_", "_21902_", "_21903_", "_21904_",
-  "_21905_", "_21906_", "_21907_", "_21909_", "_21910_", "_21911_",
-  "_21912_", "_21913_", "_21914_", "_21915_", "_21916_", "_21917_",
-  "_21918_", "_21919_", "_21920_", "_21921_", "_21922_", "_21923_",
-  "_21924_", "_21925_", "_21926_", "_21927_", "_21928_", "_21931_",
-  "_21932_", "_21935_", "_21936_", "_21937_", "_21938_", "_21939_",
-  "_21941_", "_21942_", "_21943_", "_21944_", "_21945_", "_21947_",
-  "_21948_", "_21949_", "_21950_", "_21951_", "_21952_", "_21953_",
-  "_21954_", "_21955_", "_21968_", "_24753_", "_24761_", "_27129_",
-  "_27130_", "_27131_", "_27132_", "_27133_", "_27136_", "_27137_",
-  "_27195_", "_27196_", "_27197_", "_27204_", "_27205_", "_27206_",
-  "_27207_", "_27208_", "_27214_", "_27215_", "_28289_", "_28328_",
-  "_28330_", "_28331_", "hold2869", "hold2899", "place1237", "place1238",
-  "place1239", "place1240", "place1241", "place1344", "place1388",
+  "_15308_", "_15309_", "_17770_", "_17771_", "_17846_", "_17851_",
+  "_21724_", "_21725_", "_21726_", "_21728_", "_21729_", "_21731_",
+  "_21732_", "_21734_", "_21736_", "_21740_", "_21741_", "_21742_",
+  "_21744_", "_21749_", "_21750_", "_21752_", "_21757_", "_21758_",
+  "_21760_", "_21764_", "_21765_", "_21766_", "_21767_", "_21768_",
+  "_21769_", "_21770_", "_21771_", "_21772_", "_21773_", "_21774_",
+  "_21775_", "_21776_", "_21777_", "_21778_", "_21779_", "_21780_",
+  "_21781_", "_21785_", "_21786_", "_21788_", "_21789_", "_21790_",
+  "_21795_", "_21796_", "_21797_", "_21798_", "_21799_", "_21800_",
+  "_21801_", "_21802_", "_21803_", "_21804_", "_21805_", "_21806_",
+  "_21807_", "_21808_", "_21809_", "_21810_", "_21811_", "_21812_",
+  "_21813_", "_21814_", "_21815_", "_21816_", "_21817_", "_21818_",
+  "_21819_", "_21820_", "_21821_", "_21822_", "_21823_", "_21824_",
+  "_21825_", "_21826_", "_21827_", "_21828_", "_21829_", "_21830_",
+  "_21831_", "_21832_", "_21833_", "_21834_", "_21835_", "_21836_",
+  "_21837_", "_21838_", "_21839_", "_21840_", "_21841_", "_21842_",
+  "_21843_", "_21844_", "_21845_", "_21846_", "_21847_", "_21848_",
+  "_21849_", "_21850_", "_21851_", "_21852_", "_21853_", "_21854_",
+  "_21855_", "_21856_", "_21857_", "_21858_", "_21859_", "_21860_",
+  "_21861_", "_21862_", "_21863_", "_21864_", "_21865_", "_21866_",
+  "_21867_", "_21868_", "_21869_", "_21870_", "_21871_", "_21872_",
+  "_21873_", "_21874_", "_21875_", "_21876_", "_21877_", "_21878_",
+  "_21879_", "_21880_", "_21881_", "_21882_", "_21883_", "_21884_",
+  "_21885_", "_21886_", "_21887_", "_21888_", "_21889_", "_21891_",
+  "_21892_", "_21893_", "_21894_", "_21895_", "_21896_", "_21897_",
+  "_21898_", "_21899_", "_21900_", "_21901_", "_21902_", "_21903_",
+  "_21904_", "_21905_", "_21906_", "_21907_", "_21909_", "_21910_",
+  "_21911_", "_21912_", "_21913_", "_21914_", "_21915_", "_21916_",
+  "_21917_", "_21918_", "_21919_", "_21920_", "_21921_", "_21922_",
+  "_21923_", "_21924_", "_21925_", "_21926_", "_21927_", "_21928_",
+  "_21931_", "_21932_", "_21935_", "_21936_", "_21937_", "_21938_",
+  "_21939_", "_21941_", "_21942_", "_21943_", "_21944_", "_21945_",
+  "_21947_", "_21948_", "_21949_", "_21950_", "_21951_", "_21952_",
+  "_21953_", "_21954_", "_21955_", "_21958_", "_21960_", "_21962_",
+  "_21963_", "_21964_", "_21965_", "_21966_", "_21967_", "_21968_",
+  "_21969_", "_24753_", "_24755_", "_24761_", "_27129_", "_27130_",
+  "_27131_", "_27132_", "_27133_", "_27135_", "_27136_", "_27137_",
+  "_27171_", "_27173_", "_27174_", "_27176_", "_27177_", "_27178_",
+  "_27180_", "_27181_", "_27195_", "_27196_", "_27197_", "_27198_",
+  "_27204_", "_27205_", "_27206_", "_27207_", "_27208_", "_27214_",
+  "_27215_", "_28289_", "_28328_", "_28329_", "_28330_", "_28331_",
+  "hold2869", "hold2899", "place1237", "place1238", "place1239", "place1240",
+  "place1241", "place1344", "place1388",
 ]
 reason = "the ECO adds the snapshot's clock gate with a root and four leaf buffers below it, 103 scan flops (the 96 copies, the SNAP edge detector and pulse, write data bit 2 and four rebuilt address-decode flops) and their gates, and removes the gates, repair and hold buffers and the old address-decode flops of the replaced cones, which drive nothing after the patch (eco/snapshot/patch.tcl, section Dead logic)"
 

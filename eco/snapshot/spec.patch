@@ -63,13 +63,13 @@
  ========= ====== ========================== ================ ==============
  
 +The snapshot ECO of release 1.1 adds 103 scan flip-flops to the top and
-+removes 3 (the register port's address decode flip-flops that synthesis
++removes 4 (the register port's address-decode flip-flops that synthesis
 +rebuilt). Each clock branch of new flip-flops joins a chain as one run, next
 +to flip-flops of its own clock, where the chain changes branch. The 97 new
 +clk flip-flops (the 96 copies and the SNAP edge detector) join chain 0, and
 +the 6 new reg_clk flip-flops join chain 5 after its lockup latch, so no new
 +lockup latch is needed. The top's chains then hold 670 to 767 flip-flops,
-+4,124 in all.
++4,123 in all (767, 671, 671, 670, 671 and 673).
 +
  No chain may exceed about 1,100 flip-flops. At the 100 MHz shift rate the
  longest chain loads in 6.7 us. The scan flip-flop has only an inverted
