@@ -23,11 +23,19 @@ Round Hold endpoints under 3 ps               Delay cells Worst setup
 ===== ======================================= =========== ===========
 1     7 (w_data[2] -15.3 ps at FF)            7           +6.0 ps
 2     41 (slice inputs, down to -2.9 ps, FF)  41          +6.0 ps
+3     none                                    0           +6.0 ps
 ===== ======================================= =========== ===========
 
 As in the third build of run E3, slice issue and load-write inputs fell
 under the target after the first round's route, this time 41 of them. The
-cause was not found. The run was stopped in its second round by the end
-of the working session, so E4 has no final database and no sign-off run
-yet. The number of rounds allowed was raised from four to six for the
-next build.
+cause was not found. The second round mended them, and the final stage
+ended with setup +5.9 ps at SS and hold +3.0 ps at FF on the flow's own
+extraction. The number of rounds allowed was raised from four to six, so
+that a build which needs one more round still ends.
+
+A partial sign-off run on this database (SO12, ``--only
+equiv,rtl,electrical,frozen,goals``) proved every register equal to the
+patched netlist and to the patched RTL, which SO11 had failed. frozen
+counted 585 cells added, 255 removed, none moved or resized and 1,217 nets
+routed again, all within the ECO's targets. The whole sign-off run and the
+project's checks on this top have not been made.

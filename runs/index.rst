@@ -52,7 +52,8 @@ F3    vxu_top   release run, empty build +5.6      0        +3.1      0         
 E3    vxu_top   snapshot ECO, final, GDS +5.9      0        +3.1      0          0     87% of core
 SO10  vxu_top   snapshot ECO sign-off    n/a       n/a      n/a       n/a        n/a   stopped, 2 fails
 SO11  vxu_top   snapshot ECO sign-off    +5.8      0        +3.2      0          0     3,240, 2 fails
-E4    vxu_top   snapshot ECO, stopped    +6.0      0        -2.9      0          n/a   repair round 2
+E4    vxu_top   snapshot ECO, final, GDS +5.9      0        +3.0      0          0     87% of core
+SO12  vxu_top   partial sign-off of E4   n/a       n/a      n/a       n/a        n/a   equiv, rtl pass
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -93,3 +94,4 @@ E4    vxu_top   snapshot ECO, stopped    +6.0      0        -2.9      0         
    so10_snapshot_signoff
    so11_snapshot_signoff
    e4_snapshot_eco
+   so12_snapshot_partial

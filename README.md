@@ -48,8 +48,11 @@ ECO's targets, the patched bench with its new runs on RTL and netlists,
 coverage and mutants. Equivalence and the RTL check failed, because the
 cone comparison had reused a few gates of release 1.0 that read a rebuilt
 address-decode flip-flop (runs/so11_snapshot_signoff.rst). The
-comparison is fixed. The ECO built again with the fix (run E4) was stopped
-in its second hold repair round and has not been signed off. The
+comparison is fixed. On the ECO built again with the fix (run E4, setup
++5.9 ps and hold +3.0 ps on the flow's extraction), a partial sign-off run
+(SO12) proved every register equal to the patched netlist and the patched
+RTL, and passed electrical and frozen. Its whole sign-off run has not been
+made. The
 project's checks passed on run E3's top: scan shift through all 22 top
 chains (670 to 767 flip-flops), the four-state reset, the power ratios
 (idle 4.8%, partial 23.5%), the gated (97.6%) and SLVT (11.4%) shares, the
