@@ -278,7 +278,7 @@ CI := $(BUILD)/ci
 .PHONY: ci ci-function-slice ci-function-top ci-function-snapshot ci-early ci-checks check-floorplan-negative check-flat-negative check-flat
 
 ci:
-	$(MAKE) -j4 ci-function-slice ci-function-top ci-function-snapshot ci-flow
+	$(MAKE) -j4 ci-function-slice ci-function-top ci-function-snapshot ci-flow snapshot-bench-1.0
 	$(MAKE) ci-early ci-checks
 
 ci-function-slice:

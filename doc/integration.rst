@@ -22,10 +22,12 @@ slice from run F1 and the top from run F2. Flat timing across the
 hierarchy passes in all modes at SS and FF on the same databases, and so
 do the project's checks. Release 1.1 adds the counter snapshot of the
 interface specification, section 5.1, as an ECO on release 1.0's routed
-top (run E3). Its pins, outline, pin order and placement of release 1.0
-are kept, so these notes hold for both releases, and the figures that the
-ECO changed name its runs. Each figure in these notes names the run that
-gave it.
+top; it is signed off on the databases of its release run F4, which
+built release 1.0 again, with the same sign-off figures, and then the
+ECO. Its
+pins, outline, pin order and placement of release 1.0 are kept, so these
+notes hold for both releases, and the figures that the ECO changed name
+its runs. Each figure in these notes names the run that gave it.
 
 2. Placement and supply bumps
 =============================
@@ -186,23 +188,29 @@ Each slice (2,298)      384.7 to 488.5, mean 473.3   224.5 to 295.3, mean 280.5
 On average the slice registers are clocked 31.6 ps after those of the top
 at SS, and 30.2 ps after them at FF.
 
-The sign-off run of the top (run F3) gives the mean clock arrival at the
-port registers of each clock, which is listed below.
+The sign-off runs of the top give the mean clock arrival at the port
+registers of each clock, which is listed below: release 1.0 from run F3
+(run F4 gave the same), release 1.1 from run F4. The ECO's new flip-flops,
+clock gate and buffers move the means by up to 3.1 ps.
 
-========= ========= ========= =========
-Clock     SS (ps)   TT (ps)   FF (ps)
-========= ========= ========= =========
-clk       409.1     295.3     233.2
-reg_clk   398.0     285.9     220.9
-tck       148.7     106.5     83.7
-========= ========= ========= =========
+========= ======= ========= ========= =========
+Clock     Release SS (ps)   TT (ps)   FF (ps)
+========= ======= ========= ========= =========
+clk       1.0     409.1     295.3     233.2
+reg_clk   1.0     398.0     285.9     220.9
+tck       1.0     148.7     106.5     83.7
+clk       1.1     410.0     295.9     233.8
+reg_clk   1.1     400.3     287.2     221.8
+tck       1.1     151.8     108.6     85.2
+========= ======= ========= ========= =========
 
 The timing views of the top (vxu_top_SS.lib, vxu_top_TT.lib and
 vxu_top_FF.lib in build/views/vxu_top, one session for each corner) carry
 the minimum and maximum clock tree paths of each clock pin as
 write_timing_model gives them. For clk the minimum reads above the maximum
-at every corner, in the views of release 1.0 (built from run F3) and of
-release 1.1 (built from the ECO top of run E3) alike. The table below gives
+at every corner, in the views of release 1.0 (built from run F3, and
+again from run F4 with the same values) and of release 1.1 (built from
+the ECO top of run F4) alike. The table below gives
 the range of each over the rising and falling arcs. reg_clk and tck read in
 order. The arrivals in the
 tables above, not the clock tree paths of the views, should therefore be
@@ -213,8 +221,8 @@ Release SS min, max (ps)       TT min, max (ps)       FF min, max (ps)
 ======= ====================== ====================== ======================
 1.0     283.5 to 295.0, 162.7  209.7 to 211.3, 129.6  165.5 to 168.0, 110.2
         to 171.2               to 138.3               to 118.8
-1.1     283.3 to 294.8, 163.4  209.6 to 211.1, 130.2  165.3 to 167.8, 110.7
-        to 172.0               to 139.0               to 119.4
+1.1     283.5 to 295.1, 172.2  209.8 to 211.3, 138.0  165.5 to 168.0, 118.0
+        to 181.3               to 147.9               to 128.0
 ======= ====================== ====================== ======================
 
 5. Port timing
@@ -402,6 +410,9 @@ that gave them.
    * - Cluster power at full load, TT
      - 256.4 mW
      - runs F2 and F3
+   * - Same, release 1.1
+     - 256.37 mW (256.35 mW for release 1.0 in the same run)
+     - run F4
    * - Slice power at full load, TT
      - 50.86 mW
      - runs SO6 and F3
@@ -418,6 +429,9 @@ that gave them.
    * - Top IR drop, VDD and VSS
      - 1.38% (9.7 mV at u_slice3) and 1.27% (8.9 mV at u_slice1), limit 2.0%
      - runs F2 and F3
+   * - Same, release 1.1
+     - 1.38% (9.67 mV at u_slice3) and 1.27% (8.87 mV at u_slice1)
+     - run F4
    * - Worst drop at a slice cell, top and slice summed, VDD and VSS
      - 1.76% (u_slice3) and 1.54% (u_slice1), limit 2.4%
      - ``make reports`` on the databases of runs F1 and F2 (run RP1)
@@ -502,20 +516,29 @@ the macro paths in all Liberty views are estimates.
 11. Known limits and open items
 ===============================
 
-No item is open. signoff/pending is empty. One ``make signoff`` from an
-empty build folder at commit ``b5c28b5`` (run F3) passed at both levels,
-with flat timing and the project's checks, and both levels then passed
-``signoff run --release``. Run F3 rebuilt the databases of runs F1 and F2
-byte for byte.
+One item is open in signoff/pending: a further draw of mutants (seed 3)
+leaves the top's bench under the bar of 85% on both releases (76.7%),
+with survivors in the issue queue, the clock gating of the slices, MBIST
+control and the TAP; sign-off's own draw passes (runs/f4_release_run.rst,
+section 8). One ``make signoff`` from an
+empty build folder at commit ``a6afffc`` (run F4) built and signed off
+release 1.0 at both levels and release 1.1's top, with flat timing and the
+project's checks on both releases, and all three configurations then
+passed ``signoff run --release``. Release 1.0 was first signed off in the
+same way at commit ``b5c28b5`` (run F3), and run F4 wrote the same
+figures for it.
 
-The top keeps little setup margin at SS (+5.6 ps in runs F2 and F3) and little
-hold margin (+3.1 ps at FF, +4.0 ps in flat timing at SS). The
-integrator's budget must not take from these margins.
+The top keeps little setup margin at SS and little hold margin at FF: +5.6
+ps and +3.1 ps in release 1.0 (runs F2 to F4, +4.0 ps in flat timing at
+SS), +5.9 ps and +3.0 ps in release 1.1 (run F4, +9.8 ps in flat timing
+at SS, +3.5 ps at FF). The integrator's budget must not take from these
+margins.
 
 Every timing figure that involves the register-file macros is an estimate,
 because the macros have typical-only timing views. Power and IR drop count
 each macro at its Liberty power plus 2.0 mW. The DRC deck has run on only
-part of the windows of the die (88 of 437 at the top and 36 of 88 in the
-slice), as the record of run F3 gives. Scan capture
+part of the windows of the die: 36 of 88 in the slice (run F3), 88 of 437
+at the top of release 1.0 (run F3), and 164 of 437 at the top of release
+1.1 over four draws (run F4). The windows not drawn are not checked. Scan capture
 runs at the shift period, and the macros are tested at speed by MBIST
 alone.

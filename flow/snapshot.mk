@@ -31,6 +31,13 @@ ci-function-snapshot: $(SNAP_SRC)/applied
 	signoff run signoff/vxu_top_snapshot.toml --only lock,design,bench,coverage,mutants -j 3 \
 	  --out $(CI)/vxu_top_snapshot
 
+# The patched bench around release 1.0's RTL: the runs that check the
+# snapshot and the new ID must fail there (specification, section 21.1)
+.PHONY: snapshot-bench-1.0
+snapshot-bench-1.0: $(SNAP_SRC)/applied
+	VXU_DESIGN=eco/snapshot/design.json $(PYTHON) eco/scripts/bench_on_1_0.py --build $(SNAP)/bench_1_0 \
+	  --must-fail registers reset_core reset_reg reset_tap mbist
+
 # ---------------------------------------------------------------------------
 # Synthesis of the patched RTL with the top's settings
 # ---------------------------------------------------------------------------

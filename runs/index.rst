@@ -54,6 +54,9 @@ SO10  vxu_top   snapshot ECO sign-off    n/a       n/a      n/a       n/a       
 SO11  vxu_top   snapshot ECO sign-off    +5.8      0        +3.2      0          0     3,240, 2 fails
 E4    vxu_top   snapshot ECO, final, GDS +5.9      0        +3.0      0          0     87% of core
 SO12  vxu_top   partial sign-off of E4   n/a       n/a      n/a       n/a        n/a   equiv, rtl pass
+F4    vxu_slice release run, empty build +107.6    0        +8.4      0          0     2,876
+F4    vxu_top   release run, empty build +5.6      0        +3.1      0          0     3,183
+F4    vxu_top   snapshot ECO, sign-off   +5.9      0        +3.0      0          0     3,243
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -95,3 +98,4 @@ SO12  vxu_top   partial sign-off of E4   n/a       n/a      n/a       n/a       
    so11_snapshot_signoff
    e4_snapshot_eco
    so12_snapshot_partial
+   f4_release_run

@@ -48,16 +48,16 @@ vxu_top_snapshot,bench_partial_end_ns,1443.9
 vxu_top_snapshot,bench_partial_start_ns,155.103
 vxu_top_snapshot,bench_steady_end_ns,741.403
 vxu_top_snapshot,bench_steady_start_ns,195.611
-vxu_top_snapshot,cell_area_um2,3240.07
+vxu_top_snapshot,cell_area_um2,3242.72
 vxu_top_snapshot,core_area_um2,40449.8
 vxu_top_snapshot,die_area_um2,40580.8
-vxu_top_snapshot,excepted_endpoints,10478
+vxu_top_snapshot,excepted_endpoints,10477
 vxu_top_snapshot,exceptions,15
-vxu_top_snapshot,hold_slack_ns,0.003159
+vxu_top_snapshot,hold_slack_ns,0.003007
 vxu_top_snapshot,max_delays_ns,13.2
 vxu_top_snapshot,period_ns,1.06667
-vxu_top_snapshot,power_mw,256.362
-vxu_top_snapshot,setup_slack_ns,0.005836
+vxu_top_snapshot,power_mw,256.373
+vxu_top_snapshot,setup_slack_ns,0.00594
 vxu_top_snapshot,synth_cells,17427
-vxu_top_snapshot,timed_endpoints,34651
-vxu_top_snapshot,wire_length_um,255888
+vxu_top_snapshot,timed_endpoints,34644
+vxu_top_snapshot,wire_length_um,255935

@@ -6,13 +6,20 @@
 about 10 um
 and leaves one clipped GDS for each in its drc folder. This script finds the
 window of each clip from the shapes in it and prints, for one or more runs,
-the windows that each drew, their union and the windows that none drew."""
+the windows that each drew, their union and the windows that none drew.
+
+With --cells and --frozen, each a cell list written by
+eco/scripts/cell_boxes.tcl, it also counts the cells that the first list
+adds or places anew against the second (an ECO's changed cells), and prints
+the windows that hold such a cell and that no run drew. Wiring is not
+judged this way: only the cells' boxes are."""
 
 import argparse
 import sys
 from pathlib import Path
 
 GRID = 10.0
+FILL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
 
 
 def fail(message):
@@ -47,12 +54,44 @@ def window_of(path, pitch, count, layout_module):
     return column, row
 
 
+def read_boxes(path):
+    """Cell name -> (master, box) from a cell_boxes.tcl list."""
+    cells = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if len(fields) != 6:
+            fail(f"{path}:{number}: expected name master xmin ymin xmax ymax, read {line!r}")
+        try:
+            box = tuple(float(value) for value in fields[2:])
+        except ValueError:
+            fail(f"{path}:{number}: a box value is not a number: {line!r}")
+        cells[fields[0]] = (fields[1], box)
+    if not cells:
+        fail(f"{path} lists no cells")
+    return cells
+
+
+def windows_of(box, pitch, count):
+    """Every window that a box touches."""
+    columns = range(max(0, int(box[0] // pitch[0])), min(count[0] - 1, int(box[2] // pitch[0])) + 1)
+    rows = range(max(0, int(box[1] // pitch[1])), min(count[1] - 1, int(box[3] // pitch[1])) + 1)
+    return {(column, row) for column in columns for row in rows}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um")
+    parser.add_argument("--cells", help="cell list of the changed database (cell_boxes.tcl)")
+    parser.add_argument("--frozen", help="cell list of the database that it was changed from")
     args = parser.parse_args()
+    if bool(args.cells) != bool(args.frozen):
+        fail("--cells and --frozen go together")
     try:
         import klayout.db as layout_module
     except ImportError:
@@ -78,6 +117,32 @@ def main():
     for column, row in missing:
         print(f"  x {column * pitch[0]:6.1f} to {(column + 1) * pitch[0]:6.1f} um, "
               f"y {row * pitch[1]:6.1f} to {(row + 1) * pitch[1]:6.1f} um")
+    if args.cells:
+        cells, frozen = read_boxes(args.cells), read_boxes(args.frozen)
+        # Added, moved or resized cells, and the boxes of removed ones
+        changed = {name: (master, box) for name, (master, box) in cells.items()
+                   if name not in frozen or frozen[name] != (master, box)}
+        removed = {name: entry for name, entry in frozen.items() if name not in cells}
+        if not changed and not removed:
+            fail(f"{args.cells} and {args.frozen} hold the same cells in the same places")
+        for title, group in (("added or placed anew", changed), ("removed", removed)):
+            logic = {name: box for name, (master, box) in group.items()
+                     if not master.startswith(FILL_MASTERS)}
+            inside = sum(1 for box in logic.values() if windows_of(box, pitch, count) <= union)
+            print(f"cells {title}: {len(group)}, of them {len(group) - len(logic)} fill; "
+                  f"{inside} of the {len(logic)} others wholly inside drawn windows")
+        held = {}
+        for name, (master, box) in list(changed.items()) + list(removed.items()):
+            for window in windows_of(box, pitch, count):
+                held.setdefault(window, []).append(name)
+        print(f"windows holding changed cells: {len(held)}, {len(set(held) & union)} drawn")
+        for column, row in sorted(set(held) - union):
+            names = held[(column, row)]
+            fill = sum(1 for name in names
+                       if (changed.get(name) or removed.get(name))[0].startswith(FILL_MASTERS))
+            print(f"  not drawn: x {column * pitch[0]:6.1f} to {(column + 1) * pitch[0]:6.1f} um, "
+                  f"y {row * pitch[1]:6.1f} to {(row + 1) * pitch[1]:6.1f} um, "
+                  f"{len(names)} changed cells, {fill} of them fill")
     return 0
 
 

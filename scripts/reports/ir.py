@@ -84,6 +84,11 @@ def source_run(folder, database):
     except (OSError, ValueError) as error:
         fail(f"cannot read {report}: {error}")
     layouts = {name: digest for name, digest in run.get("inputs", {}).items() if name.endswith(".odb")}
+    # An ECO's run also names the database that its frozen check starts from
+    reported = {name: digest for name, digest in layouts.items()
+                if Path(name).resolve() == Path(database).resolve()}
+    if len(layouts) > 1 and len(reported) == 1:
+        layouts = reported
     if len(layouts) != 1:
         fail(f"{report} names {len(layouts)} layout databases")
     (layout, digest), = layouts.items()

@@ -33,42 +33,58 @@ byte.
 
 ## Status
 
-Release 1.0 is signed off. One `make signoff` from an empty build folder
-at commit `b5c28b5` (run F3) gave SIGNOFF PASS at both levels, in every
-mode and corner, and the project's own checks passed on the same
-databases. Run F3 rebuilt every database and netlist of runs F1 (slice)
-and F2 (top) byte for byte, so the flow repeats exactly at a fixed thread
-count. `make signoff-1.0` still builds and checks release 1.0 alone.
+Release 1.1 is signed off. One `make signoff` from an empty build folder
+at commit `a6afffc` (run F4, 2 h 26 min on 8 threads) built release 1.0
+again, signed off `vxu_slice` and `vxu_top`, ran the snapshot ECO on the
+top it had just built, and gave SIGNOFF PASS for `vxu_top_snapshot`: the
+patched netlist and the patched RTL proved equal to the ECO netlist
+(4,268 and 4,277 registers), the bench with its snapshot runs on RTL and
+the ECO netlist, coverage, mutants, timing in every mode and corner, IR
+drop, DRC, LVS, levels, the frozen check against release 1.0's final top
+and the ECO's targets. The project's checks and flat timing passed on both
+releases, and `signoff run --release` then passed on all three
+configurations. The release-1.0 parts of the run wrote every figure of
+`runs/signoff.csv` with the value it already held, so release 1.0 is
+rebuilt with the same figures as in run F3. `make signoff-1.0` still builds and checks
+release 1.0 alone.
 
-Release 1.1 is not signed off yet. The ECO is built by `make snapshot`
-on release 1.0's routed top. Its fourth build (run E3) passed 28 of 30
-checks of its sign-off (run SO11): timing in every mode and corner (setup
-+5.8 ps at SS, hold +3.2 ps), IR drop, DRC, LVS, the frozen check and the
-ECO's targets, the patched bench with its new runs on RTL and netlists,
-coverage and mutants. Equivalence and the RTL check failed, because the
-cone comparison had reused a few gates of release 1.0 that read a rebuilt
-address-decode flip-flop (runs/so11_snapshot_signoff.rst). The
-comparison is fixed. On the ECO built again with the fix (run E4, setup
-+5.9 ps and hold +3.0 ps on the flow's extraction), a partial sign-off run
-(SO12) proved every register equal to the patched netlist and the patched
-RTL, and passed electrical and frozen. Its whole sign-off run has not been
-made. The
-project's checks passed on run E3's top: scan shift through all 22 top
-chains (670 to 767 flip-flops), the four-state reset, the power ratios
-(idle 4.8%, partial 23.5%), the gated (97.6%) and SLVT (11.4%) shares, the
-macro enables, the idle clock gates, the floorplan, MBIST and the
-resets on the final netlists, and flat timing in every mode at SS and FF
-(setup +5.8 ps, hold +5.3 ps at SS and +3.2 ps at FF). Release 1.1 is released only when one
-`make signoff` from a clean checkout gives SIGNOFF PASS for vxu_slice,
-vxu_top and vxu_top_snapshot and the project's checks pass on release
-1.1; that run has not been made. The open items stand in
-`signoff/pending`.
+What stays open for release 1.1 is listed under its release notes below
+and in `signoff/pending`: a further draw of mutants (seed 3) leaves the
+top's bench at 76.7% of all mutants on both releases, under the bar of
+85% that sign-off's own draw passes; the DRC deck has drawn 164 of the
+top's 437 windows over four seeds, and the other 273 are unchecked; and
+the small margins of release 1.0 remain.
 
 The figures below come from the runs named beside them (`runs/index.rst`).
 RTL freeze is declared at commit `18d318d`, the last commit that changed
 `rtl/`. Release 1.1 changes the RTL only through `eco/snapshot/rtl.patch`.
 
-The first table gives release 1.0's targets with their measured figures.
+The first table gives release 1.1's figures, from run F4.
+
+| Target | Limit or goal | Release 1.1 (run F4) | Release 1.0 (same run) |
+|---|---|---|---|
+| Core clock, top, every mode and corner | 937.5 MHz, WNS >= 0 | setup +5.9 ps at SS, hold +3.0 ps at FF | setup +5.6 ps, hold +3.1 ps |
+| Flat timing across the hierarchy, func, shift, mbist | WNS >= 0, every boundary net annotated | setup +5.9 ps at SS, hold +9.8 ps at SS and +3.5 ps at FF; 0 boundary drivers without parasitics | setup +5.6 ps, hold +4.0 ps and +3.1 ps |
+| Equivalence | every register | 4,268 of 4,268 registers to the patched netlist, 4,277 of 4,277 to the patched RTL | n/a |
+| Bench, patched | all runs | 12 of 12 runs pass on the patched RTL and the ECO netlist; 7 of 12 fail on release 1.0's RTL (`make snapshot-bench-1.0`) | n/a |
+| Coverage | 90% of lines and branches | 99.9% / 99.5% | 99.9% / 99.5% |
+| Mutants | 85% of all, 70% of control | 93% / 90% in sign-off's draw, the survivors of release 1.0; 76.7% / 95% in the draw of seed 3 (open) | 93% / 90%; 76.7% / 95% with seed 3 |
+| Cells added, removed, moved, resized | at most 600, 300, 0, 0 | 585, 255, 0, 0 | n/a |
+| Nets routed again | at most 1,300 | 1,217 | n/a |
+| Static IR drop, top, bumps as sources | 2.0% at full load | VDD 1.38%, VSS 1.27% (estimate) | 1.38%, 1.27% |
+| Static IR drop at a slice cell, both levels summed | 2.4% at full load | VDD 1.76%, VSS 1.54% (estimate, `make reports` on F4) | 1.76%, 1.54% |
+| Cluster power at full load | estimate | 256.37 mW at TT (estimate) | 256.35 mW |
+| Sustained issue rate | ops_per_kcycle >= 1000 | 1000, buses busy 31 of 32 bus-cycles | 1000, 31 of 32 |
+| Idle, partial-load standard-cell power | <= 15%, <= 40% of full load | 4.8%, 23.5% | 4.8%, 23.5% |
+| Flops behind clock gates, top | >= 90% | 97.6% (4,166 of 4,267) | 97.6% (4,070 of 4,168) |
+| SLVT cells, top | <= 32% | 11.4% (2,332 of 20,489) | 11.4% |
+| Scan chains, top | none over about 1,100 flops | 16 x 573 in the slices, 6 top chains of 670 to 767, all 22 shift on the routed netlists | 6 x 670 to 671 |
+| Macro enables, clock gates | only with an access, shut when idle | 0 enables without an access in 4 runs, 0 of 248 gates active when idle | 0, 0 of 247 |
+| Four-state reset; MBIST and resets on the final netlists | no unknown control output; as required | 0 of 21; 27 of 27 runs | 0 of 21; 27 of 27 |
+| DRC windows of the top | every window | 0 violations in each of four draws; 164 of 437 windows drawn, 273 not checked | 88 of 437 in one draw |
+| Cell area, wire length | estimate | 3,242.7 um2, 255,935 um | 3,182.8 um2, 251,806 um |
+
+The second table gives release 1.0's targets with their measured figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -114,18 +130,63 @@ documents and run records. Its known limits are the small margins of the
 top (setup +5.6 ps at SS, hold +3.1 ps at FF), the estimates that rest on
 the macros' typical-only views and power, the DRC deck's sampled windows,
 and the mutant survivors that the specification lists with their reasons.
+A later draw of mutants (seed 3, run F4) leaves its top's bench at 76.7%
+of all mutants, under the bar; see release 1.1's limits below.
 
-Release 1.1 is in preparation. It adds the counter snapshot of the
-interface specification, section 5.1, and raises the ID register to
-0x7C0A0101 and the TAP IDCODE to 0x27C0A001. The frozen RTL, testbench,
-specification and model stay as release 1.0 has them. The changes are
-patches in `eco/snapshot/` that make applies to a copy in
-`build/snapshot/src/`, and the ECO stages in `eco/snapshot/` take the
-changed cones into release 1.0's final top database. The slices are not
-touched. Its sign-off configuration is `signoff/vxu_top_snapshot.toml`,
-with the locked limits of the top, a [frozen] table that starts from
-release 1.0's final top and the ECO's targets as goals. Its release commit
-will be named here and tagged `v1.1` once the release run has passed.
+Release 1.1 is the commit that records run F4 and is tagged `v1.1`. It adds the counter
+snapshot of the interface specification, section 5.1: a write of CTRL bit
+2 (SNAP) copies CYCLES, IDLE_CYCLES and ISSUED, as they stand in one clk
+cycle, into SNAP_CYCLES, SNAP_IDLE_CYCLES and SNAP_ISSUED (0x030 to 0x038),
+and the ID register reads 0x7C0A0101 and the TAP IDCODE 0x27C0A001. The
+frozen RTL, testbench, specification and model stay as release 1.0 has
+them. The changes are patches in `eco/snapshot/` that make applies to a
+copy in `build/snapshot/src/`, and the ECO stages in `eco/snapshot/` take
+the changed cones into release 1.0's final top database, place the new
+cells by query with release 1.0's cells locked, stitch the new flops into
+a chain of their own clock branch, route only the nets whose pins changed
+and repair hold in extracted rounds. The slices are not touched. Its
+sign-off configuration is `signoff/vxu_top_snapshot.toml`, with the locked
+limits of the top, a [frozen] table that starts from release 1.0's final
+top and the ECO's targets as goals. Run F4, one `make signoff` from an
+empty build folder at commit `a6afffc`, signed it off, and `signoff run
+--release` then passed on `vxu_slice`, `vxu_top` and `vxu_top_snapshot`.
+The release commit differs from `a6afffc` only in documents, run records
+and tools that ran after the release run, none of which the flow or
+sign-off reads: the DRC window count with its cell lists
+(`scripts/drc_windows.py`, `eco/scripts/cell_boxes.tcl`), the patched
+bench on release 1.0's RTL (`make snapshot-bench-1.0`, now part of
+`make ci`), and a fix of the IR report, which failed on the ECO's sign-off
+folder because that names release 1.0's top as well.
+
+Its known limits:
+
+- The margins of release 1.0 remain: setup +5.9 ps at SS and hold +3.0 ps
+  at FF (0.1 ps under release 1.0, on slice load-write inputs that the
+  ECO's second repair round brought to its 3 ps target; runs/f4_release_run.rst).
+- The DRC deck draws 88 of the top's 437 windows a run. Four draws (the
+  recorded run and seeds 2 to 4) reached 164 windows and found no
+  violation; the other 273 windows are not checked. Four of them hold cells
+  that the ECO changed: 13 of its 585 added logic cells lie at least
+  partly in them, with new fill.
+- Sign-off's draw of mutants holds none in the new snapshot logic. Two
+  further draws (seeds 2 and 3) held one each, and both were caught. The
+  draw of seed 3 leaves the top's bench at 76.7% of all mutants (23 of
+  30, bar 85%), on release 1.0's top as well, with seven survivors in the
+  issue queue, the payload macro's write-mask select, the clock gating of
+  the slices, the TAP, MBIST control, a broadcast reset and a result-bus
+  valid; each needs a better test, which has not been written
+  (runs/f4_release_run.rst, section 8; `signoff/pending`).
+- Most snapshot runs of the bench fail on release 1.0's RTL at their first
+  ID read, before their snapshot cases, so the failing runs show that the
+  bench tells the releases apart, not that each snapshot case would catch
+  a fault of its own.
+- The counters' wrap at 2^32 is not simulated; a carry into bit 16 stands
+  in for it.
+- The cone comparison of the ECO (`eco/scripts/cones.py`) compares cones
+  over random words; the equivalence proofs of sign-off are what show the
+  patch correct.
+- Figures that involve the register-file macros, power and IR drop are
+  estimates, as for release 1.0.
 
 The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are not
 committed. `make views` builds those of release 1.1 in `build/views/`, and
@@ -156,12 +217,13 @@ command), `openroad`, `sta`, `yosys` (with `read_slang`), `verilator`, `iverilog
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (bench, coverage, mutants) of both levels and of the patched top of release 1.1, the slice through global placement with its constraint checks, early sign-off of both levels, the floorplan check and the project's short checks |
+| `make ci` | the test command: function checks (bench, coverage, mutants) of both levels and of the patched top of release 1.1, the patched bench on release 1.0's RTL, the slice through global placement with its constraint checks, early sign-off of both levels, the floorplan check and the project's short checks |
 | `make slice`, `make top` | a level from RTL to GDS (release 1.0) |
 | `make snapshot` | the counter snapshot ECO on release 1.0's routed top: patched copy of the sources in `build/snapshot/src`, synthesis, cone comparison, patch, hold repair rounds, final database and GDS in `build/snapshot/` |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the project's checks on release 1.0, then the ECO, its sign-off (`signoff/vxu_top_snapshot.toml`) and the project's checks on release 1.1; every part runs, and the target fails if any part failed |
 | `make signoff-1.0` | release 1.0 alone, as it was signed off |
 | `make signoff-snapshot`, `make snapshot-checks` | the ECO's sign-off, and the project's checks on release 1.1 (the ECO top with the slice of release 1.0) |
+| `make snapshot-bench-1.0` | the patched bench of release 1.1 around release 1.0's RTL: the runs that check the snapshot and the new ID (registers, reset_core, reset_reg, reset_tap, mbist) must fail there, each with a failure line of the bench |
 | `make views`, `make views-1.0` | the hand-off views of release 1.1 in `build/views/`, or of release 1.0 in `build/views-1.0/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make check-power`, `check-scan`, `check-gating`, `check-vt`, `check-macro-enables`, `check-xprop-netlist`, `check-floorplan-routed`, `check-flat`, `check-final-netlist` | the project's own checks one by one, on the routed views |
 | `make reports`, `make reports-1.0` | timing of both levels and the flat hierarchy in every mode at SS, TT and FF, IR drop with a map of the top, and the three workloads' power, in `build/reports/` for release 1.1 or `build/reports-1.0/` for release 1.0 |
