@@ -176,3 +176,24 @@ snapshot-checks-routed: $(SLICE)/final.gds $(SNAP)/final.gds $(SNAP_SRC)/applied
 # Flat timing reads the parasitics that the ECO's sign-off run exported
 snapshot-checks: snapshot-checks-routed
 	VXU_DESIGN=eco/snapshot/design.json VXU_CHECKS=$(SNAP_CHECKS) $(MAKE) check-flat $(SNAP_CHECK_ARGS)
+
+# ---------------------------------------------------------------------------
+# DRC windows of release 1.1
+# ---------------------------------------------------------------------------
+# Union of the windows that the sign-off run and the further drc draws
+# (signoff run ... --only drc --seed N --out build/drc_seed_N) checked,
+# with the cells that the ECO changed, and its picture for the documents
+
+DRC_RUNS ?= $(SNAP_SIGNOFF) $(wildcard $(BUILD)/drc_seed_*)
+
+.PHONY: snapshot-drc-windows
+snapshot-drc-windows: | $(SNAP)/final.odb $(TOP)/final.odb
+	mkdir -p $(SNAP)/reports
+	CELL_DB=$(TOP)/final.odb CELL_BOXES=$(SNAP)/reports/cells_1_0.txt \
+	  $(OPENROAD) -no_init -exit eco/scripts/cell_boxes.tcl > $(SNAP)/logs/cells_1_0.log 2>&1
+	CELL_DB=$(SNAP)/final.odb CELL_BOXES=$(SNAP)/reports/cells_1_1.txt \
+	  $(OPENROAD) -no_init -exit eco/scripts/cell_boxes.tcl > $(SNAP)/logs/cells_1_1.log 2>&1
+	$(PYTHON) scripts/drc_windows.py --die 182.034 222.93 --cells $(SNAP)/reports/cells_1_1.txt \
+	  --frozen $(SNAP)/reports/cells_1_0.txt --image doc/images/vxu_top_snapshot_drc.png $(DRC_RUNS) \
+	  > $(SNAP)/reports/drc_windows.txt || { cat $(SNAP)/reports/drc_windows.txt; exit 1; }
+	grep -v "^  x" $(SNAP)/reports/drc_windows.txt

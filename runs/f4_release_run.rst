@@ -195,10 +195,10 @@ further seeds, each with its own output folder and 4 threads::
 
     signoff run signoff/vxu_top_snapshot.toml --only drc --seed N -j 4 --out build/drc_seed_N
 
-for N = 2, 3 and 4. Each passed on 88 windows (3 of 3 items). Their union
-with the recorded run's draw, from ``scripts/drc_windows.py``, with the
-cell lists of both final top databases that eco/scripts/cell_boxes.tcl
-wrote::
+for N = 2, 3 and 4. Each passed on 88 windows (3 of 3 items). ``make
+snapshot-drc-windows`` then wrote the cell lists of both final top
+databases (eco/scripts/cell_boxes.tcl) and the union of the four draws
+(scripts/drc_windows.py)::
 
     union: 164 of 437 windows (37.5%)
     not drawn: 273
@@ -209,6 +209,14 @@ wrote::
       not drawn: x  105.4 to  115.0 um, y    9.7 to   19.4 um, 412 changed cells, 412 of them fill
       not drawn: x  105.4 to  115.0 um, y   48.5 to   58.2 um, 15 changed cells, 12 of them fill
       not drawn: x  105.4 to  115.0 um, y  213.2 to  222.9 um, 44 changed cells, 35 of them fill
+
+The picture below, which the same target draws, shows the windows drawn
+(green), the slices and register-file macros (grey frames), the ECO's
+added logic cells (red), its removed ones (blue) and the windows that
+hold a changed cell and that no run drew (orange frames).
+
+.. image:: ../doc/images/vxu_top_snapshot_drc.png
+   :alt: DRC windows drawn on the release 1.1 top, with the ECO's cells (run F4)
 
 The 273 windows that no run drew were not checked by the deck. Four of
 them hold cells that the ECO changed, 13 of its 585 added logic cells among

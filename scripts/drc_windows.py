@@ -82,6 +82,61 @@ def windows_of(box, pitch, count):
     return {(column, row) for column in columns for row in rows}
 
 
+def picture(image, die, pitch, count, union, cells, changed, removed):
+    """Die, blocks, drawn windows and the ECO's logic cells, as a PNG."""
+    try:
+        import klayout.db as db
+        import klayout.lay as lay
+    except ImportError:
+        fail("the klayout Python module has no layout view")
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("die")
+    layers = {name: layout.layer(number, 0) for number, name in
+              enumerate(("window", "block", "added", "removed", "open", "die"), 1)}
+
+    def box(values):
+        return db.DBox(*values)
+
+    top.shapes(layers["die"]).insert(db.DBox(0, 0, die[0], die[1]))
+    for column, row in union:
+        top.shapes(layers["window"]).insert(
+            db.DBox(column * pitch[0], row * pitch[1], (column + 1) * pitch[0], (row + 1) * pitch[1]))
+    for master, values in cells.values():
+        if master == "vxu_slice" or master.startswith("fakeregfile"):
+            top.shapes(layers["block"]).insert(box(values))
+    for layer, group in (("added", changed), ("removed", removed)):
+        for master, values in group.values():
+            if not master.startswith(FILL_MASTERS):
+                top.shapes(layers[layer]).insert(box(values).enlarged(0.3, 0.3))
+    for master, values in list(changed.values()) + list(removed.values()):
+        for column, row in windows_of(values, pitch, count) - union:
+            top.shapes(layers["open"]).insert(
+                db.DBox(column * pitch[0], row * pitch[1], (column + 1) * pitch[0], (row + 1) * pitch[1]))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+    styles = (("window", 0xc8e6c9, 0x81c784, 0, 1), ("block", 0xe0e0e0, 0x606060, 1, 1),
+              ("open", 0xffffff, 0xef6c00, 1, 2), ("removed", 0x1e88e5, 0x1e88e5, 0, 1),
+              ("added", 0xd32f2f, 0xd32f2f, 0, 1), ("die", 0xffffff, 0x000000, 1, 1))
+    for name, fill_colour, frame_colour, pattern, width in styles:
+        node = lay.LayerPropertiesNode()
+        info = layout.get_info(layers[name])
+        node.source = f"{info.layer}/{info.datatype}@1"
+        node.fill_color, node.frame_color = fill_colour, frame_colour
+        node.dither_pattern, node.width = pattern, width
+        view.insert_layer(view.end_layers(), node)
+    width = 600
+    height = round(width * die[1] / die[0])
+    view.save_image_with_options(str(image), width, height, 0, 1, 0,
+                                 db.DBox(-2, -2, die[0] + 2, die[1] + 2), False)
+    print(f"wrote {image}, {width} x {height} pixels")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
@@ -89,9 +144,12 @@ def main():
                         help="die size in um")
     parser.add_argument("--cells", help="cell list of the changed database (cell_boxes.tcl)")
     parser.add_argument("--frozen", help="cell list of the database that it was changed from")
+    parser.add_argument("--image", help="PNG of the die with the windows drawn and the changed cells")
     args = parser.parse_args()
     if bool(args.cells) != bool(args.frozen):
         fail("--cells and --frozen go together")
+    if args.image and not args.cells:
+        fail("--image needs --cells and --frozen")
     try:
         import klayout.db as layout_module
     except ImportError:
@@ -143,6 +201,8 @@ def main():
             print(f"  not drawn: x {column * pitch[0]:6.1f} to {(column + 1) * pitch[0]:6.1f} um, "
                   f"y {row * pitch[1]:6.1f} to {(row + 1) * pitch[1]:6.1f} um, "
                   f"{len(names)} changed cells, {fill} of them fill")
+        if args.image:
+            picture(args.image, args.die, pitch, count, union, cells, changed, removed)
     return 0
 
 

@@ -133,7 +133,8 @@ and the mutant survivors that the specification lists with their reasons.
 A later draw of mutants (seed 3, run F4) leaves its top's bench at 76.7%
 of all mutants, under the bar; see release 1.1's limits below.
 
-Release 1.1 is the commit that records run F4 and is tagged `v1.1`. It adds the counter
+Release 1.1 is commit `a971ba5` (tagged `v1.1` where the tag was kept),
+the commit that records run F4. It adds the counter
 snapshot of the interface specification, section 5.1: a write of CTRL bit
 2 (SNAP) copies CYCLES, IDLE_CYCLES and ISSUED, as they stand in one clk
 cycle, into SNAP_CYCLES, SNAP_IDLE_CYCLES and SNAP_ISSUED (0x030 to 0x038),
@@ -163,11 +164,14 @@ Its known limits:
 - The margins of release 1.0 remain: setup +5.9 ps at SS and hold +3.0 ps
   at FF (0.1 ps under release 1.0, on slice load-write inputs that the
   ECO's second repair round brought to its 3 ps target; runs/f4_release_run.rst).
-- The DRC deck draws 88 of the top's 437 windows a run. Four draws (the
+- The DRC deck draws 88 of the top's 437 windows a run (picture below,
+  `make snapshot-drc-windows` on run F4). Four draws (the
   recorded run and seeds 2 to 4) reached 164 windows and found no
   violation; the other 273 windows are not checked. Four of them hold cells
   that the ECO changed: 13 of its 585 added logic cells lie at least
   partly in them, with new fill.
+
+  ![DRC windows drawn on the release 1.1 top (green), slices and macros (grey), the ECO's added (red) and removed (blue) cells, and undrawn windows that hold a changed cell (orange); run F4](doc/images/vxu_top_snapshot_drc.png)
 - Sign-off's draw of mutants holds none in the new snapshot logic. Two
   further draws (seeds 2 and 3) held one each, and both were caught. The
   draw of seed 3 leaves the top's bench at 76.7% of all mutants (23 of
@@ -224,6 +228,7 @@ command), `openroad`, `sta`, `yosys` (with `read_slang`), `verilator`, `iverilog
 | `make signoff-1.0` | release 1.0 alone, as it was signed off |
 | `make signoff-snapshot`, `make snapshot-checks` | the ECO's sign-off, and the project's checks on release 1.1 (the ECO top with the slice of release 1.0) |
 | `make snapshot-bench-1.0` | the patched bench of release 1.1 around release 1.0's RTL: the runs that check the snapshot and the new ID (registers, reset_core, reset_reg, reset_tap, mbist) must fail there, each with a failure line of the bench |
+| `make snapshot-drc-windows` | the union of the DRC windows that the ECO's sign-off run and any further draws in `build/drc_seed_N` checked, the windows that hold cells the ECO changed, and its picture `doc/images/vxu_top_snapshot_drc.png` |
 | `make views`, `make views-1.0` | the hand-off views of release 1.1 in `build/views/`, or of release 1.0 in `build/views-1.0/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make check-power`, `check-scan`, `check-gating`, `check-vt`, `check-macro-enables`, `check-xprop-netlist`, `check-floorplan-routed`, `check-flat`, `check-final-netlist` | the project's own checks one by one, on the routed views |
 | `make reports`, `make reports-1.0` | timing of both levels and the flat hierarchy in every mode at SS, TT and FF, IR drop with a map of the top, and the three workloads' power, in `build/reports/` for release 1.1 or `build/reports-1.0/` for release 1.0 |
