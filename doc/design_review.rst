@@ -317,3 +317,8 @@ found in the cycle behaviour. Its findings are listed below.
      - minor
      - Rows added to sections 8.1 and 8.4 of the interface specification.
      - bench runs registers and reset_core
+
+Every run and check named in the last column passed in the release run of
+release 1.1 (run F4): the bench runs on the patched RTL and the ECO
+netlist, the scan shift through all 22 chains of the ECO netlist, shift-mode
+hold, structure and equivalence in the ECO's sign-off.
