@@ -260,14 +260,17 @@ that the ECO changed:
 - 91 (control): ``vxu_pipe_ctrl.sv:86``, ``iss_src[0]`` stuck at 0 in a
   read enable.
 
-Seed 2 left four survivors of the all draw and two of the control draw
-on each release, the same faults under other numbers (a pick select in
-the issue queue, a wake-up valid of the scoreboard, a clock-demand bit of
+Seed 2 left four survivors of the all draw and two of the control draw on
+each release, the same faults under other numbers (a pick select in the
+issue queue, a wake-up valid of the scoreboard, a clock-demand bit of
 ``vxu_cgen``, the payload write-mask select, a result-bus valid, and a
-macro read enable under MBIST select). The sign-off draw passes the bar, but these draws show that
-the bench of both releases has faults it does not see in the issue queue,
-the clock gating of the slices, MBIST control and the TAP. They are listed
-in signoff/pending; each needs a better test, which has not been written.
+macro read enable under MBIST select). The slice's mutant check passed
+with seeds 2 and 3 as well, with one survivor of the all draw and four of
+the control draw (seed 2) and four and one (seed 3). The sign-off draw of
+the top passes the bar, but these draws show that the bench of both
+releases has faults it does not see in the issue queue, the clock gating
+of the slices, MBIST control and the TAP. They are listed in
+signoff/pending; each needs a better test, which has not been written.
 
 9. Views, reports and the bench on release 1.0
 ==============================================
