@@ -517,7 +517,8 @@ the macro paths in all Liberty views are estimates.
 ===============================
 
 One item is open in signoff/pending: a further draw of mutants (seed 3)
-leaves the top's bench under the bar of 85% on both releases (76.7%),
+leaves the top's bench under the bar of 85% on both releases (76.7%, and
+83.3% on release 1.1's bench with the checks added after the release),
 with survivors in the issue queue, the clock gating of the slices, MBIST
 control and the TAP; sign-off's own draw passes (runs/f4_release_run.rst,
 section 8). One ``make signoff`` from an

@@ -270,7 +270,8 @@ the control draw (seed 2) and four and one (seed 3). The sign-off draw of
 the top passes the bar, but these draws show that the bench of both
 releases has faults it does not see in the issue queue, the clock gating
 of the slices, MBIST control and the TAP. They are listed in
-signoff/pending; each needs a better test, which has not been written.
+signoff/pending; run B1 then extended release 1.1's bench
+after the release, which raised the draw of seed 3 to 83.3%.
 
 9. Views, reports and the bench on release 1.0
 ==============================================

@@ -57,6 +57,7 @@ SO12  vxu_top   partial sign-off of E4   n/a       n/a      n/a       n/a       
 F4    vxu_slice release run, empty build +107.6    0        +8.4      0          0     2,876
 F4    vxu_top   release run, empty build +5.6      0        +3.1      0          0     3,183
 F4    vxu_top   snapshot ECO, sign-off   +5.9      0        +3.0      0          0     3,243
+B1    vxu_top   bench after release 1.1  n/a       n/a      n/a       n/a        n/a   seed 3: 83.3%
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -99,3 +100,4 @@ F4    vxu_top   snapshot ECO, sign-off   +5.9      0        +3.0      0         
    e4_snapshot_eco
    so12_snapshot_partial
    f4_release_run
+   b1_bench_mutants

@@ -1,6 +1,6 @@
 --- a/tb/vxu_tb.sv
 +++ b/tb/vxu_tb.sv
-@@ -223,10 +223,14 @@
+@@ -223,10 +223,13 @@
    bit          access_waiting;
    int          release_cycle;
    int          bvalid_rise;
@@ -8,14 +8,14 @@
    int          rvalid_rise;
    bit          bvalid_last;
    bit          rvalid_last;
-   int          mbist_reference;
+-  int          mbist_reference;
 +  bit          reset_seen;
 +  int          reset_fall_edge;
 +  int          reset_rise_edge;
  
    task automatic fail(input string message);
      errors++;
-@@ -274,14 +278,28 @@
+@@ -274,14 +277,28 @@
    // effect or a read takes its data, so these give the edges of both.
    always @(negedge clk) begin
      #(0.01ns);
@@ -45,7 +45,7 @@
    task automatic core_cycles(input int count);
      repeat (count) @(posedge clk);
    endtask
-@@ -351,6 +369,63 @@
+@@ -351,6 +368,63 @@
        fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
    endtask
  
@@ -109,7 +109,24 @@
    // Done bits appear as macros finish and stay until the next start
    task automatic check_done_bits(input string how, input logic [31:0] done, input logic [31:0] done_before,
                                   input int elapsed);
-@@ -557,7 +632,7 @@
+@@ -437,13 +511,9 @@
+ 
+     // Run length, from the ready outputs
+     cycles = stream.mbist_length;
+-    if (cycles < MARCH_64_CYCLES)
+-      fail($sformatf("MBIST started by %s held the ready outputs low for only %0d cycles", how, cycles));
+-    if (mbist_reference == 0)
+-      mbist_reference = cycles;
+-    else if (cycles != mbist_reference)
+-      fail($sformatf("MBIST started by %s held the ready outputs low for %0d cycles, the first run for %0d",
+-                     how, cycles, mbist_reference));
++    if (cycles != MBIST_RUN_CYCLES)
++      fail($sformatf("MBIST started by %s held the ready outputs low for %0d cycles, expected %0d",
++                     how, cycles, MBIST_RUN_CYCLES));
+   endtask
+ 
+   // The TAP's status copy is refreshed by handshakes, so it is read until it
+@@ -557,7 +627,7 @@
      logic [31:0] value;
      logic [1:0] resp;
      bit ok;
@@ -118,7 +135,7 @@
      case (random_below(9))
        0: begin
          axi.read(ADDR_ID, data, resp, ok);
-@@ -855,6 +930,7 @@
+@@ -855,6 +925,7 @@
      if (stream.first_cycle_offers < stream.flushes - 1)
        fail($sformatf("only %0d of %0d core resets had a transfer offered in the first cycle after",
                       stream.first_cycle_offers, stream.flushes - 1));
@@ -126,7 +143,7 @@
    endtask
  
    task automatic test_reset_reg();
-@@ -911,6 +987,7 @@
+@@ -911,6 +982,7 @@
      if (axi.first_cycle_requests < 4)
        fail($sformatf("only %0d register-port resets had an access offered in the first cycle after",
                       axi.first_cycle_requests));
@@ -134,7 +151,7 @@
    endtask
  
    // =========================================================================
-@@ -923,6 +1000,7 @@
+@@ -923,6 +995,7 @@
      core_cycles(10);
      mbist_by_registers(1'b1);
      stream.run_segment(1);
@@ -142,7 +159,7 @@
  
      // A start while operations wait in the queue is ignored
      runs = stream.mbist_runs;
-@@ -1056,8 +1134,11 @@
+@@ -1056,8 +1129,11 @@
      int write_edge;
      int read_edge;
      int picks;
@@ -155,7 +172,7 @@
      axi.stall_percent = 25;
  
      // Identity, with the two low address bits ignored
-@@ -1068,6 +1149,7 @@
+@@ -1068,6 +1144,7 @@
      axi.expect_read(ADDR_MBIST_DONE, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_DONE after reset");
      axi.expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_FAIL after reset");
      axi.expect_read(ADDR_MBIST_CTRL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_CTRL");
@@ -163,7 +180,7 @@
  
      // CTRL, reserved bits and byte strobes, in every AW/W order
      axi.expect_read(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after reset");
-@@ -1077,6 +1159,8 @@
+@@ -1077,6 +1154,8 @@
      axi.expect_read(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a write without byte 0");
      axi.expect_write(ADDR_CTRL, 32'hFFFF_FF00, 4'h1, 2, 1, RESP_OKAY, "CTRL byte 0");
      axi.expect_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a byte-0 write");
@@ -172,7 +189,7 @@
      for (int order = 0; order < 3; order++) begin
        for (int lead = 0; lead < 4; lead++) begin
          data = 32'((order * 4 + lead) % 4);
-@@ -1113,7 +1197,7 @@
+@@ -1113,7 +1192,7 @@
        logic [11:0] pair_addr [2];
        logic [31:0] pair_data [2];
        logic [1:0]  pair_resp [2];
@@ -181,7 +198,7 @@
        pair_data = '{32'(lead % 2 + 1), 32'h0000_0003 - 32'(lead % 2 + 1)};
        axi.write_pair(pair_addr, pair_data, pair_resp, lead);
        if (pair_resp[0] != RESP_OKAY || pair_resp[1] != RESP_SLVERR)
-@@ -1198,13 +1282,22 @@
+@@ -1198,13 +1277,22 @@
      core_cycles(10);
      axi.expect_read(ADDR_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after traffic");
  
@@ -205,7 +222,7 @@
      stream.wait_segment();
      picks = 0;
      for (int k = stream.op_first; k < stream.op_end; k++)
-@@ -1214,6 +1307,305 @@
+@@ -1214,6 +1302,305 @@
        fail($sformatf("only %0d picks in the %0d cycles around the ISSUED clear", picks, read_edge - write_edge + 25));
      else if (offset != reference)
        fail($sformatf("ISSUED cleared %0d cycles after its write, CYCLES %0d", offset, reference));
@@ -511,7 +528,7 @@
    endtask
  
    // =========================================================================
-@@ -1235,7 +1627,11 @@
+@@ -1235,10 +1622,13 @@
      ctrl_shadow = CTRL_RESET;
      period_ns = 0.0;
      bvalid_rise = 0;
@@ -522,10 +539,23 @@
 +    reset_rise_edge = 0;
      bvalid_last = 1'b0;
      rvalid_last = 1'b0;
-     mbist_reference = 0;
+-    mbist_reference = 0;
+ 
+     if (!$value$plusargs("test=%s", test))
+       test = "full_load";
 --- a/tb/vxu_tb_pkg.sv
 +++ b/tb/vxu_tb_pkg.sv
-@@ -44,11 +44,18 @@
+@@ -30,6 +30,9 @@
+   // the port is in reset from the third edge on.
+   localparam int RESET_ASSERT_EDGES = 2;
+ 
++  // Issue queue entries
++  localparam int QUEUE_DEPTH = 24;
++
+   // Cycles without any transfer or report before a segment is declared hung
+   localparam int STALL_CYCLES = 3000;
+ 
+@@ -44,11 +47,18 @@
    localparam logic [11:0] ADDR_MBIST_STATUS = 12'h024;
    localparam logic [11:0] ADDR_MBIST_DONE   = 12'h028;
    localparam logic [11:0] ADDR_MBIST_FAIL   = 12'h02C;
@@ -545,7 +575,7 @@
    localparam logic [1:0]  RESP_OKAY         = 2'd0;
    localparam logic [1:0]  RESP_SLVERR       = 2'd2;
  
-@@ -57,7 +64,7 @@
+@@ -57,7 +67,7 @@
    localparam logic [3:0]  IR_MBIST_START    = 4'h8;
    localparam logic [3:0]  IR_MBIST_STATUS   = 4'h9;
    localparam logic [3:0]  IR_BYPASS         = 4'hF;
@@ -554,3 +584,200 @@
    localparam int          STATUS_DR_BITS    = 62;
  
    // MBIST of 30 macros in parallel takes a few thousand cycles at most
+@@ -69,4 +79,7 @@
+   localparam int          MARCH_64_CYCLES   = 640;
+   localparam int          MARCH_32_CYCLES   = 320;
+ 
++  // Length of a run, in clk cycles with the ready outputs low
++  localparam int          MBIST_RUN_CYCLES  = 723;
++
+ endpackage
+--- a/tb/vxu_tb_stream.sv
++++ b/tb/vxu_tb_stream.sv
+@@ -108,7 +108,7 @@
+ 
+   task automatic read_cases(input string name);
+     string stem;
+-    stem = {"tests/cases/", name};
++    stem = {"build/snapshot/src/tests/cases/", name};
+     for (int i = 0; i < INFO_WORDS; i++)
+       info_mem[i] = '0;
+     $readmemh({stem, ".info.hex"}, info_mem);
+@@ -184,6 +184,18 @@
+   int last_writer [128];
+   int bypass_cover [4][3][2];
+ 
++  // Queue entries held, from the cycle after acceptance until the entry is
++  // free again in the second cycle after the pick. A pick is known only from
++  // its report, up to 8 cycles after that, so disp_ready is judged 9 cycles
++  // late.
++  localparam int HISTORY = 64;
++  localparam int OCCUPANCY_LAG = 9;
++  int entries_held;
++  int entry_enter [HISTORY];
++  int entry_leave [HISTORY];
++  bit ready_judged [HISTORY];
++  bit ready_seen [HISTORY];
++
+   // Reset tracking
+   bit armed;
+   int busy_now;
+@@ -235,6 +247,15 @@
+   // Control from the test sequence
+   // =========================================================================
+ 
++  task automatic clear_occupancy();
++    entries_held = 0;
++    for (int i = 0; i < HISTORY; i++) begin
++      entry_enter[i] = 0;
++      entry_leave[i] = 0;
++      ready_judged[i] = 1'b0;
++    end
++  endtask
++
+   task automatic clear_tracking();
+     for (int r = 0; r < 128; r++) begin
+       readers[r] = 0;
+@@ -256,6 +277,7 @@
+     offer_op = -1;
+     offer_load = -1;
+     offer_data = -1;
++    clear_occupancy();
+   endtask
+ 
+   task automatic init(input int seed);
+@@ -440,6 +462,7 @@
+     end
+     op_pick[k] = -1;
+     op_accept[k] = cycle;
++    entry_enter[cycle % HISTORY]++;
+     op_next++;
+     offer_op = -1;
+   endtask
+@@ -536,6 +559,7 @@
+     bit partial;
+     int window;
+     op_pick[k] = pick;
++    entry_leave[(pick + 2) % HISTORY]++;
+     for (int i = 0; i < 3; i++) begin
+       producer = op_producer[k][i];
+       if (producer == -1)
+@@ -580,6 +604,22 @@
+     last_progress = cycle;
+   endtask
+ 
++  // Out of reset and MBIST, disp_ready is high when an entry is free and low
++  // when all are held
++  task automatic check_occupancy(input int t);
++    int slot;
++    if (t < 1)
++      return;
++    slot = t % HISTORY;
++    entries_held += entry_enter[(t - 1) % HISTORY] - entry_leave[slot];
++    entry_enter[(t - 1) % HISTORY] = 0;
++    entry_leave[slot] = 0;
++    if (ready_judged[slot] && ready_seen[slot] != (entries_held < QUEUE_DEPTH))
++      fail($sformatf("disp_ready %0b in cycle %0d with %0d of %0d queue entries held", ready_seen[slot], t,
++                     entries_held, QUEUE_DEPTH));
++    ready_judged[slot] = 1'b0;
++  endtask
++
+   // =========================================================================
+   // Offers for the next cycle
+   // =========================================================================
+@@ -843,6 +883,11 @@
+         end
+         if (!disp_ld_ready && (disp_ready || ld_ready))
+           fail("disp_ld_ready low while disp_ready or ld_ready is high");
++
++        // Queue occupancy
++        ready_judged[cycle % HISTORY] = disp_ld_ready;
++        ready_seen[cycle % HISTORY] = disp_ready;
++        check_occupancy(cycle - OCCUPANCY_LAG);
+       end
+     end
+     first_cycle = 1'b0;
+--- a/tests/cases/queue_full.expect.hex
++++ b/tests/cases/queue_full.expect.hex
+@@ -106,3 +106,12 @@
+ ff7c8680005885c2ffef4d387f1d81ad237fffffff7fe77f00063523f8b1ba6e09
+ ff80007ffffe41c01e0b6be82afea91233404856ffbf7ed2397fff800080c4815a
+ ffffd9ff001077f37400fc4680728aae542edbadde2e01ab8b00337fd891094e40
++ff7b2058d8800009f4b0f0af9b403bb475334747e98040fc16f97cd8b881005dd4
++fff32f00331cafffe3d1dbe090f667fffcffcae86a0a0dd50d146dff56e1403781
++ff6f827e768100e82080e52c485039409e51730acbde6596be2b11d7f9cc5d7e81
++ff6f827e768100e82080e52c485039409e51730acbde6596be2b11d7f9cc5d7e81
++ff6f827e768100e82080e52c485039409e51730acbde6596be2b11d7f9cc5d7e81
++ff6f827e768100e82080e52c485039409e51730acbde6596be2b11d7f9cc5d7e81
++ff6f827e768100e82080e52c485039409e51730acbde6596be2b11d7f9cc5d7e81
++ff6f827e768100e82080e52c485039409e51730acbde6596be2b11d7f9cc5d7e81
++ff7b2058d8800009f41040bfdc2e818cbb80007fff2d3c00e6f97cd8b881005dd4
+--- a/tests/cases/queue_full.info.hex
++++ b/tests/cases/queue_full.info.hex
+@@ -1,7 +1,7 @@
+-00000005
+-000001ca
+-000000f1
+-0000006c
++00000007
++000001ea
++000000f4
++00000075
+ 00000000
+ 00000000
+ 00000000
+--- a/tests/cases/queue_full.loads.hex
++++ b/tests/cases/queue_full.loads.hex
+@@ -239,3 +239,6 @@
+ 011a0000ff3a9133b5913834d97fa77d9981955410b07e7d8c88694e9c0140cd01e93d38ec00
+ 011a0000ff3c4edcdcb8fbec8b090d47b621800000005d7fb9813436dbfe2effdf7e07096c28
+ 011a0000ff3e588171647fffffffedb78040000134bda0003ad71fc2014ff80fb6bb19bb1b00
++01ca0064ff298e41aee8ffffffff0040de804eb9005eb7ff2e1b096419492f8180b953ddbe00
++01ca0028ff2b35fe00cd3daf81ff77d8445923acfe64ff68c7fe20a05e2d2902387f4612827c
++01e9001e3c6489817f2e4a9785361040bfdc2e818cbb80007fff2d3c00e650dc80bac0a289e9
+--- a/tests/cases/queue_full.ops.hex
++++ b/tests/cases/queue_full.ops.hex
+@@ -456,3 +456,35 @@
+ 00d700690000290100000a0000020003
+ 00d8006a00002a0100000c0000020003
+ 00d9006b00002b0100000e0000020003
++00f2000000ff00030014295100020000
++00f2000000ff00030014295300020000
++00f2000000ff00030014295500020000
++00f2000000ff00030014295700020000
++00f2000000ff00030014295900020000
++00f2000000ff00030014295b00020000
++00f2000000ff00030014295d00020000
++00f2000000ff00030014295f00020000
++00f2000000ff00030014296100020000
++00f2000000ff00030014296300020000
++00f2000000ff00030014296500020000
++00f2000000ff00030014296700020000
++00f2000000ff00030014296900020000
++00f2000000ff00030014296b00020000
++00f2000000ff00030014296d00020000
++00f2000000ff00030014296f00020000
++00f2000000ff00030014297100020000
++00f2000000ff00030014297300020000
++00f2000000ff00030014297500020000
++00f2000000ff00030014297700020000
++00f2000000ff00030014297900020000
++00f3000000ff000716152b6401000002
++00f3000000ff000300182b6601010101
++00f1006c00002c010000640000020003
++00f1006d00002d010000660000020003
++00f1006e00002e010000510000020003
++00f1006f00002f010000590000020003
++00f10070000030010000610000020003
++00f10071000031010000690000020003
++00f10072000032010000710000020003
++00f10073000033010000790000020003
++00f40074030034010000640000020003
+--- a/tests/cases/queue_full.segments.hex
++++ b/tests/cases/queue_full.segments.hex
+@@ -3,3 +3,5 @@
+ 0000004e000d011a0057
+ 00000051004e011a011a
+ 003200f1005101ca011a
++000000f300f101e901ca
++000000f400f301ea01e9

@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/snapshot/src/tests/cases"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -1,6 +1,43 @@
 --- a/model/vxu_model.py
 +++ b/model/vxu_model.py
-@@ -846,6 +846,90 @@
+@@ -722,6 +722,27 @@
+         program.std(reg)
+ 
+ 
++def slot_wait_case(program, rng):
++    """A dot product and a multiply for the even bus woken in one cycle, with the multiply in the
++    last queue entry but one. Picked a cycle after the dot product, it would write back in the
++    same cycle, so it must wait one more. The dot product's register, the last tag of the idle
++    even bus, is then loaded again, and a read of it must wait for the load data."""
++    slow, quick = 41, 43
++    blocked = list(range(81, 123, 2))
++    dot_dst, mul_dst = 100, 102
++    program.load(slow, random_value(rng), delay=100)
++    program.load(quick, random_value(rng), delay=40)
++    for dst in blocked:
++        program.op(ALU, ADD, 2, 0, dst, (slow, 20, 0))
++    program.op(DOT, 0, 0, 1, dot_dst, (quick, 21, 22))
++    program.op(MUL, 1, 1, 1, mul_dst, (quick, 24, 0))
++    for reg in [dot_dst, mul_dst] + blocked[::4]:
++        program.std(reg)
++    program.segment(fresh=False)
++    program.load(dot_dst, random_value(rng), emask=0x3C, delay=30)
++    program.std(dot_dst, gap=3)
++
++
+ def gen_queue_full(seed=1):
+     rng = random.Random(2500 + seed)
+     program = Program("queue_full")
+@@ -733,6 +754,8 @@
+     load_fill_case(program, rng)
+     program.segment(fresh=False)
+     claim_case(program, rng)
++    program.segment(fresh=False)
++    slot_wait_case(program, random.Random(2600 + seed))
+     return program
+ 
+ 
+@@ -846,6 +869,90 @@
              gen_after_mbist("mbist", 1, 3, busy=True), gen_after_mbist("reset_tap", 1, 2)]
  
  # ===========================================================================
@@ -91,7 +128,7 @@
  # Self-test
  # ===========================================================================
  
-@@ -897,6 +981,9 @@
+@@ -897,6 +1004,9 @@
      if cluster.store(1) != (value_of([0, 0, 0, 0, 5, 6, 7, 8]), 0xFF):
          print("masked load merge")
          failed.append("merge")

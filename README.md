@@ -50,7 +50,8 @@ release 1.0 alone.
 
 What stays open for release 1.1 is listed under its release notes below
 and in `signoff/pending`: a further draw of mutants (seed 3) leaves the
-top's bench at 76.7% of all mutants on both releases, under the bar of
+top's bench at 76.7% of all mutants on both releases (83.3% on release
+1.1's bench with the checks added after the release), under the bar of
 85% that sign-off's own draw passes; the DRC deck has drawn 164 of the
 top's 437 windows over four seeds, and the other 273 are unchecked; and
 the small margins of release 1.0 remain.
@@ -68,7 +69,7 @@ The first table gives release 1.1's figures, from run F4.
 | Equivalence | every register | 4,268 of 4,268 registers to the patched netlist, 4,277 of 4,277 to the patched RTL | n/a |
 | Bench, patched | all runs | 12 of 12 runs pass on the patched RTL and the ECO netlist; 7 of 12 fail on release 1.0's RTL (`make snapshot-bench-1.0`) | n/a |
 | Coverage | 90% of lines and branches | 99.9% / 99.5% | 99.9% / 99.5% |
-| Mutants | 85% of all, 70% of control | 93% / 90% in sign-off's draw, the survivors of release 1.0; 76.7% / 95% in the draw of seed 3 (open) | 93% / 90%; 76.7% / 95% with seed 3 |
+| Mutants | 85% of all, 70% of control | 93% / 90% in sign-off's draw, the survivors of release 1.0; 76.7% / 95% in the draw of seed 3 (open; 83.3% with the checks added after the release, run B1) | 93% / 90%; 76.7% / 95% with seed 3 |
 | Cells added, removed, moved, resized | at most 600, 300, 0, 0 | 585, 255, 0, 0 | n/a |
 | Nets routed again | at most 1,300 | 1,217 | n/a |
 | Static IR drop, top, bumps as sources | 2.0% at full load | VDD 1.38%, VSS 1.27% (estimate) | 1.38%, 1.27% |
@@ -178,8 +179,16 @@ Its known limits:
   30, bar 85%), on release 1.0's top as well, with seven survivors in the
   issue queue, the payload macro's write-mask select, the clock gating of
   the slices, the TAP, MBIST control, a broadcast reset and a result-bus
-  valid; each needs a better test, which has not been written
-  (runs/f4_release_run.rst, section 8; `signoff/pending`).
+  valid (runs/f4_release_run.rst, section 8; `signoff/pending`). After
+  the release, run B1 added checks to release 1.1's bench (a queue case
+  for the write-back slot, queue occupancy against `disp_ready`, the MBIST
+  run length), which catch two of the seven and raise that draw to 83.3%.
+  The five left, and the control survivor, were judged to have no effect
+  at the ports, by reasoning only; the draw still misses the bar. The
+  release's own sign-off (run F4) ran with the bench of the release
+  commit; with the checks of run B1, the bench and gate-level runs of the
+  ECO's configuration and the project's netlist checks were run again
+  (runs/b1_bench_mutants.rst), not the whole `make signoff`.
 - Most snapshot runs of the bench fail on release 1.0's RTL at their first
   ID read, before their snapshot cases, so the failing runs show that the
   bench tells the releases apart, not that each snapshot case would catch
