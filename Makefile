@@ -16,7 +16,6 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ
 
 SLICE := $(BUILD)/slice_flow
 TOP   := $(BUILD)/top_flow
-SNAP  := $(BUILD)/snapshot
 
 .PHONY: all slice top ci-flow check-floorplan FORCE
 all: slice top
@@ -275,10 +274,10 @@ check-scripts-negative:
 
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-function-slice ci-function-top ci-function-snapshot ci-early ci-checks check-floorplan-negative check-flat-negative check-flat
+.PHONY: ci ci-function-slice ci-function-top ci-early ci-checks check-floorplan-negative check-flat-negative check-flat
 
 ci:
-	$(MAKE) -j4 ci-function-slice ci-function-top ci-function-snapshot ci-flow snapshot-bench-1.0
+	$(MAKE) -j3 ci-function-slice ci-function-top ci-flow
 	$(MAKE) ci-early ci-checks
 
 ci-function-slice:
@@ -355,10 +354,9 @@ check-floorplan-negative: $(CI_DB)
 # Sign-off
 # ===========================================================================
 # Every level from RTL to GDS, the sign-off command on each, then the
-# project's own checks on the routed views. The counter snapshot ECO
-# (release 1.1) runs on the routed top and is signed off and checked after.
+# project's own checks on the routed views.
 
-.PHONY: signoff signoff-1.0 signoff-slice signoff-top signoff-top-run signoff-checks signoff-checks-routed
+.PHONY: signoff signoff-slice signoff-top signoff-top-run signoff-checks signoff-checks-routed
 
 # Every part runs even when an earlier one fails, and the target fails
 # when any of them did. The slice's run, on 4 cores, goes beside the top's
@@ -367,15 +365,6 @@ check-floorplan-negative: $(CI_DB)
 SLICE_SIGNOFF_JOBS := 4
 
 signoff:
-	@status=0; \
-	$(MAKE) -j2 -k signoff-slice top-final SIGNOFF_JOBS=$(SLICE_SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -j2 -k signoff-top-run snapshot-final || status=1; \
-	$(MAKE) -j2 -k signoff-checks-routed signoff-snapshot || status=1; \
-	$(MAKE) -k check-flat snapshot-checks || status=1; \
-	exit $$status
-
-# Release 1.0 alone, as it was signed off
-signoff-1.0:
 	@status=0; \
 	$(MAKE) -j2 -k signoff-slice top-final SIGNOFF_JOBS=$(SLICE_SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -j2 -k signoff-top-run signoff-checks-routed || status=1; \
@@ -412,4 +401,3 @@ include flow/backend.mk
 include flow/views.mk
 include flow/reports.mk
 include flow/final_tests.mk
-include flow/snapshot.mk

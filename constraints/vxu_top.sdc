@@ -48,6 +48,45 @@ if {![llength $mbist_select]} {
   error "no MBIST select register found"
 }
 
+# Port-select pins of the memory wrappers behind the engines' select
+# registers, each with the value it carries for a given select. The walk
+# passes buffers and inverters and keeps a load only when every endpoint
+# it reaches is a macro pin, so a value set there never reaches the clock
+# gates that share the register's net.
+proc mbist_wrapper_selects {outputs select} {
+  set found {}
+  foreach output $outputs {
+    set count [llength $found]
+    set pending [list $output [expr {[get_property $output lib_pin_name] eq "QN" ? !$select : $select}]]
+    while {[llength $pending]} {
+      set pending [lassign $pending driver value]
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+          set next [get_pins -of_objects $cell -filter "direction == output"]
+          lappend pending $next [expr {[get_property $cell is_inverter] ? !$value : $value}]
+          continue
+        }
+        set ends [get_fanout -from $load -endpoints_only -flat -trace_arcs all]
+        set macro_pins 0
+        foreach end $ends {
+          set end_cell [get_cells -quiet -of_objects $end]
+          if {$end_cell ne "" && [get_property $end_cell is_memory]} {
+            incr macro_pins
+          }
+        }
+        if {$macro_pins && $macro_pins == [llength $ends]} {
+          lappend found $load $value
+        }
+      }
+    }
+    if {[llength $found] == $count} {
+      error "no memory wrapper select found behind [get_full_name $output]"
+    }
+  }
+  return $found
+}
+
 if {$sdc_mode eq "func" || $sdc_mode eq "mbist"} {
   # Functional capture: scan shift off and the reset bypasses closed
   set_case_analysis 0 [get_ports scan_en]
@@ -58,8 +97,13 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 $mbist_select
 }
 if {$sdc_mode eq "mbist"} {
-  # Macros on their MBIST port; the functional port is idle in this mode
-  set_case_analysis 0 $mbist_select
+  # Macros on their MBIST port; the functional port is idle in this mode.
+  # The value goes on the wrappers' select pins, not on the register,
+  # whose net also reaches the enables of the engine and root clock gates:
+  # OpenSTA stops the clock at a gate whose enable is constant 1.
+  foreach {pin value} [mbist_wrapper_selects $mbist_select 1] {
+    set_case_analysis $value $pin
+  }
 }
 
 # ---------------------------------------------------------------------------

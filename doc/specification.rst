@@ -95,7 +95,8 @@ The units of each level are listed below.
        pipeline of ROB ids and the root clock-gate enables (cg_en)
    * - Register port (vxu_regs)
      - top, reg_clk
-     - AXI4-Lite slave, control bits, idle counters, MBIST start and status
+     - AXI4-Lite slave, control bits, idle counters and their snapshot,
+       MBIST start and status
    * - MBIST control (vxu_mbist_ctrl) and engine (vxu_mbist_engine)
      - top and slice
      - start conditions, the TAP handshake and one engine for the macros
@@ -395,9 +396,10 @@ between domains are listed below.
 From, to            Signals                                    Scheme
 =================== ========================================== ====================================================
 reg_clk to clk      CG_FORCE, CNT_EN                           static levels, synchronous paths
-reg_clk to clk      counter clears, MBIST start                one reg_clk cycle pulses (two clk cycles), reduced to
+reg_clk to clk      counter clears, SNAP, MBIST start          one reg_clk cycle pulses (two clk cycles), reduced to
                                                                one clk cycle by an edge detector on the clk side
-clk to reg_clk      status, counters, MBIST status, core reset synchronous paths
+clk to reg_clk      status, counters, snapshot registers,      synchronous paths
+                    MBIST status, core reset
 tck to clk          TAP request                                two-stage synchronizer (vxu_sync), command held
                                                                stable from before the request until the acknowledge
 clk to tck          TAP acknowledge, MBIST status copy         two-stage synchronizer for the acknowledge, status
@@ -414,6 +416,15 @@ against the insertion delay of the slices, taken from their timing views.
 reg_clk and tck enter on the south edge beside the register port and the
 TAP. The reg_clk tree is balanced against clk at the flip-flops of the
 register port.
+
+A SNAP write reaches the counters as a one reg_clk cycle pulse, like a
+clear. An edge detector passes its first clk cycle, in which one clock gate
+opens and the 96 snapshot flip-flops copy the three counters at one edge.
+The snapshot flip-flops sit beside the counters, and their path to
+s_axi_rdata is one clk cycle, like the counters' own, so it takes no
+exception. Their clock gate is clocked from the net of the counters' gates,
+and a root buffer with four leaf buffers below it drives the 96 flip-flops,
+so that they see the counters' insertion delay.
 
 10. Resets
 ==========
@@ -498,6 +509,10 @@ and unit is given below.
    * - Counters (CYCLES, IDLE_CYCLES, ISSUED)
      - cleared
      - keep counting (CNT_EN returns to 1)
+     - unaffected
+   * - Snapshot registers (SNAP_CYCLES, SNAP_IDLE_CYCLES, SNAP_ISSUED)
+     - cleared
+     - unaffected
      - unaffected
    * - CTRL
      - kept
@@ -667,6 +682,7 @@ follows:
 * the iss\_ and ldw\_ registers by their valid
 * the store register by its valid
 * the counters by CNT_EN
+* the snapshot registers by SNAP, and during reset so that they clear
 
 12.2 Target
 -----------
@@ -1174,13 +1190,27 @@ test=mixed           random streams of every class and of loads under the dispat
 test=queue_full      full queue with a load destination pending under load traffic, full load
                      buffer, claims against slot-8 operations
 test=reset_core      rst_n alone at random phases under full traffic, with a dot product in
-                     flight and an ALU operation for the same bus in the first cycle after
+                     flight and an ALU operation for the same bus in the first cycle after,
+                     SNAP with its copy edge at each of E0 to E2, inside the reset and at R1
+                     to R4, a copy across a carry into bit 16 of the counters, STATUS
+                     writes early and late in a core reset, each answered one reg_clk cycle
+                     after its handshakes
 test=reset_reg       reg_rst_n alone under register traffic and core traffic, accesses during a
-                     core reset, an access in the first cycle after each reset
+                     core reset, an access in the first cycle after each reset, a copy kept
+                     through a register-port reset and a SNAP in its first cycle after
 test=reset_tap       TAP MBIST start with tck stopped and rst_n pulsed, trst_n one to three clk
                      cycles after a request, IDCODE
-test=mbist           MBIST of all 30 macros from the register port, ready outputs during the run
-test=registers       register map, byte strobes, unmapped addresses, counters
+test=mbist           MBIST of all 30 macros from the register port, ready outputs during the
+                     run, a SNAP during a run, register-port starts decided in each cycle from
+                     the acceptance of a lone STD to its ``st_`` transfer (all ignored) and
+                     two cycles after it (run)
+test=registers       register map, byte strobes, unmapped addresses, counters, SNAP copies
+                     checked to the clk edge in an idle cluster and with a pick every cycle,
+                     SNAP with CNT_EN changed or 0, the 2n - 1 rule after a clear, a read of
+                     a snapshot register before, with and after a SNAP, writes to the
+                     snapshot registers, STATUS for each cycle from the acceptance of a lone
+                     STD to the cycle after its ``st_`` transfer, IDLE_CYCLES over a lone STD
+                     (7 cycles missed) and a lone ALU operation (9)
 ==================== ==========================================================================
 
 The testbench asserts that load data follows the acceptance of its

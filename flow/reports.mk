@@ -9,7 +9,7 @@ REPORT_JOBS   ?= 4
 SLICE_SIGNOFF ?= $(BUILD)/signoff/vxu_slice
 TOP_SIGNOFF   ?= $(BUILD)/signoff/vxu_top
 
-.PHONY: reports reports-1.0 reports-run reports-timing reports-ir reports-power reports-negative
+.PHONY: reports reports-run reports-timing reports-ir reports-power reports-negative
 
 REPORT_TIMING = $(PYTHON) scripts/reports/timing.py --jobs $(REPORT_JOBS) --out $(REPORTS) \
   --slice-db $(SLICE_DB) --slice-spef $(SLICE_SPEF) --slice-netlist $(SLICE_NETLIST) \
@@ -25,14 +25,7 @@ REPORT_POWER = $(PYTHON) scripts/reports/power.py --out $(REPORTS) --work $(REPO
   --bench-build $(REPORT_BENCH) --slice-db $(SLICE_DB) --slice-spef $(SLICE_SPEF) \
   --top-db $(TOP_DB) --top-spef $(TOP_SPEF)
 
-# reports covers release 1.1 (the ECO top), reports-1.0 release 1.0. The
-# power part runs the patched bench for 1.1.
-reports:
-	VXU_DESIGN=eco/snapshot/design.json $(MAKE) reports-run TOP_DB=$(SNAP)/final.odb \
-	  TOP_SIGNOFF=$(BUILD)/signoff/vxu_top_snapshot CHECKS=$(SNAP)/checks
-
-reports-1.0:
-	$(MAKE) reports-run REPORTS=$(BUILD)/reports-1.0
+reports: reports-run
 
 # The parts run one after another, so that no more than REPORT_JOBS
 # sessions run at once, and each runs even when an earlier one failed

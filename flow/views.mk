@@ -3,16 +3,14 @@
 # ===========================================================================
 
 HANDOFF      := $(BUILD)/views
-HANDOFF_1_0  := $(BUILD)/views-1.0
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift mbist
 
-.PHONY: views views-1.0 top-abstract
+.PHONY: views top-abstract
 
 # ---------------------------------------------------------------------------
 # Top views from the routed top, one corner a session
 # ---------------------------------------------------------------------------
-# Release 1.0's top is built in TOP, release 1.1's ECO top in SNAP.
 
 # $(call top_view,CORNER,TOP BUILD DIR)
 define top_view
@@ -28,20 +26,19 @@ $(2)/abstract/vxu_top_$(1).lib: $(2)/abstract/stamps/$(1).hash
 	  > $(2)/logs/abstract_$(1).log 2>&1 || { tail -30 $(2)/logs/abstract_$(1).log; exit 1; }
 endef
 
-$(foreach top,$(TOP) $(SNAP),$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner),$(top)))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view,$(corner),$(TOP))))
 
 # The slow session writes the LEF as well
 $(TOP)/abstract/vxu_top.lef: $(TOP)/abstract/vxu_top_SS.lib
-$(SNAP)/abstract/vxu_top.lef: $(SNAP)/abstract/vxu_top_SS.lib
 
-top-abstract: $(SNAP)/abstract/vxu_top.lef $(VIEW_CORNERS:%=$(SNAP)/abstract/vxu_top_%.lib)
+top-abstract: $(TOP)/abstract/vxu_top.lef $(VIEW_CORNERS:%=$(TOP)/abstract/vxu_top_%.lib)
 
 # ---------------------------------------------------------------------------
 # Hand-off folders
 # ---------------------------------------------------------------------------
 # Each view is copied when its own content changes. The netlist and SPEF
 # have no rule of their own, because the final stage writes them beside
-# its database. views holds release 1.1, views-1.0 release 1.0.
+# its database.
 
 # $(call view,FOLDER,LEVEL,SOURCE,RULE THAT WRITES IT,LIST)
 define view
@@ -72,11 +69,9 @@ $(foreach file,$(call top_handoff,$(2)),$(eval $(call view,$(1),vxu_top,$(file),
 $(foreach file,final.v final.spef,$(eval $(call view,$(1),vxu_top,$(2)/$(file),$(2)/final.odb,$(3))))
 endef
 
-$(eval $(call release_views,$(HANDOFF),$(SNAP),HANDOFF_FILES))
-$(eval $(call release_views,$(HANDOFF_1_0),$(TOP),HANDOFF_FILES_1_0))
+$(eval $(call release_views,$(HANDOFF),$(TOP),HANDOFF_FILES))
 
-views:     $(HANDOFF_FILES)
-views-1.0: $(HANDOFF_FILES_1_0)
+views: $(HANDOFF_FILES)
 
 # ---------------------------------------------------------------------------
 # Floorplan pictures for the documents

@@ -61,8 +61,19 @@ foreach slice $slices {
 # Mode constants
 # ---------------------------------------------------------------------------
 
-# The slice's own MBIST select is held in each copy, as its SDC holds it;
-# the flops have only QN, so the case value is the inverse of the select
+# The top's constraints are read twice. This first pass, with ideal
+# clocks, sets the port loads before any parasitics are read, because a
+# load that changes after read_spef drops the parasitics of that port's
+# net.
+set sdc_mode $flat_mode
+if {[catch {source constraints/vxu_top.sdc} message]} {
+  fail "SDC: $message"
+}
+
+# The slice's own MBIST select is held in each copy, as its SDC holds it.
+# The flops have only QN, so the func value is the inverse of the select.
+# The mbist value goes on the memory wrappers' select pins, found by the
+# query that both SDCs define, and leaves the clock-gate enables free.
 foreach slice $slices {
   set path [get_full_name $slice]
   set select [get_pins -quiet -of_objects [get_cells -quiet $path/*mbist.mbist_sel*] -filter "direction == output"]
@@ -72,18 +83,13 @@ foreach slice $slices {
   if {$flat_mode eq "func"} {
     set_case_analysis 1 $select
   } elseif {$flat_mode eq "mbist"} {
-    set_case_analysis 0 $select
+    if {[catch {mbist_wrapper_selects $select 1} wrapper_selects]} {
+      fail "MBIST select in $path: $wrapper_selects"
+    }
+    foreach {pin value} $wrapper_selects {
+      set_case_analysis $value $pin
+    }
   }
-}
-
-# The top's constraints are read twice. This first pass, with ideal
-# clocks, sets the port loads before any parasitics are read, because a
-# load that changes after read_spef drops the parasitics of that port's
-# net. It also sets the case values that the clock gates below are
-# checked against.
-set sdc_mode $flat_mode
-if {[catch {source constraints/vxu_top.sdc} message]} {
-  fail "SDC: $message"
 }
 
 # ---------------------------------------------------------------------------
@@ -102,30 +108,6 @@ foreach slice $slices {
   if {[catch {read_spef -path $path $slice_spef} message]} {
     fail "slice SPEF on $path: $message"
   }
-}
-
-# ---------------------------------------------------------------------------
-# Clock gates held open
-# ---------------------------------------------------------------------------
-# MBIST holds the engines' clock gates and each slice's root gate open, so
-# their ENA is 1 by case analysis. OpenSTA then keeps only the gate's
-# conditional falling arc and no rising edge reaches the registers behind
-# it. The constant pin is taken off its net, which leaves the CLK to GCLK
-# arc unconditional. A gate held open has no enable timing to check.
-
-set opened {}
-foreach gate [get_cells -quiet -hierarchical -filter {ref_name =~ ICGx*} *] {
-  foreach port {ENA SE} {
-    set pin [get_pins [get_full_name $gate]/$port]
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
-      lappend opened [get_full_name $pin]
-    }
-  }
-}
-puts [format "flat_open_clock_gates %-5s %s %d" $flat_mode $flat_corner [llength $opened]]
-foreach name $opened {
-  puts "open clock gate: $name"
 }
 
 # Second pass with the built tree. Port delays count from the mean clock

@@ -135,7 +135,7 @@ reason = "the register port answers OKAY or SLVERR only, so bit 0 of each respon
 [[allow]]
 what   = "unread_input"
 names  = [
-  "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[2]", "s_axi_wdata[3]",
+  "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[3]",
   "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]",
   "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
   "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
@@ -143,7 +143,7 @@ names  = [
   "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]",
   "s_axi_wstrb[3]",
 ]
-reason = "registers are word-aligned and no register holds a written bit above bit 1, so the low address bits, write data bits 2 to 31 and strobes 1 to 3 are not read"
+reason = "registers are word-aligned and no register takes a written bit above bit 2 (SNAP), so the low address bits, write data bits 3 to 31 and strobes 1 to 3 are not read"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -223,10 +223,13 @@ module vxu_tb;
   bit          access_waiting;
   int          release_cycle;
   int          bvalid_rise;
+  int          bvalid_rise_before;
   int          rvalid_rise;
   bit          bvalid_last;
   bit          rvalid_last;
-  int          mbist_reference;
+  bit          reset_seen;
+  int          reset_fall_edge;
+  int          reset_rise_edge;
 
   task automatic fail(input string message);
     errors++;
@@ -274,12 +277,26 @@ module vxu_tb;
   // effect or a read takes its data, so these give the edges of both.
   always @(negedge clk) begin
     #(0.01ns);
-    if (s_axi_bvalid && !bvalid_last)
+    if (s_axi_bvalid && !bvalid_last) begin
+      bvalid_rise_before = bvalid_rise;
       bvalid_rise = stream.cycle;
+    end
     if (s_axi_rvalid && !rvalid_last)
       rvalid_rise = stream.cycle;
     bvalid_last = s_axi_bvalid;
     rvalid_last = s_axi_rvalid;
+  end
+
+  // Edges that first sample rst_n low (E0) and high again (R0), numbered
+  // like bvalid_rise
+  always @(posedge clk) begin
+    if (!rst_n && !reset_seen) begin
+      reset_seen = 1'b1;
+      reset_fall_edge = stream.cycle + 1;
+    end else if (rst_n && reset_seen) begin
+      reset_seen = 1'b0;
+      reset_rise_edge = stream.cycle + 1;
+    end
   end
 
   task automatic core_cycles(input int count);
@@ -349,6 +366,63 @@ module vxu_tb;
     high = stream.cycle - clear_start + 4;
     if (int'(value) < low || int'(value) > high)
       fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  // A counter that counts in every cycle after a clear answered at
+  // clear_edge holds this value from the given edge on
+  function automatic logic [31:0] counted(input int clear_edge, input int edge_number);
+    return 32'(edge_number - clear_edge - 1);
+  endfunction
+
+  // Reads a counter that has counted in every cycle since its clear
+  task automatic expect_counted(input logic [11:0] addr, input int clear_edge, input string what);
+    logic [31:0] value;
+    read_reg(addr, value, what);
+    if (value != counted(clear_edge, rvalid_rise - 1))
+      fail($sformatf("%s reads %0d, expected %0d", what, value, counted(clear_edge, rvalid_rise - 1)));
+  endtask
+
+  task automatic expect_snapshot(input logic [31:0] cycles, input logic [31:0] idle, input logic [31:0] issued,
+                                 input string when);
+    axi.expect_read(ADDR_SNAP_CYCLES, cycles, 32'hFFFF_FFFF, RESP_OKAY, {"SNAP_CYCLES ", when});
+    axi.expect_read(ADDR_SNAP_IDLE, idle, 32'hFFFF_FFFF, RESP_OKAY, {"SNAP_IDLE_CYCLES ", when});
+    axi.expect_read(ADDR_SNAP_ISSUED, issued, 32'hFFFF_FFFF, RESP_OKAY, {"SNAP_ISSUED ", when});
+  endtask
+
+  // Must be called at a rising edge of reg_clk with the port idle. The write
+  // is then taken at the next reg_clk edge and answered (W) at the one after,
+  // four clk edges on, and the copy edge is the clk edge after W.
+  task automatic snap_now(input logic [31:0] value, input string what, output int copy_edge);
+    int start;
+    start = stream.cycle + 1;
+    copy_edge = start + 5;
+    write_reg(ADDR_CTRL, value, what);
+    if (bvalid_rise != start + 4)
+      fail($sformatf("%s answered at edge %0d, expected %0d", what, bvalid_rise, start + 4));
+  endtask
+
+  task automatic snap_at(input int snap_edge, input string what);
+    int unused;
+    do
+      @(posedge reg_clk);
+    while (stream.cycle + 5 < snap_edge);
+    if (stream.cycle + 5 != snap_edge)
+      fail($sformatf("%s cannot be answered at edge %0d", what, snap_edge));
+    snap_now(CTRL_SNAP, what, unused);
+  endtask
+
+  // SNAP with rst_n moved to level so that the first clk edge that samples
+  // it is copy_edge - 4 + delay
+  task automatic snap_with_reset(input int delay, input bit level, input string what, output int copy_edge);
+    @(posedge reg_clk);
+    fork
+      snap_now(CTRL_SNAP, what, copy_edge);
+      begin
+        repeat (delay) @(posedge clk);
+        #(random_phase_ns());
+        rst_n = level;
+      end
+    join
   endtask
 
   // Done bits appear as macros finish and stay until the next start
@@ -437,13 +511,9 @@ module vxu_tb;
 
     // Run length, from the ready outputs
     cycles = stream.mbist_length;
-    if (cycles < MARCH_64_CYCLES)
-      fail($sformatf("MBIST started by %s held the ready outputs low for only %0d cycles", how, cycles));
-    if (mbist_reference == 0)
-      mbist_reference = cycles;
-    else if (cycles != mbist_reference)
-      fail($sformatf("MBIST started by %s held the ready outputs low for %0d cycles, the first run for %0d",
-                     how, cycles, mbist_reference));
+    if (cycles != MBIST_RUN_CYCLES)
+      fail($sformatf("MBIST started by %s held the ready outputs low for %0d cycles, expected %0d",
+                     how, cycles, MBIST_RUN_CYCLES));
   endtask
 
   // The TAP's status copy is refreshed by handshakes, so it is read until it
@@ -557,7 +627,7 @@ module vxu_tb;
     logic [31:0] value;
     logic [1:0] resp;
     bit ok;
-    logic [11:0] unmapped [4] = '{12'h00C, 12'h01C, 12'h030, 12'hFFC};
+    logic [11:0] unmapped [4] = '{12'h00C, 12'h01C, 12'h03C, 12'hFFC};
     case (random_below(9))
       0: begin
         axi.read(ADDR_ID, data, resp, ok);
@@ -855,6 +925,8 @@ module vxu_tb;
     if (stream.first_cycle_offers < stream.flushes - 1)
       fail($sformatf("only %0d of %0d core resets had a transfer offered in the first cycle after",
                      stream.first_cycle_offers, stream.flushes - 1));
+    snapshot_core_reset();
+    status_write_in_core_reset();
   endtask
 
   task automatic test_reset_reg();
@@ -911,6 +983,7 @@ module vxu_tb;
     if (axi.first_cycle_requests < 4)
       fail($sformatf("only %0d register-port resets had an access offered in the first cycle after",
                      axi.first_cycle_requests));
+    snapshot_reg_reset();
   endtask
 
   // =========================================================================
@@ -923,6 +996,7 @@ module vxu_tb;
     core_cycles(10);
     mbist_by_registers(1'b1);
     stream.run_segment(1);
+    snapshot_during_mbist();
 
     // A start while operations wait in the queue is ignored
     runs = stream.mbist_runs;
@@ -945,6 +1019,9 @@ module vxu_tb;
     tap.reset_by_trst();
     mbist_by_tap_after_reset();
     stream.run_segment(4);
+
+    // Starts around a lone STD
+    mbist_around_lone_std(5);
   endtask
 
   task automatic test_reset_tap();
@@ -1056,8 +1133,11 @@ module vxu_tb;
     int write_edge;
     int read_edge;
     int picks;
+    int idle_edge;
+    int cycles_edge;
+    int stop_edge;
     longint start_ops;
-    logic [11:0] unmapped [8] = '{12'h00C, 12'h01C, 12'h030, 12'h034, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h01C, 12'h03C, 12'h040, 12'h100, 12'h400, 12'h7FC, 12'hFFC};
     axi.stall_percent = 25;
 
     // Identity, with the two low address bits ignored
@@ -1068,6 +1148,7 @@ module vxu_tb;
     axi.expect_read(ADDR_MBIST_DONE, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_DONE after reset");
     axi.expect_read(ADDR_MBIST_FAIL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_FAIL after reset");
     axi.expect_read(ADDR_MBIST_CTRL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "MBIST_CTRL");
+    expect_snapshot(32'h0, 32'h0, 32'h0, "after reset");
 
     // CTRL, reserved bits and byte strobes, in every AW/W order
     axi.expect_read(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after reset");
@@ -1077,6 +1158,8 @@ module vxu_tb;
     axi.expect_read(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a write without byte 0");
     axi.expect_write(ADDR_CTRL, 32'hFFFF_FF00, 4'h1, 2, 1, RESP_OKAY, "CTRL byte 0");
     axi.expect_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a byte-0 write");
+    axi.expect_write(ADDR_CTRL, 32'h5, 4'hF, 0, 0, RESP_OKAY, "CTRL with SNAP");
+    axi.expect_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a write with SNAP");
     for (int order = 0; order < 3; order++) begin
       for (int lead = 0; lead < 4; lead++) begin
         data = 32'((order * 4 + lead) % 4);
@@ -1113,7 +1196,7 @@ module vxu_tb;
       logic [11:0] pair_addr [2];
       logic [31:0] pair_data [2];
       logic [1:0]  pair_resp [2];
-      pair_addr = '{ADDR_CTRL, 12'h030};
+      pair_addr = '{ADDR_CTRL, 12'h03C};
       pair_data = '{32'(lead % 2 + 1), 32'h0000_0003 - 32'(lead % 2 + 1)};
       axi.write_pair(pair_addr, pair_data, pair_resp, lead);
       if (pair_resp[0] != RESP_OKAY || pair_resp[1] != RESP_SLVERR)
@@ -1198,13 +1281,22 @@ module vxu_tb;
     core_cycles(10);
     axi.expect_read(ADDR_STATUS, 32'h0000_0007, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after traffic");
 
+    snapshot_registers();
+
     // ISSUED cleared while one operation is picked in every cycle counts
-    // like CYCLES
+    // like CYCLES. A SNAP that clears CNT_EN then stops all three counters
+    // at a copy in which CYCLES and ISSUED both move in every cycle.
     stream.start_segment(2);
     start_ops = stream.ops_completed;
     while (stream.ops_completed < start_ops + 30)
       @(posedge clk);
+    write_reg(ADDR_IDLE_CYCLES, 32'h0, "IDLE_CYCLES in traffic");
+    idle_edge = bvalid_rise;
+    write_reg(ADDR_CYCLES, 32'h0, "CYCLES in traffic");
+    cycles_edge = bvalid_rise;
     clear_offset(ADDR_ISSUED, 1, "ISSUED in traffic", offset, write_edge, read_edge);
+    write_reg(ADDR_CTRL, CTRL_SNAP_STOP, "CTRL with SNAP and CNT_EN clear in traffic");
+    stop_edge = bvalid_rise;
     stream.wait_segment();
     picks = 0;
     for (int k = stream.op_first; k < stream.op_end; k++)
@@ -1214,6 +1306,501 @@ module vxu_tb;
       fail($sformatf("only %0d picks in the %0d cycles around the ISSUED clear", picks, read_edge - write_edge + 25));
     else if (offset != reference)
       fail($sformatf("ISSUED cleared %0d cycles after its write, CYCLES %0d", offset, reference));
+
+    // Copy in traffic
+    picks = 0;
+    for (int k = stream.op_first; k < stream.op_end; k++)
+      if (stream.op_pick[k] >= idle_edge - 12 && stream.op_pick[k] <= stop_edge + 12)
+        picks++;
+    if (picks != stop_edge - idle_edge + 25)
+      fail($sformatf("only %0d picks in the %0d cycles around the SNAP in traffic", picks, stop_edge - idle_edge + 25));
+    expect_snapshot(counted(cycles_edge, stop_edge), 32'h0, counted(write_edge, stop_edge), "in traffic");
+    axi.expect_read(ADDR_CYCLES, counted(cycles_edge, stop_edge), 32'hFFFF_FFFF, RESP_OKAY,
+                    "CYCLES stopped by a SNAP in traffic");
+    axi.expect_read(ADDR_IDLE_CYCLES, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "IDLE_CYCLES stopped by a SNAP in traffic");
+    axi.expect_read(ADDR_ISSUED, counted(write_edge, stop_edge), 32'hFFFF_FFFF, RESP_OKAY,
+                    "ISSUED stopped by a SNAP in traffic");
+    write_reg(ADDR_CTRL, CTRL_RESET, "CTRL");
+
+    // Lone STD and ALU operation
+    status_around_lone_std(3);
+    busy_of_lone_op(3, 7, "STD");
+    busy_of_lone_op(4, 9, "ALU operation");
+  endtask
+
+  // =========================================================================
+  // Counter snapshot
+  // =========================================================================
+
+  // A clear and a SNAP n reg_clk cycles apart, back to back (gap below 0)
+  // or with gap idle reg_clk cycles between two writes. With the counter
+  // counting in every cycle, the copy is 2n - 1.
+  task automatic snap_after_clear(input logic [11:0] addr, input logic [11:0] snap_addr, input string name,
+                                  input int gap, output int spacing);
+    logic [11:0] pair_addr [2];
+    logic [31:0] pair_data [2];
+    logic [1:0]  pair_resp [2];
+    if (gap < 0) begin
+      pair_addr = '{addr, ADDR_CTRL};
+      pair_data = '{32'h0, CTRL_SNAP};
+      axi.write_pair(pair_addr, pair_data, pair_resp, 0);
+      if (pair_resp[0] != RESP_OKAY || pair_resp[1] != RESP_OKAY)
+        fail($sformatf("a clear of %s and a SNAP back to back answered %0d and %0d", name, pair_resp[0],
+                       pair_resp[1]));
+    end else begin
+      write_reg(addr, 32'h0, name);
+      reg_cycles(gap);
+      write_reg(ADDR_CTRL, CTRL_SNAP, "CTRL with SNAP after a clear");
+    end
+    spacing = (bvalid_rise - bvalid_rise_before) / 2;
+    $display("SNAP %0d reg_clk cycles after a clear of %s", spacing, name);
+    axi.expect_read(snap_addr, 32'(2 * spacing - 1), 32'hFFFF_FFFF, RESP_OKAY,
+                    $sformatf("copy %0d reg_clk cycles after a clear of %s", spacing, name));
+  endtask
+
+  // In an idle cluster CYCLES and IDLE_CYCLES count in every cycle, so each
+  // copy is known exactly from the edges of the clears and of the SNAP
+  task automatic snapshot_registers();
+    logic [31:0] issued;
+    logic [31:0] idle;
+    logic [31:0] data;
+    logic [31:0] copy;
+    logic [31:0] previous;
+    logic [31:0] want;
+    logic [1:0] resp;
+    logic [1:0] read_resp;
+    bit ok;
+    bit read_ok;
+    int idle_edge;
+    int cycles_edge;
+    int snap_edge;
+    int stop_edge;
+    int spacing;
+    int closest;
+    int read_order [3];
+    string when;
+
+    // One clk cycle for all three counters
+    read_reg(ADDR_ISSUED, issued, "ISSUED");
+    write_reg(ADDR_IDLE_CYCLES, 32'h0, "IDLE_CYCLES");
+    idle_edge = bvalid_rise;
+    write_reg(ADDR_CYCLES, 32'h0, "CYCLES");
+    cycles_edge = bvalid_rise;
+    write_reg(ADDR_CTRL, CTRL_SNAP, "CTRL with SNAP");
+    snap_edge = bvalid_rise;
+    expect_snapshot(counted(cycles_edge, snap_edge), counted(idle_edge, snap_edge), issued, "of an idle cluster");
+    axi.expect_read(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a SNAP");
+
+    // SNAP after a counter clear, back to back and with gaps
+    axi.stall_percent = 0;
+    snap_after_clear(ADDR_IDLE_CYCLES, ADDR_SNAP_IDLE, "IDLE_CYCLES", -1, closest);
+    snap_after_clear(ADDR_CYCLES, ADDR_SNAP_CYCLES, "CYCLES", -1, spacing);
+    for (int gap = 0; gap < 4; gap += 3) begin
+      snap_after_clear(ADDR_CYCLES, ADDR_SNAP_CYCLES, "CYCLES", gap, spacing);
+      if (spacing <= closest)
+        fail($sformatf("a SNAP %0d reg_clk cycles after a clear, back to back %0d", spacing, closest));
+    end
+    axi.stall_percent = 25;
+
+    // A read of SNAP_CYCLES with a SNAP, in every order of their responses
+    write_reg(ADDR_CYCLES, 32'h0, "CYCLES");
+    cycles_edge = bvalid_rise;
+    write_reg(ADDR_CTRL, CTRL_SNAP, "CTRL with SNAP");
+    previous = counted(cycles_edge, bvalid_rise);
+    read_order = '{0, 0, 0};
+    for (int order = 0; order < 3; order++) begin
+      for (int delay = 0; delay < 3; delay++) begin
+        fork
+          axi.write(ADDR_CTRL, CTRL_SNAP, 4'hF, order, order == 0 ? 0 : 1, resp, ok);
+          begin
+            reg_cycles(delay);
+            axi.read(ADDR_SNAP_CYCLES, data, read_resp, read_ok);
+          end
+        join
+        copy = counted(cycles_edge, bvalid_rise);
+        want = rvalid_rise > bvalid_rise ? copy : previous;
+        read_order[rvalid_rise < bvalid_rise ? 0 : rvalid_rise == bvalid_rise ? 1 : 2]++;
+        if (!ok || resp != RESP_OKAY || !read_ok || read_resp != RESP_OKAY)
+          fail("a SNAP and a read of SNAP_CYCLES together were not both answered OKAY");
+        else if (data != want)
+          fail($sformatf("SNAP_CYCLES read %0d edges after the BVALID of a SNAP returned %0d, expected %0d",
+                         rvalid_rise - bvalid_rise, data, want));
+        previous = copy;
+      end
+    end
+    if (read_order[0] == 0 || read_order[1] == 0 || read_order[2] == 0)
+      fail($sformatf("a read of SNAP_CYCLES answered %0d times before, %0d with and %0d after a SNAP",
+                     read_order[0], read_order[1], read_order[2]));
+
+    // Writes to the snapshot registers and a SNAP without byte 0 change nothing
+    read_reg(ADDR_SNAP_IDLE, idle, "SNAP_IDLE_CYCLES");
+    read_reg(ADDR_SNAP_ISSUED, issued, "SNAP_ISSUED");
+    axi.expect_write(ADDR_SNAP_CYCLES, 32'hFFFF_FFFF, 4'hF, 0, 0, RESP_OKAY, "SNAP_CYCLES");
+    axi.expect_write(ADDR_SNAP_IDLE, 32'h0, 4'hF, 1, 1, RESP_OKAY, "SNAP_IDLE_CYCLES");
+    axi.expect_write(ADDR_SNAP_ISSUED, 32'hFFFF_FFFF, 4'hF, 2, 2, RESP_OKAY, "SNAP_ISSUED");
+    axi.expect_write(ADDR_CTRL, CTRL_SNAP_STOP, 4'hE, 0, 0, RESP_OKAY, "CTRL with SNAP without byte 0");
+    expect_snapshot(previous, idle, issued, "after writes that must not copy");
+    axi.expect_read(ADDR_CTRL, CTRL_RESET, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a SNAP without byte 0");
+    expect_counted(ADDR_CYCLES, cycles_edge, "CYCLES after writes to the snapshot registers");
+    read_reg(ADDR_ISSUED, issued, "ISSUED");
+
+    // SNAP that clears CNT_EN: the counters stop at the copy
+    write_reg(ADDR_IDLE_CYCLES, 32'h0, "IDLE_CYCLES");
+    idle_edge = bvalid_rise;
+    write_reg(ADDR_CYCLES, 32'h0, "CYCLES");
+    cycles_edge = bvalid_rise;
+    write_reg(ADDR_CTRL, CTRL_SNAP_STOP, "CTRL with SNAP and CNT_EN clear");
+    stop_edge = bvalid_rise;
+    when = "stopped by a SNAP";
+    expect_snapshot(counted(cycles_edge, stop_edge), counted(idle_edge, stop_edge), issued, when);
+    axi.expect_read(ADDR_CYCLES, counted(cycles_edge, stop_edge), 32'hFFFF_FFFF, RESP_OKAY, {"CYCLES ", when});
+    axi.expect_read(ADDR_IDLE_CYCLES, counted(idle_edge, stop_edge), 32'hFFFF_FFFF, RESP_OKAY,
+                    {"IDLE_CYCLES ", when});
+    axi.expect_read(ADDR_ISSUED, issued, 32'hFFFF_FFFF, RESP_OKAY, {"ISSUED ", when});
+    axi.expect_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a SNAP with CNT_EN clear");
+
+    // SNAP while CNT_EN is clear copies the stopped counters
+    write_reg(ADDR_CYCLES, 32'h0, "CYCLES with CNT_EN clear");
+    reg_cycles(10);
+    write_reg(ADDR_CTRL, CTRL_SNAP_STOP, "CTRL with SNAP while CNT_EN is clear");
+    expect_snapshot(32'h0, counted(idle_edge, stop_edge), issued, "with CNT_EN clear");
+
+    // SNAP that sets CNT_EN copies the stopped counters, which count on from W
+    write_reg(ADDR_CTRL, CTRL_SNAP, "CTRL with SNAP and CNT_EN set");
+    snap_edge = bvalid_rise;
+    expect_snapshot(32'h0, counted(idle_edge, stop_edge), issued, "of a SNAP that sets CNT_EN");
+    read_reg(ADDR_CYCLES, data, "CYCLES");
+    want = counted(snap_edge, rvalid_rise);
+    if (data != want)
+      fail($sformatf("CYCLES after a SNAP that set CNT_EN reads %0d, expected %0d", data, want));
+    read_reg(ADDR_IDLE_CYCLES, data, "IDLE_CYCLES");
+    want = counted(idle_edge, stop_edge) + counted(snap_edge, rvalid_rise);
+    if (data != want)
+      fail($sformatf("IDLE_CYCLES after a SNAP that set CNT_EN reads %0d, expected %0d", data, want));
+  endtask
+
+  // A SNAP whose copy edge falls at E0 to E2, inside the reset, and at R1 to
+  // R4. The snapshot holds a copy of running counters before each reset, so
+  // a copy that the reset fails to clear shows.
+  task automatic snapshot_core_reset();
+    int copy_edge;
+    int idle_edge;
+    int carry_edge;
+    logic [31:0] expected [5][3] = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}, '{1, 1, 0}, '{2, 2, 0}};
+    string when;
+
+    // Copy edge at E0, E1 and E2
+    for (int k = 0; k < 3; k++) begin
+      write_reg(ADDR_CTRL, CTRL_SNAP, "CTRL with SNAP");
+      when = $sformatf("with its copy edge at E%0d", k);
+      snap_with_reset(4 - k, 1'b0, {"CTRL with SNAP ", when}, copy_edge);
+      core_cycles(6);
+      if (reset_fall_edge != copy_edge - k)
+        fail($sformatf("rst_n first sampled low at edge %0d, expected %0d", reset_fall_edge, copy_edge - k));
+      #(random_phase_ns());
+      rst_n = 1'b1;
+      while (stream.in_reset)
+        @(posedge clk);
+      expect_snapshot(32'h0, 32'h0, 32'h0, {"after a core reset, SNAP ", when});
+    end
+
+    // Copy edge inside the reset, then at R1 to R4
+    for (int k = 0; k < 5; k++) begin
+      write_reg(ADDR_CTRL, CTRL_SNAP, "CTRL with SNAP");
+      @(posedge clk);
+      #(random_phase_ns());
+      rst_n = 1'b0;
+      core_cycles(8);
+      when = k == 0 ? "with its copy edge inside a core reset" : $sformatf("with its copy edge at R%0d", k);
+      snap_with_reset(k == 0 ? 6 : 4 - k, 1'b1, {"CTRL with SNAP ", when}, copy_edge);
+      while (stream.in_reset)
+        @(posedge clk);
+      if (k > 0 && reset_rise_edge != copy_edge - k)
+        fail($sformatf("rst_n first sampled high at edge %0d, expected %0d", reset_rise_edge, copy_edge - k));
+      if (k == 0 && (copy_edge < reset_fall_edge + 2 || copy_edge > reset_rise_edge + 1))
+        fail($sformatf("copy edge %0d outside the core reset from edge %0d to %0d", copy_edge, reset_fall_edge,
+                       reset_rise_edge));
+      expect_snapshot(expected[k][0], expected[k][1], expected[k][2], when);
+    end
+
+    // Carries into bit 16, with rst_n released just after a reg_clk edge so
+    // that CYCLES is even at reg_clk edges. A run cannot count to 2^32, so
+    // the half-word carry stands in for the wrap.
+    @(posedge clk);
+    #(random_phase_ns());
+    rst_n = 1'b0;
+    core_cycles(6);
+    @(posedge reg_clk);
+    #(random_phase_ns());
+    rst_n = 1'b1;
+    while (stream.in_reset)
+      @(posedge clk);
+    core_cycles(100);
+    write_reg(ADDR_IDLE_CYCLES, 32'h0, "IDLE_CYCLES");
+    idle_edge = bvalid_rise;
+    carry_edge = reset_rise_edge + 32'h1_0001;
+    snap_at(carry_edge, "CTRL with SNAP as CYCLES carries at W");
+    expect_snapshot(32'h1_0000, counted(idle_edge, carry_edge), 32'h0, "as CYCLES carries into bit 16 at W");
+    carry_edge = idle_edge + 32'h1_0000;
+    snap_at(carry_edge, "CTRL with SNAP as IDLE_CYCLES carries at the copy edge");
+    expect_snapshot(counted(reset_rise_edge, carry_edge), 32'h0_FFFF, 32'h0,
+                    "as IDLE_CYCLES carries into bit 16 at the copy edge");
+  endtask
+
+  // A copy before a register-port reset is kept, and a SNAP taken in the
+  // first reg_clk cycle after one copies as usual
+  task automatic snapshot_reg_reset();
+    logic [31:0] issued;
+    int idle_edge;
+    int cycles_edge;
+    int snap_edge;
+    int requests;
+    read_reg(ADDR_ISSUED, issued, "ISSUED");
+    write_reg(ADDR_IDLE_CYCLES, 32'h0, "IDLE_CYCLES");
+    idle_edge = bvalid_rise;
+    write_reg(ADDR_CYCLES, 32'h0, "CYCLES");
+    cycles_edge = bvalid_rise;
+    write_reg(ADDR_CTRL, CTRL_SNAP, "CTRL with SNAP");
+    snap_edge = bvalid_rise;
+    expect_snapshot(counted(cycles_edge, snap_edge), counted(idle_edge, snap_edge), issued,
+                    "before a register-port reset");
+    reg_reset(1 + random_below(4));
+    expect_snapshot(counted(cycles_edge, snap_edge), counted(idle_edge, snap_edge), issued,
+                    "after a register-port reset");
+
+    requests = axi.first_cycle_requests;
+    fork
+      reg_reset(1 + random_below(4));
+      begin
+        while (!axi.in_reset)
+          @(posedge reg_clk);
+        write_reg(ADDR_CTRL, CTRL_SNAP, "CTRL with SNAP in the first cycle after a register-port reset");
+      end
+    join
+    snap_edge = bvalid_rise;
+    if (axi.first_cycle_requests != requests + 1)
+      fail("no SNAP was offered in the first cycle after a register-port reset");
+    expect_snapshot(counted(cycles_edge, snap_edge), counted(idle_edge, snap_edge), issued,
+                    "taken in the first cycle after a register-port reset");
+  endtask
+
+  // SNAP while MBIST runs: CYCLES and IDLE_CYCLES count, ISSUED holds
+  task automatic snapshot_during_mbist();
+    logic [31:0] issued;
+    int idle_edge;
+    int cycles_edge;
+    int snap_edge;
+    int runs;
+    int cycles;
+    read_reg(ADDR_ISSUED, issued, "ISSUED");
+    write_reg(ADDR_IDLE_CYCLES, 32'h0, "IDLE_CYCLES");
+    idle_edge = bvalid_rise;
+    write_reg(ADDR_CYCLES, 32'h0, "CYCLES");
+    cycles_edge = bvalid_rise;
+    runs = stream.mbist_runs;
+    stream.mbist_allowed = 1'b1;
+    write_reg(ADDR_MBIST_CTRL, 32'h1, "MBIST_CTRL");
+    while (stream.mbist_runs == runs)
+      @(negedge clk);
+    write_reg(ADDR_CTRL, CTRL_SNAP, "CTRL with SNAP while MBIST runs");
+    snap_edge = bvalid_rise;
+    axi.expect_read(ADDR_MBIST_STATUS, 32'h1, 32'h1, RESP_OKAY, "MBIST_STATUS after a SNAP");
+    expect_snapshot(counted(cycles_edge, snap_edge), counted(idle_edge, snap_edge), issued, "while MBIST runs");
+    wait_mbist_done("MBIST_CTRL with a SNAP", runs, cycles);
+    core_cycles(40);
+    stream.mbist_allowed = 1'b0;
+    axi.expect_read(ADDR_ISSUED, issued, 32'hFFFF_FFFF, RESP_OKAY, "ISSUED after MBIST");
+  endtask
+
+  // =========================================================================
+  // Lone operations
+  // =========================================================================
+
+  // Offers segment s, which holds one operation, together with an access
+  // whose response edge comes offset cycles after that operation's
+  // acceptance (cycle 0). The access is answered 5 + 2 * late clk edges
+  // after the reg_clk edge that starts both, and the operation is accepted
+  // lead + 1 edges after it.
+  task automatic access_around_lone_op(input int s, input int offset, input bit is_write, input logic [11:0] addr,
+                                       input logic [31:0] write_data, input string what,
+                                       output logic [31:0] read_data, output int measured);
+    int late;
+    int lead;
+    late = offset > 4 ? (offset - 3) / 2 : 0;
+    lead = 4 + 2 * late - offset;
+    read_data = '0;
+    @(posedge reg_clk);
+    fork
+      begin
+        repeat (lead) @(posedge clk);
+        stream.start_segment(s);
+      end
+      begin
+        reg_cycles(late);
+        if (is_write)
+          write_reg(addr, write_data, what);
+        else
+          read_reg(addr, read_data, what);
+      end
+    join
+    measured = (is_write ? bvalid_rise : rvalid_rise) - stream.op_accept[stream.op_first];
+  endtask
+
+  // STATUS around a lone STD accepted in cycle 0. It waits in the queue in
+  // cycle 1 and is in flight from PA (cycle 2) to its st_ transfer in
+  // cycle 7. A read takes the value of the cycle before its RVALID edge,
+  // which shows the cluster one cycle earlier still.
+  function automatic logic [31:0] lone_std_status(input int offset);
+    int shown;
+    shown = offset - 2;
+    if (shown == 1)
+      return 32'h6;
+    if (shown >= 2 && shown <= 7)
+      return 32'h3;
+    return 32'h7;
+  endfunction
+
+  task automatic status_around_lone_std(input int s);
+    logic [31:0] data;
+    logic [31:0] want;
+    int offset;
+    bit covered [11];
+    foreach (covered[i])
+      covered[i] = 1'b0;
+    for (int target = 2; target <= 10; target++) begin
+      access_around_lone_op(s, target, 1'b0, ADDR_STATUS, 32'h0, "STATUS around a lone STD", data, offset);
+      stream.wait_segment();
+      core_cycles(4);
+      want = lone_std_status(offset);
+      if (offset >= 0 && offset < 11)
+        covered[offset] = 1'b1;
+      if (data != want)
+        fail($sformatf("STATUS answered %0d cycles after a lone STD was accepted (cluster of cycle %0d): %08h, expected %08h",
+                       offset, offset - 2, data, want));
+    end
+    for (int i = 2; i < 11; i++)
+      if (!covered[i])
+        fail($sformatf("no STATUS read answered %0d cycles after a lone STD was accepted", i));
+  endtask
+
+  // IDLE_CYCLES in an otherwise idle cluster misses exactly the cycles in
+  // which the lone operation is queued or in flight
+  task automatic busy_of_lone_op(input int s, input int expected, input string what);
+    logic [31:0] idle;
+    int clear_edge;
+    int busy;
+    write_reg(ADDR_IDLE_CYCLES, 32'h0, {"IDLE_CYCLES before a lone ", what});
+    clear_edge = bvalid_rise;
+    core_cycles(6);
+    stream.run_segment(s);
+    core_cycles(12);
+    read_reg(ADDR_IDLE_CYCLES, idle, {"IDLE_CYCLES after a lone ", what});
+    busy = int'(counted(clear_edge, rvalid_rise - 1)) - int'(idle);
+    $display("lone %s: %0d busy cycles in IDLE_CYCLES", what, busy);
+    if (busy != expected)
+      fail($sformatf("IDLE_CYCLES missed %0d cycles for a lone %s, expected %0d", busy, what, expected));
+  endtask
+
+  // MBIST_CTRL written so that the start is decided 0 to 7 cycles after a
+  // lone STD is accepted, up to its st_ transfer. Every start must be
+  // ignored. The same placement two cycles after the transfer must start a
+  // run, so a sweep that never reaches the start logic cannot pass.
+  task automatic mbist_around_lone_std(input int s);
+    logic [31:0] unused;
+    int offset;
+    int runs;
+    int low_cycles;
+    int cycles;
+    bit covered [8];
+    foreach (covered[i])
+      covered[i] = 1'b0;
+    for (int target = 0; target <= 7; target++) begin
+      runs = stream.mbist_runs;
+      low_cycles = 0;
+      fork
+        access_around_lone_op(s, target, 1'b1, ADDR_MBIST_CTRL, 32'h1, "MBIST_CTRL around a lone STD", unused,
+                              offset);
+        repeat (40) begin
+          @(negedge clk);
+          if (!(disp_ready && disp_ld_ready && ld_ready))
+            low_cycles++;
+        end
+      join
+      if (offset >= 0 && offset < 8)
+        covered[offset] = 1'b1;
+      if (low_cycles != 0)
+        fail($sformatf("MBIST_CTRL decided %0d cycles after a lone STD was accepted held the ready outputs low for %0d cycles",
+                       offset, low_cycles));
+      axi.expect_read(ADDR_MBIST_STATUS, 32'h0, 32'h1, RESP_OKAY,
+                      $sformatf("MBIST_STATUS after a start decided %0d cycles after a lone STD", offset));
+      stream.wait_segment();
+
+      // A run that should not have started is waited out
+      while (!disp_ld_ready)
+        @(negedge clk);
+      core_cycles(40);
+      if (stream.mbist_runs != runs)
+        fail($sformatf("MBIST_CTRL decided %0d cycles after a lone STD was accepted started a run", offset));
+    end
+    for (int i = 0; i < 8; i++)
+      if (!covered[i])
+        fail($sformatf("no MBIST start was decided %0d cycles after a lone STD was accepted", i));
+
+    // Two cycles after the st_ transfer
+    runs = stream.mbist_runs;
+    stream.mbist_allowed = 1'b1;
+    access_around_lone_op(s, 9, 1'b1, ADDR_MBIST_CTRL, 32'h1, "MBIST_CTRL after a lone STD", unused, offset);
+    stream.wait_segment();
+    wait_mbist_done($sformatf("MBIST_CTRL decided %0d cycles after a lone STD", offset), runs, cycles);
+    core_cycles(40);
+    stream.mbist_allowed = 1'b0;
+    if (stream.mbist_runs != runs + 1)
+      fail($sformatf("MBIST_CTRL decided %0d cycles after a lone STD started %0d runs, expected 1", offset,
+                     stream.mbist_runs - runs));
+  endtask
+
+  // A STATUS write offered early or late in a core reset of 20 cycles is
+  // answered one reg_clk cycle after its handshakes, as for ID and CTRL,
+  // and changes nothing
+  task automatic status_write_in_core_reset();
+    logic [31:0] data;
+    logic [3:0] strobes;
+    int start;
+    int answered;
+    int delays [10] = '{0, 1, 2, 3, 4, 5, 6, 16, 17, 18};
+    foreach (delays[i]) begin
+      int delay;
+      delay = delays[i];
+      data = {16'(random_below(1 << 16)), 16'(random_below(1 << 16))};
+      strobes = 4'(random_below(16));
+      answered = 0;
+      @(posedge clk);
+      #(random_phase_ns());
+      rst_n = 1'b0;
+      fork
+        begin
+          core_cycles(20);
+          #(random_phase_ns());
+          rst_n = 1'b1;
+        end
+        begin
+          core_cycles(delay);
+          @(posedge reg_clk);
+          start = stream.cycle + 1;
+          axi.expect_write(ADDR_STATUS, data, strobes, 0, 0, RESP_OKAY, "STATUS during a core reset");
+          answered = bvalid_rise;
+          if (answered == start + 4 && delay <= 6)
+            axi.expect_read(ADDR_STATUS, 32'h17, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after a write during a core reset");
+        end
+      join
+      while (stream.in_reset)
+        @(posedge clk);
+      if (answered != start + 4)
+        fail($sformatf("STATUS write offered %0d cycles after rst_n fell (E0 at edge %0d) answered at edge %0d, expected %0d",
+                       delay, reset_fall_edge, answered, start + 4));
+      axi.expect_read(ADDR_STATUS, 32'h7, 32'hFFFF_FFFF, RESP_OKAY, "STATUS after a core reset with a STATUS write");
+      axi.expect_read(ADDR_CTRL, ctrl_shadow, 32'hFFFF_FFFF, RESP_OKAY, "CTRL after a STATUS write during a core reset");
+    end
   endtask
 
   // =========================================================================
@@ -1235,10 +1822,13 @@ module vxu_tb;
     ctrl_shadow = CTRL_RESET;
     period_ns = 0.0;
     bvalid_rise = 0;
+    bvalid_rise_before = 0;
     rvalid_rise = 0;
+    reset_seen = 1'b0;
+    reset_fall_edge = 0;
+    reset_rise_edge = 0;
     bvalid_last = 1'b0;
     rvalid_last = 1'b0;
-    mbist_reference = 0;
 
     if (!$value$plusargs("test=%s", test))
       test = "full_load";

@@ -30,6 +30,9 @@ package vxu_tb_pkg;
   // the port is in reset from the third edge on.
   localparam int RESET_ASSERT_EDGES = 2;
 
+  // Issue queue entries
+  localparam int QUEUE_DEPTH = 24;
+
   // Cycles without any transfer or report before a segment is declared hung
   localparam int STALL_CYCLES = 3000;
 
@@ -44,10 +47,17 @@ package vxu_tb_pkg;
   localparam logic [11:0] ADDR_MBIST_STATUS = 12'h024;
   localparam logic [11:0] ADDR_MBIST_DONE   = 12'h028;
   localparam logic [11:0] ADDR_MBIST_FAIL   = 12'h02C;
+  localparam logic [11:0] ADDR_SNAP_CYCLES  = 12'h030;
+  localparam logic [11:0] ADDR_SNAP_IDLE    = 12'h034;
+  localparam logic [11:0] ADDR_SNAP_ISSUED  = 12'h038;
 
-  localparam logic [31:0] ID_VALUE          = 32'h7C0A_0100;
+  localparam logic [31:0] ID_VALUE          = 32'h7C0A_0101;
   localparam logic [31:0] CTRL_RESET        = 32'h0000_0002;
   localparam logic [31:0] ALL_MACROS        = 32'h3FFF_FFFF;
+
+  // CTRL values that also set SNAP
+  localparam logic [31:0] CTRL_SNAP         = 32'h0000_0006;
+  localparam logic [31:0] CTRL_SNAP_STOP    = 32'h0000_0004;
 
   localparam logic [1:0]  RESP_OKAY         = 2'd0;
   localparam logic [1:0]  RESP_SLVERR       = 2'd2;
@@ -57,7 +67,7 @@ package vxu_tb_pkg;
   localparam logic [3:0]  IR_MBIST_START    = 4'h8;
   localparam logic [3:0]  IR_MBIST_STATUS   = 4'h9;
   localparam logic [3:0]  IR_BYPASS         = 4'hF;
-  localparam logic [31:0] IDCODE_VALUE      = 32'h17C0_A001;
+  localparam logic [31:0] IDCODE_VALUE      = 32'h27C0_A001;
   localparam int          STATUS_DR_BITS    = 62;
 
   // MBIST of 30 macros in parallel takes a few thousand cycles at most
@@ -68,5 +78,8 @@ package vxu_tb_pkg;
   localparam logic [31:0] MACROS_32         = 32'h0300_0000;
   localparam int          MARCH_64_CYCLES   = 640;
   localparam int          MARCH_32_CYCLES   = 320;
+
+  // Length of a run, in clk cycles with the ready outputs low
+  localparam int          MBIST_RUN_CYCLES  = 723;
 
 endpackage

@@ -184,6 +184,18 @@ module vxu_tb_stream
   int last_writer [128];
   int bypass_cover [4][3][2];
 
+  // Queue entries held, from the cycle after acceptance until the entry is
+  // free again in the second cycle after the pick. A pick is known only from
+  // its report, up to 8 cycles after that, so disp_ready is judged 9 cycles
+  // late.
+  localparam int HISTORY = 64;
+  localparam int OCCUPANCY_LAG = 9;
+  int entries_held;
+  int entry_enter [HISTORY];
+  int entry_leave [HISTORY];
+  bit ready_judged [HISTORY];
+  bit ready_seen [HISTORY];
+
   // Reset tracking
   bit armed;
   int busy_now;
@@ -235,6 +247,15 @@ module vxu_tb_stream
   // Control from the test sequence
   // =========================================================================
 
+  task automatic clear_occupancy();
+    entries_held = 0;
+    for (int i = 0; i < HISTORY; i++) begin
+      entry_enter[i] = 0;
+      entry_leave[i] = 0;
+      ready_judged[i] = 1'b0;
+    end
+  endtask
+
   task automatic clear_tracking();
     for (int r = 0; r < 128; r++) begin
       readers[r] = 0;
@@ -256,6 +277,7 @@ module vxu_tb_stream
     offer_op = -1;
     offer_load = -1;
     offer_data = -1;
+    clear_occupancy();
   endtask
 
   task automatic init(input int seed);
@@ -440,6 +462,7 @@ module vxu_tb_stream
     end
     op_pick[k] = -1;
     op_accept[k] = cycle;
+    entry_enter[cycle % HISTORY]++;
     op_next++;
     offer_op = -1;
   endtask
@@ -536,6 +559,7 @@ module vxu_tb_stream
     bit partial;
     int window;
     op_pick[k] = pick;
+    entry_leave[(pick + 2) % HISTORY]++;
     for (int i = 0; i < 3; i++) begin
       producer = op_producer[k][i];
       if (producer == -1)
@@ -578,6 +602,22 @@ module vxu_tb_stream
     live_loads--;
     loads_written++;
     last_progress = cycle;
+  endtask
+
+  // Out of reset and MBIST, disp_ready is high when an entry is free and low
+  // when all are held
+  task automatic check_occupancy(input int t);
+    int slot;
+    if (t < 1)
+      return;
+    slot = t % HISTORY;
+    entries_held += entry_enter[(t - 1) % HISTORY] - entry_leave[slot];
+    entry_enter[(t - 1) % HISTORY] = 0;
+    entry_leave[slot] = 0;
+    if (ready_judged[slot] && ready_seen[slot] != (entries_held < QUEUE_DEPTH))
+      fail($sformatf("disp_ready %0b in cycle %0d with %0d of %0d queue entries held", ready_seen[slot], t,
+                     entries_held, QUEUE_DEPTH));
+    ready_judged[slot] = 1'b0;
   endtask
 
   // =========================================================================
@@ -843,6 +883,11 @@ module vxu_tb_stream
         end
         if (!disp_ld_ready && (disp_ready || ld_ready))
           fail("disp_ld_ready low while disp_ready or ld_ready is high");
+
+        // Queue occupancy
+        ready_judged[cycle % HISTORY] = disp_ld_ready;
+        ready_seen[cycle % HISTORY] = disp_ready;
+        check_occupancy(cycle - OCCUPANCY_LAG);
       end
     end
     first_cycle = 1'b0;

@@ -18,9 +18,7 @@ proc fail {message} {
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-# Each mode is read in its own session by the caller. In the MBIST mode the
-# root clock gate's enable is held at 1, which OpenSTA treats as a stopped
-# clock, so endpoints are counted in the other modes only.
+# Each mode is read in its own session by the caller.
 
 set mode $::env(SDC_MODE)
 if {$mode eq "flow"} {
@@ -29,15 +27,13 @@ if {$mode eq "flow"} {
   read_sdc [file rootname $sdc_file].$mode.sdc
 }
 
-if {$mode ne "mbist"} {
-  set report $::env(FLOW_BUILD)/reports/unconstrained_$mode.txt
-  check_setup -verbose -unconstrained_endpoints -no_clock > $report
-  set handle [open $report]
-  set lines [string trim [read $handle]]
-  close $handle
-  if {$lines ne ""} {
-    fail "unconstrained or unclocked points in mode $mode (see $report)"
-  }
+set report $::env(FLOW_BUILD)/reports/unconstrained_$mode.txt
+check_setup -verbose -unconstrained_endpoints -no_clock > $report
+set handle [open $report]
+set lines [string trim [read $handle]]
+close $handle
+if {$lines ne ""} {
+  fail "unconstrained or unclocked points in mode $mode (see $report)"
 }
 
 # ---------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module vxu_counters (
   // From the register port
   input  logic              cnt_en,
   input  logic [2:0]        cnt_clear,
+  input  logic              cnt_snap,
 
   // Activity
   input  logic              pick_valid,
@@ -20,7 +21,8 @@ module vxu_counters (
 
   output logic [4:0]        status,
   output logic              idle,
-  output logic [2:0][31:0]  count
+  output logic [2:0][31:0]  count,
+  output logic [2:0][31:0]  snap_count
 );
 
   // ---------------------------------------------------------------------------
@@ -100,6 +102,41 @@ module vxu_counters (
     end
 
     assign count[c] = {high, low};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Snapshot of all three counters
+  // ---------------------------------------------------------------------------
+  // SNAP arrives as a one reg_clk cycle pulse, and only its first core
+  // cycle copies.
+  logic snap_seen;
+  logic snap;
+  logic snap_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snap_seen <= 1'b0;
+    end else begin
+      snap_seen <= cnt_snap;
+    end
+  end
+
+  assign snap = cnt_snap & ~snap_seen;
+
+  // Open on a SNAP, and during reset so that the copies clear
+  vxu_icg u_snap_icg (
+    .clk  (clk),
+    .en   (snap | ~rst_n),
+    .se   (scan_en),
+    .gclk (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    if (!rst_n) begin
+      snap_count <= '0;
+    end else begin
+      snap_count <= count;
+    end
   end
 
 endmodule

@@ -31,6 +31,7 @@ module vxu_regs (
   output logic         cg_force,
   output logic         cnt_en,
   output logic [2:0]   cnt_clear,
+  output logic         cnt_snap,
   output logic         mbist_start_req,
 
   // Core-domain state
@@ -38,6 +39,9 @@ module vxu_regs (
   input  logic [31:0]  cycles,
   input  logic [31:0]  idle_cycles,
   input  logic [31:0]  issued,
+  input  logic [31:0]  snap_cycles,
+  input  logic [31:0]  snap_idle,
+  input  logic [31:0]  snap_issued,
   input  logic         mbist_running,
   input  logic         mbist_done_all,
   input  logic         mbist_fail_any,
@@ -58,8 +62,11 @@ module vxu_regs (
   localparam logic [9:0]  WORD_MBIST_STATUS = 10'h009;
   localparam logic [9:0]  WORD_MBIST_DONE   = 10'h00A;
   localparam logic [9:0]  WORD_MBIST_FAIL   = 10'h00B;
+  localparam logic [9:0]  WORD_SNAP_CYCLES  = 10'h00C;
+  localparam logic [9:0]  WORD_SNAP_IDLE    = 10'h00D;
+  localparam logic [9:0]  WORD_SNAP_ISSUED  = 10'h00E;
 
-  localparam logic [31:0] ID_VALUE          = 32'h7C0A_0100;
+  localparam logic [31:0] ID_VALUE          = 32'h7C0A_0101;
   localparam logic [1:0]  RESP_OKAY         = 2'b00;
   localparam logic [1:0]  RESP_SLVERR       = 2'b10;
 
@@ -79,7 +86,7 @@ module vxu_regs (
   logic         r_done;
 
   logic [9:0]   aw_word;
-  logic [1:0]   w_data;
+  logic [2:0]   w_data;
   logic         w_strb;
   logic [9:0]   ar_word;
 
@@ -110,12 +117,13 @@ module vxu_regs (
 
   always_comb begin
     case (aw_word)
-      WORD_ID, WORD_CTRL: begin
+      WORD_ID, WORD_CTRL, WORD_STATUS: begin
         aw_mapped = 1'b1;
         aw_core   = 1'b0;
       end
-      WORD_STATUS, WORD_CYCLES, WORD_IDLE_CYCLES, WORD_ISSUED,
-      WORD_MBIST_CTRL, WORD_MBIST_STATUS, WORD_MBIST_DONE, WORD_MBIST_FAIL: begin
+      WORD_CYCLES, WORD_IDLE_CYCLES, WORD_ISSUED,
+      WORD_MBIST_CTRL, WORD_MBIST_STATUS, WORD_MBIST_DONE, WORD_MBIST_FAIL,
+      WORD_SNAP_CYCLES, WORD_SNAP_IDLE, WORD_SNAP_ISSUED: begin
         aw_mapped = 1'b1;
         aw_core   = 1'b1;
       end
@@ -133,7 +141,8 @@ module vxu_regs (
         ar_core   = 1'b0;
       end
       WORD_CYCLES, WORD_IDLE_CYCLES, WORD_ISSUED,
-      WORD_MBIST_CTRL, WORD_MBIST_STATUS, WORD_MBIST_DONE, WORD_MBIST_FAIL: begin
+      WORD_MBIST_CTRL, WORD_MBIST_STATUS, WORD_MBIST_DONE, WORD_MBIST_FAIL,
+      WORD_SNAP_CYCLES, WORD_SNAP_IDLE, WORD_SNAP_ISSUED: begin
         ar_mapped = 1'b1;
         ar_core   = 1'b1;
       end
@@ -228,7 +237,7 @@ module vxu_regs (
   // Only the bits that some register stores are kept
   always_ff @(posedge reg_clk) begin
     if (w_take) begin
-      w_data <= s_axi_wdata[1:0];
+      w_data <= s_axi_wdata[2:0];
       w_strb <= s_axi_wstrb[0];
     end
   end
@@ -242,11 +251,13 @@ module vxu_regs (
   // ---------------------------------------------------------------------------
   // A write to a counter clears it whatever the data and strobes. Each pulse
   // lasts one reg_clk cycle, so the core side sees it on two clk edges.
+  // SNAP is not stored and reads 0.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       cg_force        <= 1'b0;
       cnt_en          <= 1'b1;
       cnt_clear       <= '0;
+      cnt_snap        <= 1'b0;
       mbist_start_req <= 1'b0;
     end else begin
       if (write_go && aw_word == WORD_CTRL && w_strb) begin
@@ -256,6 +267,7 @@ module vxu_regs (
       cnt_clear[0]    <= write_go & (aw_word == WORD_CYCLES);
       cnt_clear[1]    <= write_go & (aw_word == WORD_IDLE_CYCLES);
       cnt_clear[2]    <= write_go & (aw_word == WORD_ISSUED);
+      cnt_snap        <= write_go & (aw_word == WORD_CTRL) & w_strb & w_data[2];
       mbist_start_req <= write_go & (aw_word == WORD_MBIST_CTRL) & w_strb & w_data[0];
     end
   end
@@ -286,6 +298,9 @@ module vxu_regs (
       WORD_MBIST_STATUS: read_value = {29'd0, mbist_fail_any, mbist_done_all, mbist_running};
       WORD_MBIST_DONE:   read_value = {2'd0, mbist_done};
       WORD_MBIST_FAIL:   read_value = {2'd0, mbist_fail};
+      WORD_SNAP_CYCLES:  read_value = snap_cycles;
+      WORD_SNAP_IDLE:    read_value = snap_idle;
+      WORD_SNAP_ISSUED:  read_value = snap_issued;
       default:           read_value = '0;
     endcase
   end

@@ -22,7 +22,7 @@ module vxu_tap (
   localparam logic [3:0]  IR_IDCODE       = 4'h1;
   localparam logic [3:0]  IR_MBIST_START  = 4'h8;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'h9;
-  localparam logic [31:0] IDCODE          = 32'h17C0_A001;
+  localparam logic [31:0] IDCODE          = 32'h27C0_A001;
 
   // ---------------------------------------------------------------------------
   // Controller

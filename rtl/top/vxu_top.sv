@@ -629,11 +629,17 @@ module vxu_top
   // on the path from the port inputs.
   logic start_idle_q;
 
+  // An STD holds no bus slot, and the completion unit sees it only from
+  // PD, so its PA cycle is covered by the registered pick.
+  logic pipes_busy;
+
+  assign pipes_busy = pick_valid | iq_pipes_busy | cmpl_busy | ldw_busy | st_valid_raw;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       start_idle_q <= 1'b0;
     end else begin
-      start_idle_q <= iq_empty & lb_empty & ~(iq_pipes_busy | cmpl_busy | ldw_busy | st_valid_raw) & ~disp_fire & ~ld_fire;
+      start_idle_q <= iq_empty & lb_empty & ~pipes_busy & ~disp_fire & ~ld_fire;
     end
   end
 
@@ -666,8 +672,10 @@ module vxu_top
   // ---------------------------------------------------------------------------
   logic             cnt_en;
   logic [2:0]       cnt_clear;
+  logic             cnt_snap;
   logic [4:0]       status;
   logic [2:0][31:0] count;
+  logic [2:0][31:0] snap_count;
 
   vxu_counters u_counters (
     .clk           (clk),
@@ -675,14 +683,16 @@ module vxu_top
     .scan_en       (scan_en),
     .cnt_en        (cnt_en),
     .cnt_clear     (cnt_clear),
+    .cnt_snap      (cnt_snap),
     .pick_valid    (pick_valid),
     .queue_empty   (iq_empty),
     .lbuf_empty    (lb_empty),
-    .pipes_empty   (~(iq_pipes_busy | cmpl_busy | ldw_busy | st_valid_raw)),
+    .pipes_empty   (~pipes_busy),
     .mbist_running (mbist_running),
     .status        (status),
     .idle          (),
-    .count         (count)
+    .count         (count),
+    .snap_count    (snap_count)
   );
 
   // ---------------------------------------------------------------------------
@@ -713,11 +723,15 @@ module vxu_top
     .cg_force        (cg_force),
     .cnt_en          (cnt_en),
     .cnt_clear       (cnt_clear),
+    .cnt_snap        (cnt_snap),
     .mbist_start_req (mbist_start_req),
     .status          (status),
     .cycles          (count[0]),
     .idle_cycles     (count[1]),
     .issued          (count[2]),
+    .snap_cycles     (snap_count[0]),
+    .snap_idle       (snap_count[1]),
+    .snap_issued     (snap_count[2]),
     .mbist_running   (mbist_running),
     .mbist_done_all  (mbist_done_all),
     .mbist_fail_any  (mbist_fail_any),
