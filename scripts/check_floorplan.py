@@ -405,9 +405,11 @@ def check_top(data, settings, report):
     spine_macros = [m for m in data["macros"] if m["master"] != settings["slice_master"]]
     spine_area = (spine[1] - spine[0] - 2 * settings["slice_gap"]) * (data["core"][3] - data["core"][1])
     utilization = 100.0 * (data["cell_area"] + sum(area(m["box"]) for m in spine_macros)) / spine_area
-    target = 100.0 * settings["spine_utilization"]
-    report.check(target - 1.0 <= utilization <= target + settings["growth"],
-                 f"spine utilization {utilization:.1f}% against a floorplan target of {target:.1f}%")
+    limit = 100.0 * settings["max_spine_utilization"]
+    report.check(utilization <= limit + settings["growth"],
+                 f"spine utilization {utilization:.1f}% against a floorplan limit of {limit:.1f}%")
+    report.check(abs(width - settings["die_width"]) <= TOLERANCE,
+                 f"outline {width:.3f} um wide, as set ({settings['die_width']:.3f} um)")
     outside = sum(1 for cell in data["cells"] if cell[0] < spine[0] - 1e-3 or cell[2] > spine[1] + 1e-3)
     report.check(outside == 0, f"every top cell in the spine ({outside} outside)")
 

@@ -97,18 +97,22 @@ foreach lib [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# The spine carries the top's cells and macros at the set utilization and
-# a slice gap on each side
-set spine_core  [expr {($cell_area + $macro_area) / $spine_utilization / $die_height}]
-set spine_width [expr {ceil(($spine_core + 2 * $slice_gap) / $site_width) * $site_width}]
-set die_width   [expr {2 * $slice_width + $spine_width}]
+# The spine takes the width between the slice columns and carries the
+# top's cells and macros with a slice gap on each side
+set spine_width [expr {round(($die_width - 2 * $slice_width) / $site_width) * $site_width}]
+if {abs(2 * $slice_width + $spine_width - $die_width) > 1e-6} {
+  error "spine of $spine_width um is off the site grid in a die of $die_width um"
+}
 set spine_x0    $slice_width
 set spine_x1    [expr {$slice_width + $spine_width}]
+set spine_utilization [expr {($cell_area + $macro_area) / (($spine_width - 2 * $slice_gap) * ($die_height - 2 * $row_height))}]
 
 puts [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "outline %.3f x %.3f um, spine %.3f um, channel %.3f um, spine utilization %.1f%%" \
-  $die_width $die_height $spine_width $channel \
-  [expr {100.0 * ($cell_area + $macro_area) / (($spine_width - 2 * $slice_gap) * ($die_height - 2 * $row_height))}]]
+  $die_width $die_height $spine_width $channel [expr {100.0 * $spine_utilization}]]
+if {$spine_utilization > $max_spine_utilization} {
+  error [format "spine utilization %.1f%% exceeds %.1f%%" [expr {100.0 * $spine_utilization}] [expr {100.0 * $max_spine_utilization}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \

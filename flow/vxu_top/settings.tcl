@@ -24,7 +24,10 @@ foreach corner {SS TT FF} {
 set slice_master       vxu_slice
 set load_buffer        fakeregfile_64x64
 set payload            fakeregfile_32x46
-set spine_utilization  0.50
+# The outline stays as delivered, so that pins and bumps stay where the
+# chip has them, and the spine must hold its cells within it
+set die_width          182.034
+set max_spine_utilization 0.55
 set max_channel        10.0
 set min_channel        5.0
 set macro_pitch_grid   0.048
