@@ -150,6 +150,93 @@ for {set round 1} {$round <= $setup_eco_rounds} {incr round} {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Late gated branches
+# ---------------------------------------------------------------------------
+# Registers at the ports must be clocked within 5% of the period of the
+# clock's register mean. Where a clock gate's registers arrive more than
+# late_branch_limit after that mean at the slow corner, the buffers between
+# the gate and its registers take the SLVT cell of the same size. Only that
+# branch moves, and a swap that leaves setup or hold worse than before and
+# under its target is undone.
+
+# Buffers and register clock pins below a clock gate's output
+proc branch_below {gate_cell} {
+  set buffers {}
+  set sinks {}
+  set pending [list [[sta::sta_to_db_inst $gate_cell] findITerm GCLK]]
+  while {[llength $pending]} {
+    set pending [lassign $pending driver]
+    set net [$driver getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend pending [$inst findITerm Y]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc latest_arrival {sinks} {
+  set latest ""
+  foreach iterm $sinks {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![llength $pin]} continue
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk $::slow_corner]} continue
+    set arrival [sta::time_sta_ui [dict get $arrivals clk $::slow_corner]]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+set register_mean [mean_clock_arrival clk $slow_corner]
+puts [format "register clock mean at %s: %.1f ps" $slow_corner $register_mean]
+foreach gate_cell [get_cells -hierarchical -filter "ref_name =~ ICGx*"] {
+  set gate [get_full_name $gate_cell]
+  lassign [branch_below $gate_cell] buffers sinks
+  set latest [latest_arrival $sinks]
+  if {$latest eq "" || $latest - $register_mean <= $late_branch_limit} continue
+  set setup_before [worst_setup]
+  set hold_before [worst_hold]
+  set changes {}
+  foreach inst $buffers {
+    set old [get_property [get_lib_cells -of_objects [get_cells $inst]] name]
+    set new [slvt_master $old]
+    if {$new eq ""} continue
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$new] 0]
+    lappend changes $inst $old $new
+  }
+  set setup_now [worst_setup]
+  set hold_now [worst_hold]
+  set after_latest [latest_arrival $sinks]
+  if {($setup_now < $setup_eco_target && $setup_now < $setup_before)
+      || ($hold_now < $eco_hold_target && $hold_now < $hold_before)} {
+    foreach {inst old new} $changes {
+      replace_cell [get_cells $inst] [lindex [get_lib_cells */$old] 0]
+    }
+    puts [format "kept the branch of %s: setup %.1f, hold %.1f ps after its swaps" $gate $setup_now $hold_now]
+    continue
+  }
+  foreach {inst old new} $changes {
+    dict set swapped $inst [list $old $new]
+  }
+  puts [format "branch of %s: latest register %.1f ps after the mean, %.1f after %d buffer swaps" \
+    $gate [expr {$latest - $register_mean}] [expr {$after_latest - $register_mean}] [expr {[llength $changes] / 3}]]
+}
+
 set after [worst_setup]
 report_checks -path_delay max -scenes $slow_corner -digits 1 -format full_clock_expanded \
   > $reports/setup_eco_after.rpt
