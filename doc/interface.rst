@@ -110,6 +110,9 @@ ld_emask       in    8       Element write mask, one bit per 32-bit element
 ld_data        in    256     Data
 ============== ===== ======= ====================================================
 
+The buffer reads an entry 5 cycles after its claim, and the entry is free
+again from the next cycle.
+
 Elements whose ``ld_emask`` bit is 0 keep their contents. A load with an
 all-zero mask changes no element and is still reported.
 
@@ -197,6 +200,8 @@ Read               The register is sampled at the edge at which
                    handshake
 ================== ===========================================================
 
+Out of reset each ready is high whenever its channel holds no access.
+
 During a core reset the response to an access to a core-domain register
 (section 5) is held, as described in section 6.1. ``s_axi_bresp``,
 ``s_axi_rdata`` and ``s_axi_rresp`` are defined only while their valid is
@@ -209,8 +214,8 @@ Each operation works element by element at its element size within each
 32-bit element, and it writes the 32-bit elements whose mask bit is set. The
 other elements of the destination keep their contents. An operation with an
 all-zero mask changes no element but is still reported. ``a``, ``b`` and
-``c`` are sources 0, 1 and 2. Saturation, comparison, minimum and maximum
-treat the operands as signed when ``disp_signed`` is 1. ``disp_esize`` 3 is
+``c`` are sources 0, 1 and 2. Saturation, comparison, minimum, maximum and
+multiplication treat the operands as signed when ``disp_signed`` is 1. ``disp_esize`` 3 is
 reserved for ALU operations, and their result is then undefined.
 
 3.1 ALU (class 0), three cycles
@@ -282,9 +287,12 @@ STD        ``st_``           7
 ========== ================= ==================
 
 A later pick, which the picker can choose under contention, delays the
-report by the same number of cycles. Load data accepted on ``ld_`` in
-cycle 0 into an empty load buffer is written and reported on ``cmpl_ld_`` in
-cycle 10 at the earliest. A dependent operation can be picked at the
+report by the same number of cycles. Neither the picker nor the load writer
+bounds this delay. An operation or load whose bus slot is taken by earlier
+picks in every cycle waits while younger operations are picked. Load data
+accepted on ``ld_`` in cycle 0 can be claimed from cycle 2, and a load is
+written and reported on ``cmpl_ld_`` 8 cycles after its claim, in cycle 10
+at the earliest. A dependent operation can be picked at the
 earliest 4 cycles before the write-back cycle of its producer. A chain of
 dependent ALU operations is therefore reported every 4 cycles.
 
@@ -351,8 +359,11 @@ which the reset column names the reset that sets each value.
      - STATUS
      - RO
      - 0x17 (rst_n)
-     - Bit 0 queue empty, bit 1 load buffer empty, bit 2 pipes empty (no
-       picked operation, load write or store data still to report), bit 3
+     - Bit 0 queue empty (no operation waiting to be picked), bit 1 load
+       buffer empty (a load counts from the cycle after its ``ld_`` transfer
+       to its buffer read), bit 2 pipes empty (no picked operation, load
+       write or store data still to report, each counted up to and including
+       its report cycle), bit 3
        MBIST running, bit 4 core in reset. Bits 0 to 3 show the cluster as
        it was in the previous ``clk`` cycle
    * - 0x010
@@ -370,7 +381,8 @@ which the reset column names the reset that sets each value.
      - ISSUED
      - RW
      - 0 (rst_n)
-     - Operations picked, STD included, counted while CNT_EN is set
+     - Operations picked, STD included, each counted at the end of the
+       cycle after its pick, while CNT_EN is set
    * - 0x020
      - MBIST_CTRL
      - WO
@@ -464,7 +476,7 @@ those edges are good. From the cycle after E1 the ready outputs of these
 ports and the valid outputs of ``cmpl_`` and ``st_`` are low. The core logic
 takes its reset state at E2. The reported tags (``cmpl_even_rob``,
 ``cmpl_odd_rob``, ``cmpl_ld_dst``, ``st_rob`` and ``st_stid``) are 0 from E2
-until the next report. Operations and loads accepted before the reset and
+until the next report on their own channel. Operations and loads accepted before the reset and
 not yet reported are lost without a report.
 
 Let R0 be the first rising edge of ``clk`` that samples ``rst_n`` high
@@ -542,7 +554,9 @@ takes effect only if all of the following hold in that cycle:
 * No operation, load write or store data is in flight.
 * No transfer on ``disp_`` or ``ld_`` completes.
 
-A transfer on ``disp_ld_`` does not prevent the start. If any of these
+For the start, an operation, load write or store data counts as in flight
+up to the cycle after its report. A transfer on ``disp_ld_`` does not
+prevent the start. If any of these
 conditions is not met, the start is ignored and has no effect on the ready
 outputs. A start while a run is in progress is ignored in the same way.
 
@@ -552,7 +566,9 @@ and STATUS bit 3 are set, and ``disp_ready``, ``disp_ld_ready`` and
 MBIST_FAIL and MBIST_STATUS bits 1 and 2 for up to two ``clk`` cycles after
 RUNNING rises, and are then cleared. During the run the MBIST_FAIL bit of a
 macro is set at its first mismatch, and its MBIST_DONE bit is set when it
-finishes. The results then stay until the next run starts or a core reset.
+finishes. DONE and the MBIST_DONE bits can be set while RUNNING is still
+1. The results are final once RUNNING reads 0, and then stay until the next
+run starts or a core reset.
 After the run the contents of all registers are undefined. The ready state
 of the registers is unchanged.
 

@@ -301,8 +301,9 @@ lowest bit of its destination. The claim is formed from registered state
 only and is resolved ahead of the picker in the same cycle. The picker sees
 it as one more term in the eligibility of slot-8 operations, and the select
 path does not grow. To avoid starving ALU operations, the load writer does
-not claim in a cycle that follows one in which its claim blocked the oldest
-operation that was otherwise eligible.
+not claim in a cycle that follows one in which the oldest entry that would
+have been eligible without the claim was an ALU operation on the claimed
+bus.
 
 6.3 Write and report
 --------------------
