@@ -256,9 +256,9 @@ class of DRC error. The findings are listed below.
 3. Counter snapshot
 ===================
 
-The counter snapshot of release 1.1 (interface specification, section 5.1)
-was reviewed before its RTL patch was written, against the interface
-specification and the design of release 1.0. The review worked each case
+The counter snapshot (interface specification, section 5.1) was reviewed
+before its RTL was written, against the interface specification and the
+design without it. The review worked each case
 where a SNAP meets another request cycle by cycle, the write's path from
 the register port into the core domain, the read path against the s_axi\_
 budget, and the scan and clock gating of the new flip-flops. No fault was
@@ -288,29 +288,28 @@ found in the cycle behaviour. Its findings are listed below.
        the write data bit, clk for the copies). Appended as one group at a
        chain's end, they would change clock without a lockup latch.
      - minor
-     - The ECO stitches each clock branch of new flip-flops as one run next
-       to flip-flops of its own clock, where the chain changes branch: the
-       clk flip-flops into chain 0, the reg_clk ones into chain 5 after its
-       lockup latch.
-     - scan shift check on the ECO netlist, and shift-mode hold in the
-       sign-off of the ECO
+     - The flow stitches the chains one clock-gate branch at a time, so
+       the new flip-flops join their own clock's run, and a lockup latch
+       stands where a chain passes from clk to reg_clk flip-flops.
+     - scan shift check on the final netlist, and shift-mode hold in the
+       sign-off of the top
    * - S3
      - The TAP IDCODE stayed 0x17C0A001 while the chains grew, so a tester
        that picks its patterns by IDCODE would load release 1.0 patterns
        into a release 1.1 part.
      - minor
      - The IDCODE version field is raised to 2 (0x27C0A001).
-     - bench run reset_tap, and equivalence in the sign-off of the ECO
+     - bench run reset_tap, and equivalence in the sign-off of the top
    * - S4
      - The release 1.0 bench expects SLVERR at 0x030 and 0x034 and ID
        0x7C0A0100, and the sign-off configuration allows s_axi_wdata[2] to
        be unread, so an ECO netlist that left the new write data bit open
        would pass the structure check.
      - minor
-     - The bench patch moves the unmapped offsets, checks the snapshot
-       registers as read-only and expects the new ID. The ECO's
-       configuration no longer allows s_axi_wdata[2] to be unread.
-     - bench run registers, structure check in the sign-off of the ECO
+     - The bench moves the unmapped offsets, checks the snapshot registers
+       as read-only and expects the new ID. The top's configuration no
+       longer allows s_axi_wdata[2] to be unread.
+     - bench run registers, structure check in the sign-off of the top
    * - S5
      - No outcome was written for a read of a snapshot register that meets
        a SNAP, nor for a SNAP during a core reset.
@@ -318,7 +317,7 @@ found in the cycle behaviour. Its findings are listed below.
      - Rows added to sections 8.1 and 8.4 of the interface specification.
      - bench runs registers and reset_core
 
-Every run and check named in the last column passed in the release run of
-release 1.1 (run F4): the bench runs on the patched RTL and the ECO
-netlist, the scan shift through all 22 chains of the ECO netlist, shift-mode
-hold, structure and equivalence in the ECO's sign-off.
+Every run and check named in the last column passed in run F5: the bench
+runs on the RTL and the final netlist, the scan shift through all 22
+chains of the final netlist, and shift-mode hold, structure and
+equivalence in the top's sign-off.

@@ -17,17 +17,12 @@ mesh. The block has one supply domain (VDD and VSS) and no power switches.
 The ports, operations and registers are specified in the interface
 specification, and the design in the specification.
 
-Release 1.0 is signed off on the databases of the release run, with the
-slice from run F1 and the top from run F2. Flat timing across the
-hierarchy passes in all modes at SS and FF on the same databases, and so
-do the project's checks. Release 1.1 adds the counter snapshot of the
-interface specification, section 5.1, as an ECO on release 1.0's routed
-top; it is signed off on the databases of its release run F4, which
-built release 1.0 again, with the same sign-off figures, and then the
-ECO. Its
-pins, outline, pin order and placement of release 1.0 are kept, so these
-notes hold for both releases, and the figures that the ECO changed name
-its runs. Each figure in these notes names the run that gave it.
+Release 1.1.1 is signed off on the databases of release run F5, which
+built both levels from the RTL. It holds the counter snapshot of the
+interface specification, section 5.1. Its outline, pins and supply bumps
+are those of releases 1.0 and 1.1. Flat timing across the hierarchy passes
+in all modes at SS and FF on the same databases, and so do the project's
+checks. Each figure in these notes names the run that gave it.
 
 2. Placement and supply bumps
 =============================
@@ -175,54 +170,46 @@ The port budgets of section 5 are counted from the mean clock arrival at
 the port registers of the cluster. The core registers that face the
 cluster should be clocked at that arrival, or the difference comes out of
 the core's share. The table below gives the clk arrival at the registers of
-the routed top (run F2), as flat timing measured it on the outputs of runs
-F1 and F2 with all registers of each level counted.
+the routed top, as flat timing measured it in run F5 with all registers of
+each level counted. The slice row covers the four copies.
 
 ======================= ============================ ============================
 Registers               SS min, max, mean (ps)       FF min, max, mean (ps)
 ======================= ============================ ============================
-Top (3,962)             326.9, 479.6, 441.7          181.1, 271.3, 250.2
-Each slice (2,298)      384.7 to 488.5, mean 473.3   224.5 to 295.3, mean 280.5
+Top (4,059)             357.0, 522.1, 472.4          196.4, 297.3, 267.8
+Each slice (2,298)      462.5 to 562.5, mean 548.1   246.2 to 313.2, mean 299.3
+                        to 550.6                     to 301.3
 ======================= ============================ ============================
 
-On average the slice registers are clocked 31.6 ps after those of the top
-at SS, and 30.2 ps after them at FF.
+On average the slice registers are clocked 76.6 ps after those of the top
+at SS, and 32.1 ps after them at FF.
 
-The sign-off runs of the top give the mean clock arrival at the port
-registers of each clock, which is listed below: release 1.0 from run F3
-(run F4 gave the same), release 1.1 from run F4. The ECO's new flip-flops,
-clock gate and buffers move the means by up to 3.1 ps.
+Sign-off of the top in run F5 gives the mean clock arrival at the port
+registers of each clock, which is listed below.
 
-========= ======= ========= ========= =========
-Clock     Release SS (ps)   TT (ps)   FF (ps)
-========= ======= ========= ========= =========
-clk       1.0     409.1     295.3     233.2
-reg_clk   1.0     398.0     285.9     220.9
-tck       1.0     148.7     106.5     83.7
-clk       1.1     410.0     295.9     233.8
-reg_clk   1.1     400.3     287.2     221.8
-tck       1.1     151.8     108.6     85.2
-========= ======= ========= ========= =========
+========= ========= ========= =========
+Clock     SS (ps)   TT (ps)   FF (ps)
+========= ========= ========= =========
+clk       438.5     316.8     250.0
+reg_clk   399.1     287.2     222.4
+tck       145.2     104.0     81.8
+========= ========= ========= =========
 
 The timing views of the top (vxu_top_SS.lib, vxu_top_TT.lib and
 vxu_top_FF.lib in build/views/vxu_top, one session for each corner) carry
 the minimum and maximum clock tree paths of each clock pin as
-write_timing_model gives them. For clk the minimum reads above the maximum
-at every corner, in the views of release 1.0 (built from run F3, and
-again from run F4 with the same values) and of release 1.1 (built from
-the ECO top of run F4) alike. The table below gives
-the range of each over the rising and falling arcs. reg_clk and tck read in
-order. The arrivals in the
-tables above, not the clock tree paths of the views, should therefore be
-used for planning.
+write_timing_model gives them. In the views that ``make views`` built from
+run F5, the minimum of clk reads above its maximum at every corner. The
+table below gives the range of each over the rising and falling arcs.
+reg_clk and tck read in order on every arc. The arrivals in the tables
+above, not the clock tree paths of the views, should therefore be used for
+planning.
 
 ======= ====================== ====================== ======================
-Release SS min, max (ps)       TT min, max (ps)       FF min, max (ps)
+Clock   SS min, max (ps)       TT min, max (ps)       FF min, max (ps)
 ======= ====================== ====================== ======================
-1.0     283.5 to 295.0, 162.7  209.7 to 211.3, 129.6  165.5 to 168.0, 110.2
-        to 171.2               to 138.3               to 118.8
-1.1     283.5 to 295.1, 172.2  209.8 to 211.3, 138.0  165.5 to 168.0, 118.0
-        to 181.3               to 147.9               to 128.0
+clk     308.9 to 324.7, 228.4  229.4 to 231.0, 164.6  180.1 to 183.6, 127.3
+        to 233.9               to 168.6               to 134.0
 ======= ====================== ====================== ======================
 
 5. Port timing
@@ -328,24 +315,23 @@ opens the root clock gates of the slices. The chains are mapped to the
 ports as shown below.
 
 ================= ========================= =================================
-Ports             Chains                    Length (routed netlists,
+Ports             Chains                    Length (run F5,
                                             ``make check-scan``)
 ================= ========================= =================================
 scan_in[4k+3:4k]  the four chains of slice  573 flip-flops
                   k (k = 0 to 3)
-scan_in[21:16]    the six chains of the top 670 to 671 flip-flops
+scan_in[21:16]    the six chains of the top 687 to 688 flip-flops
 ================= ========================= =================================
 
 scan_out is numbered in the same way. Loading the longest chain takes
-6.7 us at 100 MHz. One top chain passes from clk to reg_clk flip-flops
-through a lockup latch, so clk and reg_clk must both be pulsed in each
-shift cycle.
+6.9 us at 100 MHz. The top chain from scan_in[21] passes from clk to
+reg_clk flip-flops through a lockup latch, so clk and reg_clk must both be
+pulsed in each shift cycle.
 
 The scan flip-flop has only an inverted output. A chain therefore inverts
 its data at each cell whose QN feeds the next, and patterns must be
 generated from the final netlist. The chains of the top are stitched one
-clock-gate branch at a time, and the order and lengths of the rebuilt top
-are taken from its netlist. The TAP, the reset synchronizers and the TAP
+clock-gate branch at a time. The TAP, the reset synchronizers and the TAP
 handshake synchronizers are not scanned, and the 30 macros are tested by
 MBIST. In the RTL scan_out is tied to 0.
 
@@ -378,7 +364,7 @@ least eight cycles, for instance in Run-Test/Idle. To read the result, load
 instruction 0x9 (MBIST_STATUS), wait at least eight tck cycles after its
 Update-IR, and read its 62 bits until bit 60 (running) is 0. An earlier
 capture can return the status from before the start. Instruction 0x1 reads
-the IDCODE, 0x27C0A001 on release 1.1 and 0x17C0A001 on release 1.0.
+the IDCODE (0x27C0A001).
 
 A start from the TAP follows the same rules as one from the register port.
 The instruction codes and data registers of the TAP are given in the
@@ -397,8 +383,8 @@ power (one ALU operation every four cycles) at most 40%.
 
 Sign-off counts each macro at its Liberty power plus 2.0 mW. All IR
 figures, and all power figures below that include the macros, are
-therefore estimates. The figures so far are listed below with the runs
-that gave them.
+therefore estimates. The figures of release 1.1.1 are listed below with
+their sources.
 
 .. list-table::
    :header-rows: 1
@@ -408,49 +394,31 @@ that gave them.
      - Value
      - Source
    * - Cluster power at full load, TT
-     - 256.4 mW
-     - runs F2 and F3
-   * - Same, release 1.1
-     - 256.37 mW (256.35 mW for release 1.0 in the same run)
-     - run F4
+     - 256.5 mW
+     - run F5
    * - Slice power at full load, TT
      - 50.86 mW
-     - runs SO6 and F3
-   * - Standard cells of the cluster at full load
-     - 39.8 mW
-     - ``make check-power`` on the final netlists of run F3 (equal to those
-       of runs F1 and F2) with their SPEF
+     - run F5
+   * - Standard cells of the cluster at full load, TT
+     - 39.9 mW
+     - ``make reports`` on F5
    * - Idle and partial-load standard-cell power
-     - 4.8% and 23.5% of full load
-     - same
+     - 4.9% and 23.6% of full load
+     - ``make reports`` on F5
    * - Slice IR drop, VDD and VSS
      - 0.38% and 0.27%, limit 0.4%
-     - runs SO6 and F3
+     - run F5
    * - Top IR drop, VDD and VSS
-     - 1.38% (9.7 mV at u_slice3) and 1.27% (8.9 mV at u_slice1), limit 2.0%
-     - runs F2 and F3
-   * - Same, release 1.1
-     - 1.38% (9.67 mV at u_slice3) and 1.27% (8.87 mV at u_slice1)
-     - run F4
+     - 1.56% (10.9 mV at a load-buffer flip-flop) and 1.27% (8.9 mV at
+       u_slice1), limit 2.0%
+     - run F5
    * - Worst drop at a slice cell, top and slice summed, VDD and VSS
      - 1.76% (u_slice3) and 1.54% (u_slice1), limit 2.4%
-     - ``make reports`` on the databases of runs F1 and F2 (run RP1)
-   * - Top IR drop on the new grid, with the powers of sign-off
-     - 1.29% and 1.13%
-     - run T1, case D, a scratch estimate on the routed top of run E2
-   * - Same, each register file at exactly 2.0 mW
-     - 0.89% and 0.81%
-     - run T1, case E
-   * - Top IR drop on the grid of run R4
-     - 15.0% and 9.8%, limit 2.0%
-     - run SO4, fails
+     - ``make reports`` on F5
 
-The built grid differs from case D of run T1 in where the M7 straps over
-the slices start (design review, section 2, rows G2 and G3). The sign-off
-run measures one node for each slice and each macro, not the ends of the
-slice supply pins. Before the fix of row G2 the design review's model read
-14.35 mV at the end of a VSS pin of u_slice1. The pin ends were not
-modelled again after the fix.
+The sign-off run measures one node for each slice and each macro, not the
+ends of the slice supply pins. The drop at those pin ends has not been
+modelled on the built grid (design review, section 2, row G2).
 
 10. Hand-off views
 ==================
@@ -510,36 +478,35 @@ The flow SDC leaves test_mode free. Each Liberty view therefore holds arcs
 from rst_n, reg_rst_n and test_mode to the valid and ready outputs through
 the reset bypass, and functional timing at the next level must hold
 test_mode at 0. The SDC files name cells inside the level and apply only to
-its netlist. The register-file macros have typical-only timing views, so
-the macro paths in all Liberty views are estimates.
+its netlist. The mbist mode files find the port-select pins of the memory
+wrappers by query and hold them at 1, so no clock-gate enable is constant
+and every register behind the engines' gates is timed with the kit's
+Liberty as well. Flat timing sets the same values in each slice copy with
+the same query. The register-file macros have typical-only timing views,
+so the macro paths in all Liberty views are estimates.
 
 11. Known limits and open items
 ===============================
 
-One item is open in signoff/pending: a further draw of mutants (seed 3)
-leaves the top's bench under the bar of 85% on both releases (76.7%, and
-83.3% on release 1.1's bench with the checks added after the release),
-with survivors in the issue queue, the clock gating of the slices, MBIST
-control and the TAP; sign-off's own draw passes (runs/f4_release_run.rst,
-section 8). One ``make signoff`` from an
-empty build folder at commit ``a6afffc`` (run F4) built and signed off
-release 1.0 at both levels and release 1.1's top, with flat timing and the
-project's checks on both releases, and all three configurations then
-passed ``signoff run --release``. Release 1.0 was first signed off in the
-same way at commit ``b5c28b5`` (run F3), and run F4 wrote the same
-figures for it.
+One item is open in signoff/pending. A draw of mutants with seed 3 leaves
+the top's bench at 83.3% of all mutants, under the bar of 85%, and its
+survivors were judged to have no effect at the ports by reasoning alone.
+Sign-off's own draw passes, at 93.3% of all mutants and 90% of the control
+mutants (run F5).
 
-The top keeps little setup margin at SS and little hold margin at FF: +5.6
-ps and +3.1 ps in release 1.0 (runs F2 to F4, +4.0 ps in flat timing at
-SS), +5.9 ps and +3.0 ps in release 1.1 (run F4, +9.8 ps in flat timing
-at SS, +3.5 ps at FF). The integrator's budget must not take from these
-margins.
+In run F5 the top keeps little setup margin at SS (+4.8 ps) and little
+hold margin at FF (+1.6 ps). Flat timing gives the same figures, with a
+hold margin of +3.8 ps at SS. The integrator's budget must not take from
+these margins.
 
 Every timing figure that involves the register-file macros is an estimate,
 because the macros have typical-only timing views. Power and IR drop count
-each macro at its Liberty power plus 2.0 mW. The DRC deck has run on only
-part of the windows of the die: 36 of 88 in the slice (run F3), 88 of 437
-at the top of release 1.0 (run F3), and 164 of 437 at the top of release
-1.1 over four draws (run F4). The windows not drawn are not checked. Scan capture
-runs at the shift period, and the macros are tested at speed by MBIST
-alone.
+each macro at its Liberty power plus 2.0 mW and are estimates as well. In
+each run the DRC deck draws 88 of the 437 windows of the top and 36 of the
+88 windows of the slice (run F5), and the windows not drawn are not
+checked. Scan capture runs at the shift period, and the macros are tested
+at speed by MBIST alone.
+
+The ID register reads 0x7C0A0101 and the TAP IDCODE 0x27C0A001, as in
+release 1.1, but the scan chains differ from those of release 1.1. Test
+patterns must therefore be chosen by release, not by IDCODE.

@@ -26,15 +26,13 @@ an AXI4-Lite register port at half the core clock, MBIST control and an IEEE
 synthesis, 30 of them register-file macros. The ports, operations, ordering
 rules and registers are given in the interface specification.
 
-RTL freeze is declared at commit 18d318d, the last commit that changed the
-RTL. A later RTL change needs a reason from a report, a review or a failing
-test, written in the commit. Both levels have been routed to GDS and
-signed off in the release run F3, one ``make signoff`` from an empty build
-folder, which rebuilt the databases of runs F1 (slice) and F2 (top) byte
-for byte. Their results are given in the run records, and signoff/pending
-lists no open item. A figure without a named
-run is a planned value. Figures that rest on the typical-only timing views
-of the register-file macros are marked as estimates.
+RTL freeze was declared at commit 18d318d, and each later RTL change gives
+its reason in its commit. Release 1.1.1 is signed off at both levels in
+release run F5 (``make signoff``), which built the slice and the top from
+the RTL to GDS. The one item still listed in signoff/pending is described
+in the integration notes, section 11. A figure without a named run is a
+planned value. Figures that rest on the typical-only timing views of the
+register-file macros are marked as estimates.
 
 2. Units
 ========
@@ -53,18 +51,19 @@ vxu_top    vxu_top    1                    2 fakeregfile_32x46, M1 to M7, suppli
 Both levels are synthesized through ORFS at the slow corner. The slice maps
 to LVT and RVT cells only, because a slice synthesis with SLVT allowed
 reached 34.6% SLVT cells, over the 32% limit. The top maps to LVT, RVT and
-SLVT. The synthesis results of the current RTL are given below. The figures
-of the top count the top-level cells only, without the slices.
+SLVT. The synthesis results of run F5 are given below. The figures of the
+top count the top-level cells only, without the slices.
 
 ========== ======== ======== =============== =========== =========== ======
 Level      Cells    Plan     Standard cells  Flip-flops  Clock gates SLVT
 ========== ======== ======== =============== =========== =========== ======
 vxu_slice  19,339   21,000   19,333          2,292       21          0%
-vxu_top    17,564   15,000   17,554          4,168       158         16.7%
+vxu_top    17,811   15,000   17,801          4,267       159         17.5%
 ========== ======== ======== =============== =========== =========== ======
 
-Timing repair adds a few SLVT cells to the slice (0.3% after routing). The
-top has 11.4% SLVT cells after placement (placement run P1). The first
+Timing repair adds a few SLVT cells to the slice. On the routed netlists of
+run F5, 0.3% of the cells of the slice (60 of 20,523) and 11.9% of those
+of the top (2,461 of 20,687) are SLVT. The first
 slice synthesis, of earlier RTL with all three threshold voltages, gave
 21,697 instances and 22.1% SLVT.
 
@@ -581,8 +580,14 @@ scan_en drives the test enable of each clock gate, and test_mode reaches the
 enable of the root gate of each slice (section 12). For this reason the
 shift mode leaves both without case analysis. It times the scan paths and
 the functional paths at 10 ns, a superset of shift, and each gated scan
-flip-flop is clocked and timed. The SDC used in the flow leaves scan_en,
-test_mode and mbist_sel free in the same way. Timing is closed at the SS, TT
+flip-flop is clocked and timed. The select register of each MBIST engine
+also enables the engine's clock gate, and in the slice the root gate. The
+mbist mode therefore sets its case value on the port-select pins of the
+memory wrappers, which a query finds from each engine's select register
+through buffers and inverters, and leaves the register free. In the func
+mode the register holds select 0, which holds no gate enable at 1. The SDC
+used in the flow leaves scan_en, test_mode and mbist_sel free in the same
+way. Timing is closed at the SS, TT
 and FF corners with extracted parasitics, 5% OCV and the uncertainties
 above. Before routing, the placed slow-corner timing must be within 5% of
 the period (53 ps).
@@ -617,8 +622,13 @@ placement run P1   vxu_top   SS     +10.7 ps               WNS 0, TNS 0, RTL bef
                                                            change below
 route run R1       vxu_slice SS     +91 ps      -13.9 ps   mean clock arrival 274 ps
 route run R1       vxu_slice FF                 -6.3 ps    mean clock arrival 152 ps
-sign-off run F1    vxu_slice all    +107.6 ps   +8.4 ps    setup at SS, hold at FF, every mode
-sign-off run F2    vxu_top   all    +5.6 ps     +3.1 ps    setup at SS, hold at FF, every mode
+release run F5     vxu_top   SS     +22.3 ps               placed, WNS 0, TNS 0
+release run F5     vxu_slice all    +107.6 ps   +8.4 ps    sign-off, setup at SS, hold at FF, every
+                                                           mode
+release run F5     vxu_top   all    +4.8 ps     +1.6 ps    sign-off, setup at SS, hold at FF, every
+                                                           mode
+release run F5     flat      all    +4.8 ps     +1.6 ps    flat timing, hold +3.8 ps at SS, every
+                                                           mode
 ================== ========= ====== =========== ========== ========================================
 
 In placement run P1 the worst path of the top ran from ld_valid into the
@@ -629,8 +639,12 @@ lie on one path, which ends at the scan input of ``s4_sum[11]`` in
 ``g_lane[0].u_dot``; the slice's ECO stage has mended them since. In run
 F1 the top's path from ld_valid into the enable of the load buffer's
 control gate missed setup by 7.3 ps after detailed routing. The top's
-setup stage swaps the cells of such paths to SLVT on the routed database
-(run F2).
+setup stage therefore swaps the cells of such paths to SLVT on the routed
+database. It also gives SLVT clock buffers to each gated branch whose
+registers are clocked more than 45 ps after the mean at SS, which keeps
+the skew at the port registers within 5% of the period (46.7 ps in run
+F5). The worst setup path of the top in run F5 runs from ld_valid into the
+entry count of the load buffer (u_lbuf.used).
 
 12. Clock gating
 ================
@@ -698,9 +712,9 @@ about 4,100 flip-flops are planned without a gate:
 * the synchronizers (8)
 * the TAP (about 100)
 
-The clock-gating check measures 100% of the flip-flops of the slice and
-97.6% of those of the top behind a gate on the final netlists of runs F1
-and F2.
+On the routed netlists of run F5 the clock-gating check finds all 2,292
+flip-flops of the slice and 97.6% of those of the top (4,166 of 4,267)
+behind a gate.
 
 13. Scan
 ========
@@ -714,24 +728,24 @@ by MBIST. The RTL declares the scan ports with ``scan_out`` tied low. The
 flow swaps in the scan flip-flops and stitches the chains by location after
 global placement (in the top, one clock-gate branch at a time). Where a top chain passes from clk to reg_clk flip-flops, a
 DLLx1_ASAP7_75t_L lockup latch is inserted to avoid a hold race in shift.
-The top has one such latch.
+The top has one such latch, on the chain from scan_in[21].
 
-The cluster has 22 chains at the ports of the top. The chains of the placed
-netlists (placement run P1) are given below.
+The cluster has 22 chains at the ports of the top. The chains of the routed
+netlists of run F5 are given below.
 
 ========= ====== ========================== ================ ==============
 Level     Chains Ports at the top           Scan flip-flops  Chain length
 ========= ====== ========================== ================ ==============
 vxu_slice 4      scan_in[4k+3:4k], slice k  2,292            573
-vxu_top   6      scan_in[21:16]             4,023            670 to 671
+vxu_top   6      scan_in[21:16]             4,123            687 to 688
 ========= ====== ========================== ================ ==============
 
 No chain may exceed about 1,100 flip-flops. At the 100 MHz shift rate the
-longest chain loads in 6.7 us. The scan flip-flop has only an inverted
+longest chain loads in 6.9 us. The scan flip-flop has only an inverted
 output, and the chain data is inverted at each cell whose QN feeds the next
 scan input. The scan shift simulation predicts the output of each chain from
 its order. It passes through all 4 slice chains and all 22 chains at the
-ports of the top on the netlists of placement run P1.
+ports of the top on the routed netlists of run F5.
 
 14. MBIST
 =========
@@ -836,7 +850,7 @@ flip-flop counted at its scan size, and the six macros take 1,405 um2. At
 grid, the core is 71.334 um wide and 107.190 um tall. A spare row at the
 north and south edges keeps the outer rails inside the die, which gives an
 outline of 71.334 um by 107.730 um. Utilization is 53.9% at floorplan, 54.3%
-after placement (placement run P1) and 57% after routing (route run R1).
+after placement (placement run P1) and 56.4% after routing (run F5).
 
 Six 28 um macros need 168 um along one edge, which is more than the height
 of the slice. A second column behind the first would have to be crossed by
@@ -874,7 +888,7 @@ Cell area               counted, flip-flops at scan size           2,716 um2
 Macro area              6 x 8.36 x 28.00 um2                       1,405 um2
 Core                    (2,716 + 1,405) / 0.54 at 3:2, on the grid 71.334 x 107.190 um
 Outline                 core and two spare rows                    71.334 x 107.730 um
-Utilization             floorplan, placed (P1), routed (R1)        53.9%, 54.3%, 57%
+Utilization             floorplan, placed (P1), routed (F5)        53.9%, 54.3%, 56.4%
 Datapath width          71.334 - 2 x 8.36 - 2 x 2 um               50.6 um
 South band              below the columns                          23.7 um
 Reserved M6             12 bands of 3.2 um every 9.6 um            34.7% of the tracks
@@ -910,16 +924,17 @@ Load-buffer macro k stands at the edge of the spine beside slice k, at the
 middle of the pin column of that slice. The pins of each spine macro face
 the centre line of the spine.
 
-The width of the spine follows from its contents. The top-level cells take
-2,796 um2, with the flip-flops at scan size, and the top-level macros take
-1,141 um2. At 50% over the die height of 222.93 um they need 35.3 um. A 2 um
-gap to the slices on each side gives 39.366 um on the site grid. Spine
-utilization is 50.1% at floorplan and 52.3% after placement (placement run
-P1).
+The outline of the top is set at 182.034 um by 222.930 um, and the spine
+takes the 39.366 um between the two columns of slices. Its width is
+therefore fixed, and its utilization at floorplan must stay within 55%. It
+is measured over the spine less a 2 um gap to the slices on each side. In
+run F5 the top-level cells take 2,851.6 um2, with the flip-flops at scan
+size, and the top-level macros take 1,140.6 um2. This gives a spine
+utilization of 50.8% at floorplan and 56.7% on the routed top.
 
 The die is 2 x 71.334 + 39.366 = 182.034 um wide and
 2 x 107.730 + 7.47 = 222.930 um tall (0.0406 mm2). It holds about 95,000
-cell instances after synthesis (4 x 19,339 + 17,630).
+cell instances after synthesis (4 x 19,339 + 17,811).
 
 17.3 Top pins
 -------------
@@ -991,11 +1006,11 @@ its sources. At full load each rail carries about 366 mA, on average 23 mA
 per VDD bump and 24 mA per VSS bump. The 30 macros alone draw 60 mW, about
 1.5 W/mm2 over the die.
 
-The drop of the slice is 0.38% on VDD and 0.27% on VSS (run SO6, whose
-database run F1 rebuilt exactly; an estimate). The estimate of the new top
-grid on the routed top of run E2 gave 1.29% on VDD and 1.13% on VSS with
-the powers used by sign-off, and 0.89% and 0.81% with each register file
-at 2.0 mW (run T1). The top of run F2 drops 1.38% on VDD and 1.27% on VSS (an estimate).
+In run F5 the slice drops 0.38% on VDD and 0.27% on VSS, and the top
+drops 1.56% on VDD and 1.27% on VSS with the bumps as sources. The worst
+drop at a cell of a slice, with both levels summed, is 1.76% on VDD in
+u_slice3 and 1.54% on VSS in u_slice1 (make reports on F5). All of these
+figures are estimates.
 
 19. Power
 =========
@@ -1034,17 +1049,20 @@ cycles in its steady-state window, which must reach 1,000. It also prints
 the bus occupancy of the same window. The macro enables of that run are
 counted against the accesses that it makes.
 
-The standard-cell power of the cluster is measured on the final netlists
-of runs F1 and F2 with their extracted parasitics and the activity of the
-bench runs full_load, idle and partial_load. The result is given below.
+The standard-cell power of the cluster is measured on the routed netlists
+of run F5 with their extracted parasitics and the activity of the bench
+runs full_load, idle and partial_load. The result is given below.
 
 ============= =================== ================ ==========
 Workload      Standard cells      Share of full    Limit
 ============= =================== ================ ==========
-Full load     39.8 mW                100%
-Idle                              4.8%             15%
-Partial load                      23.5%            40%
+Full load     39.9 mW             100%
+Idle                              4.9%             15%
+Partial load                      23.6%            40%
 ============= =================== ================ ==========
+
+With the macros counted as sign-off counts them, the cluster draws
+256.5 mW at full load at TT (run F5, an estimate).
 
 Bench run full_load completes 1,000 operations per 1,000 cycles and keeps
 both buses busy in 31 of 32 bus-cycles, which equals the schedule of the
@@ -1067,70 +1085,69 @@ that judges it and the latest result, with the run or check that gave it.
    * - Core clock
      - 937.5 MHz (1.0667 ns) in func and mbist
      - signoff timing
-     - slice setup +107.6 ps at SS (run SO6), top +0.8 ps at SS (run SO7),
-       flat timing +0.8 ps
+     - slice setup +107.6 ps at SS, top +4.8 ps at SS, flat timing +4.8 ps
+       (run F5)
    * - Register clock
      - 468.75 MHz (2.1333 ns), divided, synchronous
      - signoff timing
-     - met at every corner on both levels (runs SO6, SO7)
+     - met at every corner on both levels (run F5)
    * - Test clock and scan shift
      - 100 MHz, every clock at 10 ns in shift
      - signoff timing
-     - met in shift at every corner on both levels (runs SO6, SO7)
+     - met in shift at every corner on both levels (run F5)
    * - Clock uncertainty
      - setup 32 ps, hold 8 ps, every mode
      - signoff sdc
-     - passed on both levels (runs SO6, SO7)
+     - passed on both levels (run F5)
    * - Corners
      - SS (0.63 V, 100 C), TT, FF with extracted parasitics and 5% OCV
      - signoff corners, slack
-     - hold +8.4 ps on the slice (run SO6) and +2.4 ps on the top (run SO7),
-       worst at FF. Flat timing misses hold by 1.6 ps at SS on one scan input
-       into u_slice0 (open)
+     - hold +8.4 ps on the slice and +1.6 ps on the top, worst at FF. Flat
+       timing gives hold +3.8 ps at SS and +1.6 ps at FF (run F5)
    * - Placed timing
      - slow-corner slack within 5% of the period (53 ps) before routing
      - flow
-     - top +29.7 ps after placement in run R6
+     - top +22.3 ps after placement (run F5)
    * - Port delays
      - disp\_ 430 ps, ld\_ 580 ps, st\_ 530 ps, cmpl\_ 480 ps,
        s_axi\_ 1,070 ps, TAP half a tck period
      - signoff sdc, slack
-     - met on the routed top (run SO7). Figures are estimates where a path
+     - met on the routed top (run F5). Figures are estimates where a path
        touches a macro
    * - Port drivers and loads
      - BUFx4_ASAP7_75t_R, 5 fF
      - signoff sdc
-     - passed (run SO7)
+     - passed (run F5)
    * - Cells
      - slice about 21,000, top about 15,000 of its own
      - signoff size
-     - synthesis: slice 19,333, top 17,554
+     - synthesis: slice 19,333, top 17,801 (run F5)
    * - SLVT cells
      - at most 32% of the cells of each level
      - project script
-     - slice 0.3%, top 11.2% on the routed netlists of runs R5 and R6
+     - slice 0.3%, top 11.9% on the routed netlists of run F5
    * - Slice outline
      - 3:2, 54% starting utilization, signal pins on the spine-facing edge
      - CI floorplan check
-     - 71.334 um by 107.730 um, 53.9% at floorplan, 56.4% routed (run SO6)
+     - 71.334 um by 107.730 um, 53.9% at floorplan, 56.4% routed (run F5)
    * - Routing layers
      - slice M1 to M6 with a third of M6 reserved, top M1 to M7, supplies on
        M8 and M9
      - signoff routing, CI floorplan check
-     - passed on both routed levels (runs SO6, SO7)
+     - passed on both routed levels (run F5)
    * - Channels
      - at most 10 um between slices
      - CI floorplan check
-     - 7.47 um (run R6)
+     - 7.47 um (run F5)
    * - Static IR drop
      - 2.4% at full load (3% at 1.25 times), top 2.0%, slice 0.4%
      - signoff ir
-     - slice 0.38% VDD and 0.27% VSS (run SO6). Top 1.38% VDD and 1.27% VSS
-       with the bumps as sources (run SO7). All are estimates
+     - slice 0.38% VDD and 0.27% VSS, top 1.56% VDD and 1.27% VSS with the
+       bumps as sources (run F5). All are estimates
    * - Idle power
      - standard cells at most 15% of full load
      - project script
-     - 4.9% of 39.8 mW on the routed netlists of runs R5 and R6
+     - 4.9% of 39.9 mW on the routed netlists of run F5
    * - Partial-load power
      - standard cells at most 40% of full load
      - project script
@@ -1138,31 +1155,32 @@ that judges it and the latest result, with the run or check that gave it.
    * - Clock gating
      - at least 90% of the flip-flops of each level behind a gate
      - project script
-     - slice 100%, top 97.6% (runs R5, R6)
+     - slice 100%, top 97.6% (run F5)
    * - Memory enables
      - enabled only in cycles with an access
      - project script
      - no enable without an access in the full-load, partial-load, mixed and
-       MBIST runs, and no clock gate active when idle, on the routed netlists
+       MBIST runs, and none of 248 clock gates active when idle, on the routed
+       netlists of run F5
    * - Throughput
      - ops_per_kcycle at least 1,000, 32 INT8 MACs per cycle at plan
      - signoff goals
-     - bench run full_load: 1,000, with DOT_PRODUCTS at 4
+     - bench run full_load: 1,000, with DOT_PRODUCTS at 4 (run F5)
    * - Scan
      - 22 chains, none over about 1,100 flip-flops
      - project scan shift simulation
-     - 22 chains of at most 671, shift passes on the routed netlists of runs
-       R5 and R6
+     - 22 chains of at most 688, shift passes on the routed netlists of run
+       F5
    * - MBIST and TAP
      - all 30 macros tested, shown on the final netlists
      - signoff gatesim, project final-netlist test
      - all 30 macros pass through the register port and the TAP on the routed
-       netlists, and a fault in one macro of each kind is reported for that
-       macro alone (check-final-netlist)
+       netlists of run F5, and a fault in one macro of each kind is reported
+       for that macro alone (check-final-netlist)
    * - Reset
      - no control output unknown after reset
      - project four-state simulation
-     - 0 of 21 control outputs unknown on the routed netlists
+     - 0 of 21 control outputs unknown on the routed netlists of run F5
 
 21. Verification and sign-off
 =============================
@@ -1217,7 +1235,8 @@ test=registers       register map, byte strobes, unmapped addresses, counters, S
 The testbench asserts that load data follows the acceptance of its
 destination and that no handshake completes while the logic behind its port
 is in reset. An assertion in the RTL checks that no two results drive one
-bus. The coverage and mutant results of the testbench are given below.
+bus. The coverage and mutant results of the testbench in run F5 are given
+below.
 
 ========= ============== ================ ================ ================
 Level     Line coverage  Branch coverage  Mutants caught,  Mutants caught,
@@ -1230,10 +1249,9 @@ vxu_slice 100%           99.3%            30 of 30         15 of 20
 21.2 Mutant survivors
 ---------------------
 
-The mutant checks of runs SO6 (slice) and SO8 (top) left nine survivors,
-the same as those of runs SO2 and SO4.
-None of them changes a port value that this document or the interface
-specification defines. No bench run can therefore catch them, and they
+The mutant checks of run F5 left nine survivors, the same as in the
+earlier sign-off runs. None of them changes a port value that this
+document or the interface specification defines. No bench run can therefore catch them, and they
 remain as survivors. Six change only power, and survivor 105 changes power
 and a value that is undefined. Each of these seven keeps a clock-gate enable
 or a macro enable high where section 12.1 stops the clock or section 16
@@ -1350,8 +1368,8 @@ fails when it is missing. The checks are the following:
 
 ``make signoff`` builds each level to GDS, runs the command on each level
 and then runs these checks on the routed views. The runs and their results
-are listed in the table of runs. The slice passed in runs SO6, F1 and F3,
-and the top in runs F2 and F3.
+are listed in the table of runs. Both levels of release 1.1.1 passed in
+run F5.
 
 At every landing, CI runs
 ``signoff run --only lock,design,bench,coverage,mutants`` on both levels,

@@ -58,6 +58,9 @@ F4    vxu_slice release run, empty build +107.6    0        +8.4      0         
 F4    vxu_top   release run, empty build +5.6      0        +3.1      0          0     3,183
 F4    vxu_top   snapshot ECO, sign-off   +5.9      0        +3.0      0          0     3,243
 B1    vxu_top   bench after release 1.1  n/a       n/a      n/a       n/a        n/a   seed 3: 83.3%
+R8    vxu_top   global route (failed)    n/a       n/a      n/a       25         n/a   182.520 um die
+F5    vxu_slice release run, empty build +107.6    0        +8.4      0          0     2,876
+F5    vxu_top   release run, empty build +4.8      0        +1.6      0          0     3,262
 ===== ========= ======================== ========= ======== ========= ========== ===== =================
 
 2. Records
@@ -101,3 +104,5 @@ B1    vxu_top   bench after release 1.1  n/a       n/a      n/a       n/a       
    so12_snapshot_partial
    f4_release_run
    b1_bench_mutants
+   r8_top_outline
+   f5_release_run
