@@ -30,10 +30,10 @@ databases of run F5.
 
 ## Status
 
-Release 1.1.1 is signed off. Run F5, `make signoff` in a build folder that started empty (three
-invocations, the last at commit `c8e0fa2`, 2 h 24 min in all on 8
-threads), built both levels from RTL to GDS and gave SIGNOFF PASS for `vxu_slice` and
-`vxu_top`: the bench with its 12 runs on the RTL and both netlists,
+Release 1.1.1 is signed off. Run F5, `make signoff` in a build folder
+that started empty (three invocations, the last at commit `c8e0fa2`,
+2 h 24 min in all on 8 threads), built both levels from RTL to GDS and
+gave SIGNOFF PASS for `vxu_slice` and `vxu_top`: the bench with its 12 runs on the RTL and both netlists,
 coverage, mutants, equivalence to the synthesized netlist and to the RTL,
 timing in the modes func, shift and mbist at SS, TT and FF, clocks and
 port skew, IR drop, DRC, LVS and levels. The project's checks and flat
@@ -80,7 +80,7 @@ each macro at its Liberty power plus 2.0 mW.
 |---|---|---|
 | 1.0 | `a718a01` (tag `v1.0`) | the cluster, signed off in run F3 |
 | 1.1 | `a971ba5` (tag `v1.1`) | the counter snapshot, made as an ECO on release 1.0's routed top and signed off in run F4 |
-| 1.1.1 | the commit that records run F5 | release 1.1's function with two register-port faults mended, laid out afresh from its RTL and signed off in run F5 |
+| 1.1.1 | `481e1d4` (tag `v1.1.1`) | release 1.1's function with two register-port faults mended, laid out afresh from its RTL and signed off in run F5 |
 
 Release 1.1.1 mends two faults that releases 1.0 and 1.1 share. A store-data
 operation (STD) was not counted as in flight in the cycle after its pick, so
@@ -94,6 +94,9 @@ the MBIST engines' gates and the slices' root gates is timed with the
 kit's Liberty too. The ID register and the TAP IDCODE read as in release
 1.1 (0x7C0A0101 and 0x27C0A001), because the register map and the TAP are
 unchanged, so software cannot tell release 1.1.1 from 1.1 by them.
+
+The release commit differs from `c8e0fa2`, the last commit that run F5
+built, only in documents and run records.
 
 The snapshot's RTL, bench, model and specification changes, which release
 1.1 kept as patches, are part of the sources now, and the top is built
